@@ -1,0 +1,57 @@
+include = "signoff/engine.limits.toml"
+design = "design.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/engine/synth.v"
+def = "$build/engine/final.def"
+gds = "$build/engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/engine.sdc"]
+
+# Partitions, hardened at their own level
+[[macro]]
+name = "lstm_lane"
+lef = "$build/lane/lstm_lane.lef"
+gds = "$build/lane/final.gds"
+lib = { slow = "$build/lane/lstm_lane_slow.lib", fast = "$build/lane/lstm_lane_fast.lib", typical = "$build/lane/lstm_lane_typical.lib" }
+
+[[macro]]
+name = "lstm_gate"
+lef = "$build/gate/lstm_gate.lef"
+gds = "$build/gate/final.gds"
+lib = { slow = "$build/gate/lstm_gate_slow.lib", fast = "$build/gate/lstm_gate_fast.lib", typical = "$build/gate/lstm_gate_typical.lib" }
+
+# SRAMs inside the partitions
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Each reset pin is caught by a two-flop synchronizer of its own domain (lstm_sync2)
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "net_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each caught by a two-flop synchronizer in its own clock domain"

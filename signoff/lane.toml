@@ -1,0 +1,50 @@
+include = "signoff/lane.limits.toml"
+design = "designs/lane.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/lane/synth.v"
+def = "$build/lane/final.def"
+gds = "$build/lane/final.gds"
+
+# Port budgets, derived in the partition's SDC
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lane.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"

@@ -1,0 +1,33 @@
+// Hidden-value register between the gate partition and one lane
+module lstm_return_stage (
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+
+  input  logic in_valid,
+  input  logic [5:0] in_row,
+  input  logic in_stream,
+  input  logic [7:0] in_data,
+
+  output logic out_valid,
+  output logic [5:0] out_row,
+  output logic out_stream,
+  output logic [7:0] out_data
+);
+
+  always_ff @(posedge clk) begin
+    out_valid <= rst ? 1'b0 : in_valid;
+  end
+
+  lstm_register_bank #(
+    .WIDTH(15)
+  ) u_value (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .load(in_valid),
+    .d({in_row, in_stream, in_data}),
+    .q({out_row, out_stream, out_data})
+  );
+
+endmodule

@@ -1,0 +1,21 @@
+# Tool commands and the rules that run them
+
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_LIB ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+export ASAP7_LIB
+
+# Threads stay pinned, so parallel runs on a shared machine don't compete
+SYNTH_CPUS ?= 4-7
+EQUIV_CPUS ?= $(SYNTH_CPUS)
+export EQUIV_CPUS
+PNR_THREADS ?= 4
+PNR_CPUS ?= 8-11
+ROUTER = taskset -c $(PNR_CPUS) laypnr -no_splash -threads $(PNR_THREADS) -exit
+EQUIV = tools/equiv.sh
+
+# Synthesis of a level (gatesyn)
+$(LEVELS:%=$(BUILD)/%/synth.v): $(BUILD)/%/synth.v: tools/synth.tcl constraints/%.sdc $$(DESIGN_$$*) $(RTL)
+	@mkdir -p $(@D)
+	taskset -c $(SYNTH_CPUS) gatesyn tools/synth.tcl $(DESIGN_$*) constraints/$*.sdc $(@D) "$(BOXES_$*)" \
+	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; rm -f $@; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(@D)/synth.log

@@ -1,0 +1,57 @@
+# Build of kalsilite-lstm: synthesis, layout, equivalence and sign-off
+
+BUILD ?= build
+LEVELS := lane gate engine
+SIGNOFF_CPUS ?= 4
+CI_CHECKS ?= lock,design,bench
+
+# Levels
+DESIGN_lane := designs/lane.json
+DESIGN_gate := designs/gate.json
+DESIGN_engine := design.json
+TOP_lane := lstm_lane
+TOP_gate := lstm_gate
+TOP_engine := lstm_engine
+CLOCKS_lane := core_clk
+CLOCKS_gate := core_clk
+CLOCKS_engine := core_clk net_clk
+BOXES_engine := lstm_lane lstm_gate
+RTL := $(wildcard rtl/*.sv)
+
+.SECONDEXPANSION:
+.DEFAULT_GOAL := synth
+
+include tools/tools.mk
+-include flow/layout.mk
+
+.PHONY: synth ci $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) early-$(level) check-$(level))
+
+# Synthesis
+synth: $(foreach level,$(LEVELS),synth-$(level))
+$(LEVELS:%=synth-%): synth-%: $(BUILD)/%/synth.v ;
+
+# Equivalence of a netlist with the RTL, by default the synthesized one
+$(LEVELS:%=equiv-%): equiv-%: $(BUILD)/%/synth.v
+	$(EQUIV) $(BUILD)/$*/synth.files $(TOP_$*) $(or $(NETLIST),$(BUILD)/$*/synth.v) \
+	  $(BUILD)/$*/stages $(BUILD)/$*/equiv "$(CLOCKS_$*)" "$(BOXES_$*)"
+
+# Sign-off
+# early-LEVEL judges the constraints on EARLY_INPUT, by default the synthesized netlist.
+$(LEVELS:%=early-%): early-%: $(BUILD)/%/synth.v
+	signoff run signoff/$*.toml -D build=$(BUILD) -j $(SIGNOFF_CPUS) --out $(BUILD)/signoff/$*.early \
+	  --early $(or $(EARLY_INPUT),$(BUILD)/$*/synth.v)
+
+$(LEVELS:%=check-%): check-%:
+	signoff run signoff/$*.toml -D build=$(BUILD) -j $(SIGNOFF_CPUS) --out $(BUILD)/signoff/$*.ci --only $(CI_CHECKS)
+
+# Continuous integration
+# The lane runs through global placement, whose stages stop on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an unconnected supply. Its placed netlist
+# is then proved equal to the RTL, and every level's constraints are judged.
+ci:
+	$(MAKE) $(foreach level,$(LEVELS),check-$(level))
+	$(MAKE) lane-gpl
+	$(MAKE) equiv-lane NETLIST=$(BUILD)/lane/placed.v
+	$(MAKE) early-lane EARLY_INPUT=$(BUILD)/lane/placed.def
+	$(MAKE) early-gate early-engine
+	$(MAKE) lane-check-floorplan

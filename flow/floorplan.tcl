@@ -1,0 +1,100 @@
+# Outline, rows, tracks, macros and taps
+
+source [file dirname [info script]]/common.tcl
+source $flow_dir/checks.tcl
+
+read_physical
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $design
+read_constraints
+
+# Measured areas
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Outline
+# Width and height are whole multiples of eight sites and eight rows, so every macro edge and pin row
+# lands on a site, a row and an M4 track.
+set site_width 0.054
+set row_height 0.27
+if {[info exists outline]} {
+  lassign $outline core_width core_height
+} else {
+  set core_area [expr {$macro_area + $cell_area / $utilization}]
+  set core_width [expr {sqrt($core_area / $aspect)}]
+  set core_height [expr {$core_area / $core_width}]
+  if {[info exists least_height] && $core_height < [expr $least_height]} {
+    set core_height [expr $least_height]
+    set core_width [expr {$core_area / $core_height}]
+  }
+}
+set core_width [expr {ceil($core_width / (8 * $site_width)) * 8 * $site_width}]
+set core_height [expr {ceil($core_height / (8 * $row_height)) * 8 * $row_height}]
+puts [format "outline %.3f x %.3f um, cells %.1f um2, macros %.1f um2" $core_width $core_height $cell_area $macro_area]
+
+initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
+  -core_area [list 0 0 $core_width $core_height] -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Macros
+foreach entry $macros {
+  lassign $entry path master orientation x_expression y_expression
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match "*${path}*" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macro $path ($master): [llength $found] instances match"
+  }
+  set inst [lindex $found 0]
+  set x [expr {floor([expr $x_expression] / $site_width + 1e-6) * $site_width}]
+  set y [expr {floor([expr $y_expression] / 0.048 + 1e-6) * 0.048}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Room for hold buffers
+# A soft blockage along each SRAM's pin edge keeps the global placer's logic away, and the legalizer
+# may still put repair buffers there, next to the pins that need them.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set reach [expr {round(($macro_halo + $pin_room) * $dbu)}]
+  if {[$inst getOrient] in {R0 MX}} {
+    set x1 [expr {[$box xMin] - $reach}]
+    set x2 [$box xMin]
+  } else {
+    set x1 [$box xMax]
+    set x2 [expr {[$box xMax] + $reach}]
+  }
+  set x1 [expr {max($x1, 0)}]
+  set x2 [expr {min($x2, round($core_width * $dbu))}]
+  if {$x2 > $x1} {
+    set blockage [odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]]
+    $blockage setSoft
+  }
+}
+
+# Taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+
+check_macros
+save_stage 1_floorplan

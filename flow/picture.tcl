@@ -1,0 +1,25 @@
+# Small picture of a placed level, drawn by OpenROAD from the DEF
+
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set platform_dir /opt/orfs/flow/platforms/asap7
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+}
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
+  read_lef $platform_dir/lef/$master.lef
+}
+foreach partition [glob -nocomplain $build_dir/../*/abstract/*.lef] {
+  read_lef $partition
+}
+read_def $build_dir/7_detail.def
+
+# Cells and macros over the straps, without the rails
+save_image -width 700 -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
+  -display_option {Layers/V1 false} -display_option {Layers/V2 false} -display_option {Layers/V3 false} \
+  -display_option {Layers/V4 false} -display_option {Layers/M3 false} -display_option {Layers/M4 false} $build_dir/placed.png

@@ -1,0 +1,5 @@
+#!/bin/sh
+# Holds a placed level to its floorplan and scan targets: LEVEL and BUILD_DIR name it
+set -e
+cd "$(dirname "$0")/.."
+openroad -no_splash -exit scripts/check_floorplan.tcl

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Build the arithmetic unit testbench once and run it on every unit's vectors
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+build=build/arith/units
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+units=${UNITS:-"add mul int_to_fp32"}
+vectors=${VECTORS:-tests/cases/units}
+
+if [ ! -f "$cells" ]; then
+  echo "missing cell models: $cells"
+  echo "BENCH FAIL"
+  exit 1
+fi
+
+mkdir -p "$build"
+verilator --binary --timing -j 2 --Mdir "$build" --top-module lstm_unit_tb \
+  -Wno-fatal -Wno-SPECIFYIGN -Wno-PINMISSING -Wno-MULTIDRIVEN -Wno-COMBDLY \
+  rtl/lstm_pkg.sv rtl/lstm_clock_gate.sv \
+  rtl/lstm_fp32_add.sv rtl/lstm_fp32_mul.sv rtl/lstm_int_to_fp32.sv \
+  tests/units/lstm_unit_tb.sv "$cells" > "$build/compile.log" 2>&1 || {
+    tail -30 "$build/compile.log"
+    echo "BENCH FAIL"
+    exit 1
+  }
+
+failed=0
+for unit in $units; do
+  if "$build/Vlstm_unit_tb" +unit="$unit" +vectors="$vectors/$unit.hex" > "$build/$unit.log" 2>&1 \
+     && grep -q "BENCH PASS" "$build/$unit.log"; then
+    echo "$unit: pass ($(grep -o '[0-9]* vectors checked' "$build/$unit.log"))"
+  else
+    echo "$unit: FAIL"
+    grep -e mismatch -e "after reset" -e "no unit" "$build/$unit.log" | head -5
+    failed=1
+  fi
+done
+
+if [ "$failed" -ne 0 ]; then
+  echo "BENCH FAIL"
+  exit 1
+fi
+echo "BENCH PASS"

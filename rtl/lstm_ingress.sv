@@ -267,11 +267,14 @@ module lstm_ingress
             OP_MEM_LOAD: begin
               beat_take = 1'b1;
               field_load = 1'b1;
-              if (target_bad || beat_last) begin
+              if (target_bad) begin
                 error_bad_packet = 1'b1;
                 if (!beat_last) begin
                   state_next = DISCARD;
                 end
+              end else if (beat_last) begin
+                error_bad_packet = 1'b1;
+                error_busy = !stopped;
               end else begin
                 sink_next = stopped;
                 error_busy = !stopped;

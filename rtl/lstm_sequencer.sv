@@ -275,5 +275,12 @@ module lstm_sequencer
     .q(steps1)
   );
 
+  // Parity check
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!step_start || !parity)
+        else $error("step started on an odd cycle");
+    end
+  end
 
 endmodule

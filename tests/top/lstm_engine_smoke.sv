@@ -97,6 +97,15 @@ module lstm_engine_smoke;
     value = received[1][31:0];
   endtask
 
+  // Network monitor
+  logic [31:0] net_seen [$];
+
+  always @(negedge net_clk) begin
+    if (net_out_valid) begin
+      net_seen.push_back(net_out_data[31:0]);
+    end
+  end
+
   logic [31:0] value;
   logic [127:0] words [3];
 
@@ -184,6 +193,40 @@ module lstm_engine_smoke;
     check("net one edge", {net_out_valid}, 1'b0);
     @(negedge net_clk);
     check("net two edges", {net_out_valid, net_out_data[127:0]}, {1'b1, {4{32'hCAFE_F00D}}});
+
+    // Core reset in the middle of a projection packet, then a read as the first packet
+    send(header(OP_PROJECTION, 8'h01, 8'h00, 8'h00, 8'h00, 32'h0), 1'b0);
+    for (int b = 0; b < 10; b++) begin
+      send(128'(b), 1'b0);
+    end
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    @(negedge core_clk);
+    @(negedge core_clk);
+    check("ingress_ready in reset", {ingress_ready, egress_valid}, 2'b00);
+    repeat (3) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    received.delete();
+    received_last.delete();
+    register_read(REG_STATUS, 8'h19, value);
+    check("STATUS after reset in a packet", value, 32'h2);
+    register_read(REG_STEPS0, 8'h1A, value);
+    check("STEPS0 after reset", value, 32'd0);
+
+    // Net reset: of beats on every edge, the first two after the rise are dropped
+    @(negedge net_clk);
+    net_rst_n = 1'b0;
+    net_in_valid = 1'b1;
+    repeat (4) @(negedge net_clk);
+    net_rst_n = 1'b1;
+    net_seen.delete();
+    for (int e = 1; e <= 5; e++) begin
+      net_in_data = 512'(e);
+      @(negedge net_clk);
+    end
+    net_in_valid = 1'b0;
+    repeat (6) @(negedge net_clk);
+    check("net beats after reset", {32'(net_seen.size()), net_seen[0]}, {32'd3, 32'd3});
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin

@@ -18,4 +18,6 @@ $(LEVELS:%=$(BUILD)/%/synth.v): $(BUILD)/%/synth.v: tools/synth.tcl constraints/
 	@mkdir -p $(@D)
 	taskset -c $(SYNTH_CPUS) gatesyn tools/synth.tcl $(DESIGN_$*) constraints/$*.sdc $(@D) "$(BOXES_$*)" \
 	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; rm -f $@; exit 1; }
+	@if grep 'SDC-002\] [^ ]*\.sdc:' $(@D)/synth.log; then \
+	  echo "synthesis: a constraint of constraints/$*.sdc could not be applied"; rm -f $@; exit 1; fi
 	@grep -E 'FLOW-04[0-2]' $(@D)/synth.log

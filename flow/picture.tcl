@@ -20,6 +20,6 @@ foreach partition [glob -nocomplain $build_dir/../*/abstract/*.lef] {
 read_def $build_dir/7_detail.def
 
 # Cells and macros over the straps, without the rails
-save_image -width 700 -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
+save_image -width 400 -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
   -display_option {Layers/V1 false} -display_option {Layers/V2 false} -display_option {Layers/V3 false} \
   -display_option {Layers/V4 false} -display_option {Layers/M3 false} -display_option {Layers/M4 false} $build_dir/placed.png

@@ -20,7 +20,7 @@ proc pass {message} {
 proc net_name {net} {
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV|HB)} [[[$driver getInst] getMaster] getName]]} {
       return [$net getName]
     }
     set net [[[$driver getInst] findITerm A] getNet]

@@ -168,6 +168,7 @@ module lstm_egress
   logic half_next;
   logic [7:0] words_left;
   logic [7:0] words_left_next;
+  logic words_load;
   logic out_stream;
   logic out_stream_next;
   logic [15:0] step_number [STREAMS];
@@ -179,6 +180,7 @@ module lstm_egress
     state_next = state;
     half_next = half;
     words_left_next = words_left;
+    words_load = 1'b0;
     out_stream_next = out_stream;
     push = 1'b0;
     push_last = 1'b0;
@@ -199,6 +201,7 @@ module lstm_egress
             push_last = held_error;
             resp_finish = held_error;
             half_next = 1'b0;
+            words_load = 1'b1;
             words_left_next = held_count;
             if (!held_error) begin
               state_next = RESPONSE;
@@ -241,6 +244,7 @@ module lstm_egress
           half_next = !half;
           if (half) begin
             word_pop = 1'b1;
+            words_load = 1'b1;
             words_left_next = words_left - 8'd1;
             if (words_left == 8'd0) begin
               push_last = 1'b1;
@@ -260,9 +264,19 @@ module lstm_egress
   always_ff @(posedge clk) begin
     state <= rst ? IDLE : state_next;
     half <= rst ? 1'b0 : half_next;
-    words_left <= rst ? '0 : words_left_next;
     out_stream <= rst ? 1'b0 : out_stream_next;
   end
+
+  lstm_register_bank #(
+    .WIDTH(8)
+  ) u_words_left (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .load(words_load),
+    .d(words_left_next),
+    .q(words_left)
+  );
 
   // Output step numbers, one per stream, in the order the steps started
   for (genvar s = 0; s < STREAMS; s++) begin : g_step_number

@@ -112,7 +112,7 @@ module lstm_ingress
   logic [1:0] target_lane;
   logic [2:0] target_mem;
   logic target_bad;
-  logic target_short;
+  logic target_half_depth;
 
   assign opcode = beat_data[127:120];
   assign target = beat_data[119:112];
@@ -123,7 +123,8 @@ module lstm_ingress
   assign target_lane = target[6:5];
   assign target_mem = target[2:0];
   assign target_bad = !target_unit & (target_mem > LANE_MEM_SCALE);
-  assign target_short = target_unit ? (target_mem >= GATE_MEM_NORM0) : (target_mem == LANE_MEM_SCALE);
+  // The scale memory and the normalization buffers have 128 words
+  assign target_half_depth = target_unit ? (target_mem >= GATE_MEM_NORM0) : (target_mem == LANE_MEM_SCALE);
 
   // Packet state
   state_t state;
@@ -140,6 +141,7 @@ module lstm_ingress
   logic sink_next;
   logic extra;
   logic extra_next;
+  logic count_load;
 
   // Packet fields held from the header
   logic field_load;
@@ -149,7 +151,7 @@ module lstm_ingress
   logic packet_unit;
   logic [1:0] packet_lane;
   logic [2:0] packet_mem;
-  logic packet_short;
+  logic packet_half_depth;
 
   lstm_register_bank #(
     .WIDTH(10)
@@ -158,8 +160,8 @@ module lstm_ingress
     .rst(rst),
     .scan_en(scan_en),
     .load(field_load),
-    .d({header_stream, header_first, beat_last, target_unit, target_lane, target_mem, target_short}),
-    .q({packet_stream, packet_first, packet_header_last, packet_unit, packet_lane, packet_mem, packet_short})
+    .d({header_stream, header_first, beat_last, target_unit, target_lane, target_mem, target_half_depth}),
+    .q({packet_stream, packet_first, packet_header_last, packet_unit, packet_lane, packet_mem, packet_half_depth})
   );
 
   // Decoder
@@ -180,6 +182,7 @@ module lstm_ingress
     half_next = half;
     sink_next = sink;
     extra_next = extra;
+    count_load = 1'b0;
     beat_take = 1'b0;
     field_load = 1'b0;
     proj_claim = 1'b0;
@@ -200,6 +203,7 @@ module lstm_ingress
     case (state)
       HEADER: begin
         if (accept_header) begin
+          count_load = 1'b1;
           word_address_next = header_address;
           remaining_next = beat_data[95:88];
           beat_index_next = '0;
@@ -351,6 +355,7 @@ module lstm_ingress
           beat_take = half | !sink;
           half_next = sink & !half;
           if (beat_take) begin
+            count_load = 1'b1;
             beat_index_next = beat_index + 7'd1;
             if (beat_last) begin
               proj_done = sink;
@@ -368,6 +373,7 @@ module lstm_ingress
       LOAD_DATA: begin
         if (beat_valid) begin
           beat_take = 1'b1;
+          count_load = 1'b1;
           cfg_issue = sink;
           cfg_issue_write = 1'b1;
           word_address_next = word_address + 8'd1;
@@ -385,6 +391,7 @@ module lstm_ingress
       // Reads wait for room in the egress word buffer
       READ_ISSUE: begin
         if (read_credit) begin
+          count_load = 1'b1;
           cfg_issue = 1'b1;
           word_address_next = word_address + 8'd1;
           remaining_next = remaining - 8'd1;
@@ -411,13 +418,21 @@ module lstm_ingress
 
   always_ff @(posedge clk) begin
     state <= rst ? HEADER : state_next;
-    word_address <= rst ? '0 : word_address_next;
-    remaining <= rst ? '0 : remaining_next;
-    beat_index <= rst ? '0 : beat_index_next;
     half <= rst ? 1'b0 : half_next;
     sink <= rst ? 1'b0 : sink_next;
     extra <= rst ? 1'b0 : extra_next;
   end
+
+  lstm_register_bank #(
+    .WIDTH(23)
+  ) u_counters (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .load(count_load),
+    .d({word_address_next, remaining_next, beat_index_next}),
+    .q({word_address, remaining, beat_index})
+  );
 
   // Register and response fields come straight from the header beat
   assign reg_address = header_address;
@@ -441,7 +456,7 @@ module lstm_ingress
     end
   end
 
-  assign cfg_address_next = packet_short ? {1'b0, word_address[6:0]} : word_address;
+  assign cfg_address_next = packet_half_depth ? {1'b0, word_address[6:0]} : word_address;
 
   always_ff @(posedge clk) begin
     cfg_valid <= rst ? '0 : (cfg_issue ? cfg_select : '0);

@@ -114,6 +114,7 @@ module lstm_engine_smoke;
     core_rst_n = 1'b1;
     net_rst_n = 1'b1;
     repeat (4) @(negedge core_clk);
+    check("control outputs after reset", {ingress_ready, egress_valid, egress_last, net_out_valid}, 4'b1000);
 
     // Registers
     register_read(REG_IDENT, 8'h11, value);

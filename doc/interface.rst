@@ -121,7 +121,8 @@ Top-level ports
 Ingress and egress follow the usual valid/ready rules. A sender keeps valid, data and
 last steady from the cycle valid rises until the transfer. The engine never takes back
 ``egress_valid`` before its transfer. ``ingress_ready`` does not depend on
-``ingress_valid`` in the same cycle.
+``ingress_valid`` in the same cycle. ``ingress_ready`` and ``egress_valid`` are registers
+ANDed with the synchronized reset, and the other egress outputs come from registers.
 
 The network bus has no back-pressure. A beat presented with ``net_in_valid`` at a rising
 edge of ``net_clk`` appears on ``net_out_data`` with ``net_out_valid`` two edges later.
@@ -324,17 +325,21 @@ Writing CONTROL.run = 1 lets the sequencer start steps. A step of stream s start
 all of the following hold, on an even cycle counted from the end of reset:
 
 #. the stream's next projection packet is completely received;
-#. the previous step of s started at least ``RESTART_CYCLES`` (552) cycles earlier, so
+#. the previous step of s started at least ``RESTART_CYCLES`` (548) cycles earlier, so
    that lane 0 holds its whole hidden vector before the first product;
-#. a normalization buffer is free, that is, fewer than two output packets are pending;
+#. a normalization buffer is free, that is, fewer than two steps are pending. A step is
+   pending from its start until the gate partition hands the last beat of its output to
+   the egress unit (``norm_last`` with ``norm_ready``);
 #. the previous step of either stream started at least 512 cycles earlier.
 
 When both streams can start, the one that did not start last goes first.
 
 Writing CONTROL.run = 0 stops the engine: no new step starts, and ingress takes no
 further packet until every started step has written back its hidden vector and sent its
-output packet. Only then is the engine stopped (STATUS.stopped = 1). A memory load or
-read directly behind the stop therefore waits, and is then accepted.
+output packet, the last beat of which has left the egress port. Only then is the engine
+stopped (STATUS.stopped = 1). No packet is decoded while the engine is stopping, register
+reads included. A memory load or read directly behind the stop therefore waits, and is
+then accepted.
 
 Memory loads and reads, and NORM_EPS writes, are accepted only while the engine is
 stopped. Otherwise a load is discarded, a read gets an error response, and ERROR.busy is
@@ -348,8 +353,9 @@ filled by one projection packet, and stays occupied until the gate partition has
 the last projection read of the step that used it. A projection packet is only written
 into a free buffer. When it arrives with no free buffer:
 
-* while the engine is running, or stopping with a step in flight, it waits at ingress
-  (the header is taken, and ``ingress_ready`` stays low) until a buffer frees;
+* while the engine is running, it waits at ingress until a buffer frees. The header is
+  taken, and ``ingress_ready`` drops once the beats behind it fill the input buffer (at
+  most two beats);
 * while the engine is stopped, it is discarded with ERROR.projection_dropped.
 
 A stream can therefore hold at most two projection packets beyond its last started
@@ -560,6 +566,8 @@ in the same cycle as the gate's step notice (cycle S).
      - three cycles after ``hid_valid``
 
 Rows therefore reach the gate every 2 cycles in the order lane 0, 1, 2, 3, all on one
-cycle parity. ``GATE_DELAY`` is at most 26, so the time from a lane's last product of a
-step to that row's hidden value in its buffer is at most 39 cycles, within the 40-cycle
-loop. With 16 multipliers a row takes 16 cycles and 8r becomes 16r.
+cycle parity. ``GATE_DELAY`` is 22 (at most 26), so the time from a lane's last product of a
+step to that row's hidden value in its buffer is 35 cycles (at most 39), within the 40-cycle
+loop. In general a row takes ``ROW_CYCLES`` = 256 / ``LANE_MULTIPLIERS`` cycles, and
+row r reaches the gate in S + 12 + ``ROW_CYCLES`` x (r + 1) + 2k, which is S + 28 + 16r +
+2k with 16 multipliers.

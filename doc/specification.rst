@@ -1,0 +1,350 @@
+kalsilite-lstm specification
+============================
+
+kalsilite-lstm is the recurrent-layer engine of a language-model inference accelerator.
+It runs one layer of a scalar-memory LSTM with exponential gating: four heads of 64 rows
+(hidden size 256), for two interleaved streams, with the weights resident in on-chip
+SRAM. A chip carries twelve engines, one for each recurrent layer. The engine is built
+in ASAP7 and runs at 850 MHz (1176 ps) on ``core_clk`` at the slow corner.
+
+The engine has three levels. Each head has its own hardened lane, placed four times. One
+gate partition does the nonlinear update for all four heads. The top joins them and adds
+the ingress and egress ports, the configuration decoder, the sequencer, the
+hidden-vector return and the two pipeline stages of the network bus.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - top
+     - ``lstm_engine``
+     - 1
+     - ingress, registers, sequencer, egress, forward and return stages, network stages
+   * - head lane
+     - ``lstm_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - recurrent weights of one head, 32 multipliers, scale and bias, hidden buffer
+   * - gate partition
+     - ``lstm_gate``
+     - ``u_gate``
+     - projections, stabilizer, cell and normalizer state, hidden output, group
+       normalization
+
+What is seen at the ports and registers is specified in the interface document
+("Interface of kalsilite-lstm"). The bit-level arithmetic is in "Arithmetic of the
+engine". This document gives the structure, the schedule, the sizes and the margins
+behind them.
+
+Data flow
+---------
+
+For head h, row r, stream s and step t, with gate g in {i, f, z, o}, the lane of head h
+computes the pre-activation
+
+    pre_g[r] = scale_g[r] x (sum over j of W_g[r][j] x hq[j]) + bias_g[r]
+
+from its INT8 recurrent matrix W_g, the stream's previous INT8 hidden vector hq of the
+same head, and the BF16 scale and bias of the row. The 1/127 of the INT8 hidden scale is
+folded into scale_g, and the weights follow the 8-bit quantization of "Hardware
+Architectures for Deep Learning", chapter 2, section 2.3.2. The gate structure follows
+section 2.1.1, with an exponential input and forget gate.
+
+The gate partition adds the BF16 input projection p_g[r] and keeps a log-domain
+stabilizer m, so that the exponential gates cannot overflow:
+
+* a = pre_f + (p_f + m_prev), i = pre_i + p_i, m = max(a, i);
+* one of a - m and i - m is exactly zero, so a single exp(-|a - i|) gives both
+  i' = exp(i - m) and f' = exp(a - m);
+* z = tanh(pre_z + p_z), o = sigmoid(pre_o + p_o);
+* c = f' c_prev + i' z, n = f' n_prev + i', h = c x (o x recip(n)).
+
+hq = sat(round(127 h)) returns to the lane, since |c / n| <= 1 and 0 < o < 1. After the
+step, the 64 values of h of each head are normalized to zero mean and unit variance
+(group normalization, without affine, which the next layer's projection absorbs) and
+leave as BF16. The first step of a sequence uses hq = 0, c = n = 0 and a = -inf, so
+m = i, i' = 1, f' = 0 and n = 1 whatever the state memory held.
+
+Floating-point addition is not associative, so the order of evaluation above is part of
+the specification. The reference model (``model/lstm_model.py`` with
+``model/lstm_numerics.py``) follows it bit for bit, and so does the RTL.
+
+Schedule and throughput
+-----------------------
+
+Each lane has two trees of 16 multipliers (``LANE_MULTIPLIERS`` = 32). Tree A reads the
+i and then the f weight SRAM, tree B the z and then the o SRAM, one 16-byte word per
+cycle each. A row of four gates is 4 x 64 = 256 products, so it takes 8 cycles, and a
+step of 64 rows takes 512. The parameter also builds 16 multipliers (trees of 8, half a
+word per cycle, 16-cycle rows, 1024-cycle steps). Step time is 16,384 divided by the
+multiplier count.
+
+All four lanes run the same step of the same stream, lane k starting 2k cycles after
+lane 0. The gate partition therefore gets one row every 2 cycles in the order of the
+lanes, with no arbitration. Steps start on even cycles, so every row reaches the gate on
+one cycle parity, and the gate reads its state memories on even cycles and writes them
+on odd ones.
+
+The sequencer starts a step from fixed offsets, given in the interface document
+(Schedule). The step notice reaches the gate partition 20 cycles before lane 0's first
+row, which leaves time to read the state and the projection and form p_f + m_prev before
+the row arrives. Each lane issues its first weight reads in the cycle after its own step
+start, so its first product follows 3 cycles later and nothing is held across a stop.
+
+Recurrence loop
+~~~~~~~~~~~~~~~
+
+One stream cannot start its next step before lane 0 holds the whole hidden vector of
+the previous one. The loop from a lane's last product of a step to that row's hidden
+value in the lane's buffer is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Cycles
+   * - lane: last product register to pre-activation output (tree 2, accumulate 1,
+       int to FP32 1, scale 2, bias 2, output register 1)
+     - 9
+   * - top: forward stage
+     - 1
+   * - gate: input port to hidden output (``GATE_DELAY``, budget 26)
+     - 22
+   * - top: return stage
+     - 1
+   * - lane: input register and buffer write
+     - 2
+   * - total, against 40
+     - 35
+
+The gate's own chain is serial: input register 1, the two adds 2, a - i and the max 2,
+exp 3, the n update 4, reciprocal 4, o x recip(n) 2, times c 2, INT8 rounding 1 and the
+output register 1, which is 22 cycles of its 26, and the RTL meets it exactly. It fits because p_f + m_prev is formed
+ahead of the row and one exp serves both gates. c updates beside n, and tanh and sigmoid
+run beside the stabilizer.
+
+With the loop fixed, the distance between two starts of one stream is
+
+    511 + 9 + 1 + GATE_DELAY + 1 + 3 = 525 + GATE_DELAY
+
+cycles, rounded up to even (``RESTART_CYCLES`` in ``rtl/lstm_pkg.sv``). With the gate's 22
+cycles this is 548, and at the budget of 26 it would be 552, the required figure for one
+stream alone. With two streams ready, steps
+alternate and start every 512 cycles, so each stream restarts every 1024 cycles, far
+beyond the loop. The testbench measures both (``FIGURE step_cycles`` and
+``FIGURE single_step_cycles``), and sign-off holds them to 512 and 552.
+
+Memories
+--------
+
+All 28 SRAMs are the platform's fakeram macros. Each sits behind a wrapper with its own
+clock gate, enabled by the chip enable, and has a behavioural model of our own in
+``macros/``, because the platform's models OR the written data into the old word or are
+empty. Their pins are on the left edge in M4, their obstructions cover M1 to M4, and only
+a typical Liberty exists. Sign-off therefore derates them by 10%, and every timing figure
+that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Use
+     - Count
+     - Macro
+     - Size (um)
+     - Organization
+   * - lane
+     - weights i, f, z, o
+     - 4
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - word 4r + k holds columns 16k to 16k + 15 of row r
+   * - lane
+     - scales and biases
+     - 1
+     - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - word 2r the four scales of row r, 2r + 1 its biases
+   * - gate
+     - c, n, m state
+     - 2
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - bank b holds heads 2b and 2b + 1, address {stream, head bit, row}
+   * - gate
+     - input projections
+     - 4
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - one per stream and buffer, address {head, row}
+   * - gate
+     - normalization buffer
+     - 2
+     - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - ping-pong by step, two FP32 values of h per word
+
+The hidden vectors stay in flops in each lane: for each stream, the vector that the
+running step reads and the one that returning hidden values fill, 4 x 64 INT8 in all.
+
+Each weight SRAM is read on half the cycles of a step (four words of its gate, then four
+of the other gate of its tree). The scale SRAM is read twice per row. Each state bank
+sees two reads and two writes every 8 cycles, and each projection buffer one read every 2
+cycles while its step runs. Configuration loads and reads reach the SRAMs only while the
+engine is stopped, so they never meet a step on a port.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` (1176 ps) runs everything but the network stages, which run on ``net_clk``
+(1000 ps). The two are asynchronous and no data passes between them, so the SDC declares
+them as asynchronous groups and there is no synchronizer on data. In scan shift both run
+at 100 MHz.
+
+Each reset pin goes through a two-flop synchronizer of its own domain in the top. Every
+register has a synchronous reset, because ASAP7's scan flops have none, so a reset takes
+effect two edges after the pin falls, with the clock running. The reset is ORed into
+every clock gate's enable, since a bank behind a closed gate (a stalled egress register,
+for example) would otherwise keep its value through reset and power up unknown.
+
+Every register bank and every SRAM is clock-gated with the kit's integrated clock gates,
+whose test enable is ``scan_en``. A gate that drives an SRAM clock pin (25 fF) is an
+ICGx5, so that its edge stays within 85 ps at the slow corner. All flops are scan flops,
+stitched by location after placement, one clock domain per chain and at most about 1000
+flops per chain. Each partition's chains reach the top's scan ports.
+
+The clock trees are planned rather than left at their defaults. The partitions' insertion
+delay is budgeted and the top's tree is built to match, so skew stays within 100 ps per
+domain across the hierarchy in flat timing. SRAM clock pins are clocked at least 20 ps
+ahead of the registers that launch into them, so the macros' 50 ps hold is met mostly by
+skew rather than by buffers, and hold is repaired with 5 ps of margin at both corners.
+Every clock net is built to at most 85 ps of transition at the slow corner, since the
+tree is frozen before the ECO's 90 ps limit.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+                  net_in (north), clocks and resets at the centre
+    +----------------------------+---------+----------------------------+
+    | lane0 (R0)                 |  gate   | lane2 (MY)                 |
+    |              pins SE ->    | state   |    <- pins SW              |
+    |-- west mid channel --------| logic   |-------- east mid channel --|
+    | ingress west               | band,   |                egress east |
+    |              pins NE ->    | pins    |    <- pins NW              |
+    | lane1 (MX)                 | proj    | lane3 (R180)               |
+    +----------------------------+---------+----------------------------+
+                  net_out (south)
+
+The lanes sit west and east of a full-height gate column, so each lane is one channel
+away from the gate. A lane's pins are clustered at one corner and its copies are
+mirrored, so all four clusters and the clock pins meet at the die centre beside the
+gate's logic band. Inside a lane the four weight SRAMs stand in a row along the side away
+from the pins, in pairs facing each other across a tree column (i MY, tree A, f R0, z MY,
+tree B, o R0). The hidden buffer, the FP32 stage and the scale SRAM lie in a strip along
+the pin side. The gate partition keeps its state SRAMs at the north end and its
+projection SRAMs at the south end, pins facing inward, and its logic and pins in the
+middle band and in the gap between the state SRAMs. The top's own logic lies in channels
+of at most 12 um: ingress at the west end of the west mid channel, the decoder,
+sequencer and loop stages by the centre, egress at the east end, bus stage 1 along the
+north edge and stage 2 along the south edge, each bus bit re-buffered in a mid channel
+and routed on M7 over the lanes.
+
+Utilization is standard-cell area over core area less macro area, 52% at the floorplan.
+
+.. list-table:: Sizes at 52% (from the estimates; the outline is recomputed from synthesis)
+   :header-rows: 1
+
+   * - Level
+     - Cells (estimate)
+     - Cell area (um2)
+     - Macro area (um2)
+     - Core area (um2)
+     - Shape (um)
+   * - lane
+     - 21,000
+     - about 2,600
+     - 5,979
+     - 5,979 + 2,600 / 0.52 = 10,979
+     - about 103 x 107
+   * - gate
+     - 22,000
+     - about 2,700
+     - 6,340
+     - 6,340 + 2,700 / 0.52 = 11,532
+     - about 52 x 222
+   * - top
+     - 11,000
+     - about 1,300
+     - 0
+     - channels
+     -
+   * - die
+     - 117,000
+     -
+     - 30,256
+     - about 65,500
+     - about 286 x 229 (1.25 : 1)
+
+The gate's middle band alone is only about 52 x 54 um, so the update logic must also fill
+the gap between the two state SRAMs. The die is two lane widths, the gate column and two
+channels wide, and two lane heights and a channel high.
+
+Partitions route on M1 to M5, with their pins on M4 (east and west edges) and M5 (north
+and south). The top routes on M6 and M7 over them. Partition grids run M1 and M2 rails
+and M5 straps, which are the block's supply pins and reach the SRAMs' M4 pins. The top
+adds an M6 and M7 mesh with M7 supply pins. The 3% static IR limit is shared as 1.5% in
+each partition and 1.5% in the top, since their drops add. For IR each 256x128 SRAM draws
+3.0 mW and every other SRAM 1.5 mW, and at the top each partition draws the power of its
+own sign-off run.
+
+Timing budgets
+--------------
+
+.. list-table:: Top ports (core_clk 1176 ps, net_clk 1000 ps)
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Input delay (ps)
+     - Output delay (ps)
+   * - ``ingress_*``
+     - west
+     - 420
+     - 440
+   * - ``egress_*``
+     - east
+     - 450
+     - 470
+   * - ``net_in_*``
+     - north
+     - 450
+     -
+   * - ``net_out_*``
+     - south
+     -
+     - 500
+   * - ``scan_*`` (shift)
+     - west
+     - 5000
+     - 5000
+
+Every budget counts from the mean clock arrival at the registers and has a minimum of 0.
+Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 5 fF. Setup uncertainty is
+35 ps on ``core_clk`` and 30 ps on ``net_clk``, hold uncertainty 5 ps. On-chip variation
+is 5% early and late on cells and nets, and 10% on the SRAMs, which have only a typical
+view. Every partition port is registered on both sides, so a partition's port budget is
+one register's clock-to-output or setup plus the top's wire, and the partitions' SDC
+derive their budgets in comments from that.
+
+Verification
+------------
+
+The reference model and this specification come before the RTL. The self-checking
+top-level testbench is written from them, independently of the RTL, and includes a
+sustained two-stream workload that measures the throughput and gives the activity for
+power. Each finding of the design review that a bench can show is a test in it (see
+"Design review").

@@ -335,9 +335,14 @@ module lstm_gate
   logic h_valid;
   logic [1:0] h_lane;
   logic [5:0] h_row;
-  logic h_stream;
   logic h_slot;
   logic [31:0] h_value;
+  logic sums_valid;
+  logic [1:0] sums_head;
+  logic sums_slot;
+  logic sums_stream;
+  logic [31:0] sum;
+  logic [31:0] sum_squares;
   logic update_busy;
 
   assign pre_valid = {pre3_valid, pre2_valid, pre1_valid, pre0_valid};
@@ -372,9 +377,14 @@ module lstm_gate
     .h_valid(h_valid),
     .h_lane(h_lane),
     .h_row(h_row),
-    .h_stream(h_stream),
     .h_slot(h_slot),
     .h_value(h_value),
+    .sums_valid(sums_valid),
+    .sums_head(sums_head),
+    .sums_slot(sums_slot),
+    .sums_stream(sums_stream),
+    .sum(sum),
+    .sum_squares(sum_squares),
     .busy(update_busy)
   );
 
@@ -402,9 +412,14 @@ module lstm_gate
     .h_valid(h_valid),
     .h_lane(h_lane),
     .h_row(h_row),
-    .h_stream(h_stream),
     .h_slot(h_slot),
     .h_value(h_value),
+    .sums_valid(sums_valid),
+    .sums_head(sums_head),
+    .sums_slot(sums_slot),
+    .sums_stream(sums_stream),
+    .sum(sum),
+    .sum_squares(sum_squares),
     .norm_eps(norm_eps),
     .buffer_write_valid(buffer_write_valid),
     .buffer_write_slot(buffer_write_slot),

@@ -1,7 +1,8 @@
 // Normalized output of the gate partition
-// Once all four heads of a step have their statistics, we read its normalization buffer in channel order,
-// two words a beat, and send y = bf16((h - mean) * q) as 64 beats of four channels. The arithmetic cannot
-// stall, so a read is only started while the output queue has room for its beat, counting beats in flight.
+// Once all four heads of a step have their statistics, we read its normalization buffer in channel order and
+// send y = bf16((h - mean) * q) as 64 beats of four channels, one channel a cycle through one adder and one
+// multiplier. The arithmetic cannot stall, so a beat is only started while the output queue has room for it,
+// counting the beats still in flight.
 module lstm_gate_drain
   import lstm_pkg::*;
 (
@@ -29,22 +30,22 @@ module lstm_gate_drain
   output logic busy
 );
 
-  localparam int QUEUE_DEPTH = 4;
-  localparam int TAG_WIDTH = 6;
+  localparam int QUEUE_DEPTH = 3;
+  localparam int TAG_WIDTH = 7;
 
   typedef struct packed {
-    logic odd;
+    logic [1:0] position;
     logic [1:0] head;
     logic last;
     logic stream;
     logic slot;
   } drain_tag_t;
 
-  // Slots with statistics ready
+  // Slots whose statistics are ready
   logic [1:0] slot_ready;
   logic [1:0] slot_stream;
   logic drain_slot;
-  logic [6:0] address;
+  logic [7:0] channel;
   logic [2:0] credits;
   logic [2:0] credits_next;
   logic issue;
@@ -69,19 +70,19 @@ module lstm_gate_drain
     );
   end
 
-  // Read order and credits
-  assign issue = slot_ready[drain_slot] & (address[0] | (int'(credits) < QUEUE_DEPTH));
-  assign issue_beat = issue & ~address[0];
-  assign last_issue = issue & (&address);
+  // Channel order and credits, a beat being four channels
+  assign issue = slot_ready[drain_slot] & ((channel[1:0] != 2'd0) | (int'(credits) < QUEUE_DEPTH));
+  assign issue_beat = issue & (channel[1:0] == 2'd0);
+  assign last_issue = issue & (&channel);
   assign credits_next = credits + 3'(issue_beat) - 3'(pop);
 
-  lstm_gate_register #(.WIDTH(7)) u_address (
+  lstm_gate_register #(.WIDTH(8)) u_channel (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
     .load(issue),
-    .d(address + 1'b1),
-    .q(address)
+    .d(channel + 1'b1),
+    .q(channel)
   );
 
   lstm_gate_register #(.WIDTH(1)) u_drain_slot (
@@ -102,11 +103,12 @@ module lstm_gate_drain
     .q(credits)
   );
 
-  assign read_valid = issue;
+  // A word holds two channels, so it is read with the even one
+  assign read_valid = issue & ~channel[0];
   assign read_slot = drain_slot;
-  assign read_address = address;
+  assign read_address = channel[7:1];
 
-  // Pipeline: buffer word at +2, difference at +4, product at +6, BF16 pair at +7
+  // Pipeline: word at + 2, difference at + 4, product at + 6, BF16 at + 7
   logic [7:1] valid;
   drain_tag_t tag;
   logic [7:1][TAG_WIDTH-1:0] tag_line;
@@ -115,7 +117,7 @@ module lstm_gate_drain
   drain_tag_t tag4;
   drain_tag_t tag7;
 
-  assign tag = {address[0], address[6:5], &address, slot_stream[drain_slot], drain_slot};
+  assign tag = {channel[1:0], channel[7:6], &channel, slot_stream[drain_slot], drain_slot};
 
   always_ff @(posedge clk) begin
     valid <= rst ? '0 : {valid[6:1], issue};
@@ -141,101 +143,66 @@ module lstm_gate_drain
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .load(valid[1]),
+    .load(valid[1] & ~tag1.position[0]),
     .d(buffer_read_data[tag1.slot]),
     .q(word)
   );
 
   // h - mean
   logic [31:0] mean_selected;
-  logic [31:0] difference_low;
-  logic [31:0] difference_high;
+  logic [31:0] difference;
 
   assign mean_selected = mean[tag2.slot][tag2.head];
 
-  lstm_fp32_add u_sub_low (
+  lstm_fp32_add u_sub (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
     .in_valid(valid[2]),
-    .a(word[31:0]),
+    .a(tag2.position[0] ? word[63:32] : word[31:0]),
     .b({~mean_selected[31], mean_selected[30:0]}),
-    .result(difference_low)
+    .result(difference)
   );
 
-  lstm_fp32_add u_sub_high (
-    .clk(clk),
-    .rst(rst),
-    .scan_en(scan_en),
-    .in_valid(valid[2]),
-    .a(word[63:32]),
-    .b({~mean_selected[31], mean_selected[30:0]}),
-    .result(difference_high)
-  );
+  // Times q, then BF16
+  logic [31:0] product;
+  logic [15:0] channel_bf16;
 
-  // Times q
-  logic [31:0] scale_selected;
-  logic [31:0] product_low;
-  logic [31:0] product_high;
-
-  assign scale_selected = scale[tag4.slot][tag4.head];
-
-  lstm_fp32_mul u_mul_low (
+  lstm_fp32_mul u_mul (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
     .in_valid(valid[4]),
-    .a(difference_low),
-    .b(scale_selected),
-    .result(product_low)
+    .a(difference),
+    .b(scale[tag4.slot][tag4.head]),
+    .result(product)
   );
 
-  lstm_fp32_mul u_mul_high (
+  lstm_fp32_to_bf16 u_to_bf16 (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .in_valid(valid[4]),
-    .a(difference_high),
-    .b(scale_selected),
-    .result(product_high)
+    .in_valid(valid[6]),
+    .x(product),
+    .result(channel_bf16)
   );
 
-  // BF16 pair
-  logic [15:0] bf16_low;
-  logic [15:0] bf16_high;
-  logic [31:0] beat_low;
+  // Beat assembly, channel 4k + j in bits [16j+15:16j]
+  logic [47:0] beat_low;
   logic push;
   logic [65:0] push_entry;
 
-  lstm_fp32_to_bf16 u_bf16_low (
+  lstm_gate_register #(.WIDTH(48)) u_beat_low (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .in_valid(valid[6]),
-    .x(product_low),
-    .result(bf16_low)
-  );
-
-  lstm_fp32_to_bf16 u_bf16_high (
-    .clk(clk),
-    .rst(rst),
-    .scan_en(scan_en),
-    .in_valid(valid[6]),
-    .x(product_high),
-    .result(bf16_high)
-  );
-
-  lstm_gate_register #(.WIDTH(32)) u_beat_low (
-    .clk(clk),
-    .rst(rst),
-    .scan_en(scan_en),
-    .load(valid[7] & ~tag7.odd),
-    .d({bf16_high, bf16_low}),
+    .load(valid[7] & (tag7.position != 2'd3)),
+    .d({channel_bf16, beat_low[47:16]}),
     .q(beat_low)
   );
 
-  assign push = valid[7] & tag7.odd;
-  assign push_entry = {tag7.last, tag7.stream, bf16_high, bf16_low, beat_low};
+  assign push = valid[7] & (tag7.position == 2'd3);
+  assign push_entry = {tag7.last, tag7.stream, channel_bf16, beat_low};
 
   // Output queue; entry 0 drives the ports
   logic [QUEUE_DEPTH-1:0] entry_valid;

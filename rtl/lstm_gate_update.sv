@@ -2,7 +2,10 @@
 // The state and projection words of a row are read four cycles before its pre-activations arrive, so the
 // forget pre-add add(p_f, m_prev) is ready when the row is. The row then runs the serial chain of stabilizer,
 // exponential, state update, reciprocal and the two products, and leaves as an INT8 hidden value for its lane
-// GATE_DELAY cycles after it arrived. c, n and m are written back 13 cycles after arrival, an odd cycle.
+// GATE_DELAY cycles after it arrived. The same pipeline also sums h and h * h per head for the normalization.
+//
+// Rows arrive on even cycles only, so every adder and multiplier serves one operation on even cycles and
+// another on odd cycles. Operations off the critical path were moved by a cycle to pair them up this way.
 module lstm_gate_update
   import lstm_pkg::*;
 (
@@ -37,9 +40,15 @@ module lstm_gate_update
   output logic h_valid,
   output logic [1:0] h_lane,
   output logic [5:0] h_row,
-  output logic h_stream,
   output logic h_slot,
   output logic [31:0] h_value,
+
+  output logic sums_valid,
+  output logic [1:0] sums_head,
+  output logic sums_slot,
+  output logic sums_stream,
+  output logic [31:0] sum,
+  output logic [31:0] sum_squares,
 
   output logic busy
 );
@@ -47,6 +56,7 @@ module lstm_gate_update
   localparam logic [31:0] FP32_ONE = 32'h3F80_0000;
   localparam logic [31:0] FP32_NEG_INF = 32'hFF80_0000;
   localparam int TAG_WIDTH = 11;
+  localparam int LAST_STAGE = 25;
 
   typedef struct packed {
     logic [1:0] lane;
@@ -58,15 +68,40 @@ module lstm_gate_update
 
   // Valids: ahead_valid[k] is k cycles before arrival, valid[x] is x cycles after
   logic [2:0] ahead_valid;
-  logic [21:1] valid;
+  logic [LAST_STAGE:1] valid;
   logic pre_any;
 
   assign pre_any = |pre_valid;
 
   always_ff @(posedge clk) begin
     ahead_valid <= rst ? '0 : {read_valid, ahead_valid[2:1]};
-    valid <= rst ? '0 : {valid[20:1], ahead_valid[0] & pre_any};
+    valid <= rst ? '0 : {valid[LAST_STAGE-1:1], ahead_valid[0] & pre_any};
   end
+
+  // Shared units
+  logic [31:0] add_a_x;
+  logic [31:0] add_a_y;
+  logic [31:0] add_a_result;
+  logic [31:0] add_b_x;
+  logic [31:0] add_b_y;
+  logic [31:0] add_b_result;
+  logic [31:0] add_c_x;
+  logic [31:0] add_c_y;
+  logic [31:0] add_c_result;
+  logic [31:0] add_d_y;
+  logic [31:0] add_d_result;
+  logic [31:0] add_e_x;
+  logic [31:0] add_e_y;
+  logic [31:0] add_e_result;
+  logic [31:0] mul_a_x;
+  logic [31:0] mul_a_y;
+  logic [31:0] mul_a_result;
+  logic [31:0] mul_b_x;
+  logic [31:0] mul_b_y;
+  logic [31:0] mul_b_result;
+  logic [31:0] mul_c_x;
+  logic [31:0] mul_c_y;
+  logic [31:0] mul_c_result;
 
   // Read words, two cycles before arrival
   row_tag_t read_tag;
@@ -87,19 +122,6 @@ module lstm_gate_update
     .q({tag_ahead, memory_prev, projection})
   );
 
-  // Forget pre-add
-  logic [31:0] forget_memory;
-
-  lstm_fp32_add u_add_forget_memory (
-    .clk(clk),
-    .rst(rst),
-    .scan_en(scan_en),
-    .in_valid(ahead_valid[2]),
-    .a({projection[31:16], 16'b0}),
-    .b(memory_prev),
-    .result(forget_memory)
-  );
-
   logic [2:1][TAG_WIDTH+47:0] ahead_line;
 
   lstm_gate_delay #(.WIDTH(TAG_WIDTH + 48), .DEPTH(2)) u_ahead_line (
@@ -111,8 +133,9 @@ module lstm_gate_update
     .q(ahead_line)
   );
 
-  // Previous c and n wait until the products at arrival + 8
+  // Previous n waits until arrival + 8, c until + 9
   logic [11:1][63:0] cell_normalizer_line;
+  logic [31:0] cell_prev;
 
   lstm_gate_delay #(.WIDTH(64), .DEPTH(11)) u_cell_normalizer_line (
     .clk(clk),
@@ -121,6 +144,15 @@ module lstm_gate_update
     .load({valid[7:1], ahead_valid[0], ahead_valid[1], ahead_valid[2], read_valid}),
     .d(cell_normalizer_read),
     .q(cell_normalizer_line)
+  );
+
+  lstm_gate_register #(.WIDTH(32)) u_cell_prev (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .load(valid[8]),
+    .d(cell_normalizer_line[11][31:0]),
+    .q(cell_prev)
   );
 
   // Arrival register
@@ -136,7 +168,7 @@ module lstm_gate_update
   logic [15:0] projection_input;
   logic [15:0] projection_cell;
   logic [15:0] projection_output;
-  logic [31:0] forget_memory_q;
+  logic [31:0] forget_memory;
 
   always_comb begin
     pre_selected = '0;
@@ -167,93 +199,100 @@ module lstm_gate_update
     .rst(rst),
     .scan_en(scan_en),
     .load(ahead_valid[0]),
-    .d({ahead_line[2], forget_memory}),
-    .q({tag_arrival, projection_output, projection_cell, projection_input, forget_memory_q})
+    .d({ahead_line[2], add_a_result}),
+    .q({tag_arrival, projection_output, projection_cell, projection_input, forget_memory})
   );
 
-  // Row tag, arrival + 1 to + 21
-  logic [21:2][TAG_WIDTH-1:0] tag_line;
+  // Row tag, arrival + 2 to + 25
+  logic [LAST_STAGE:2][TAG_WIDTH-1:0] tag_line;
   row_tag_t tag3;
-  row_tag_t tag12;
+  row_tag_t tag13;
   row_tag_t tag20;
   row_tag_t tag21;
+  row_tag_t tag22;
+  row_tag_t tag23;
+  row_tag_t tag25;
 
-  lstm_gate_delay #(.WIDTH(TAG_WIDTH), .DEPTH(20)) u_tag_line (
+  lstm_gate_delay #(.WIDTH(TAG_WIDTH), .DEPTH(LAST_STAGE - 1)) u_tag_line (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .load(valid[20:1]),
+    .load(valid[LAST_STAGE-1:1]),
     .d(tag_arrival),
     .q(tag_line)
   );
 
   assign tag3 = tag_line[3];
-  assign tag12 = tag_line[12];
+  assign tag13 = tag_line[13];
   assign tag20 = tag_line[20];
   assign tag21 = tag_line[21];
+  assign tag22 = tag_line[22];
+  assign tag23 = tag_line[23];
+  assign tag25 = tag_line[25];
 
-  // Projection adds, arrival + 1
-  logic [31:0] input_sum;
-  logic [31:0] forget_sum;
-  logic [31:0] cell_sum;
-  logic [31:0] output_sum;
+  // Cell and output gate sums wait one cycle for a free adder
+  logic [31:0] pre_cell;
+  logic [31:0] pre_output;
+  logic [15:0] projection_cell_late;
+  logic [15:0] projection_output_late;
 
-  lstm_fp32_add u_add_input (
+  lstm_gate_register #(.WIDTH(96)) u_late_operands (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .in_valid(valid[1]),
-    .a(pre_word[31:0]),
-    .b({projection_input, 16'b0}),
-    .result(input_sum)
+    .load(valid[1]),
+    .d({pre_word[127:64], projection_output, projection_cell}),
+    .q({pre_output, pre_cell, projection_output_late, projection_cell_late})
   );
 
-  lstm_fp32_add u_add_forget (
+  // Adder A: forget pre-add at arrival - 2, input sum at + 1
+  assign add_a_x = valid[1] ? pre_word[31:0] : {projection[31:16], 16'b0};
+  assign add_a_y = valid[1] ? {projection_input, 16'b0} : memory_prev;
+
+  lstm_fp32_add u_add_a (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .in_valid(valid[1]),
-    .a(pre_word[63:32]),
-    .b(forget_memory_q),
-    .result(forget_sum)
+    .in_valid(ahead_valid[2] | valid[1]),
+    .a(add_a_x),
+    .b(add_a_y),
+    .result(add_a_result)
   );
 
-  lstm_fp32_add u_add_cell (
+  // Adder B: forget sum at + 1, cell input sum at + 2
+  assign add_b_x = valid[1] ? pre_word[63:32] : pre_cell;
+  assign add_b_y = valid[1] ? forget_memory : {projection_cell_late, 16'b0};
+
+  lstm_fp32_add u_add_b (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .in_valid(valid[1]),
-    .a(pre_word[95:64]),
-    .b({projection_cell, 16'b0}),
-    .result(cell_sum)
+    .in_valid(valid[1] | valid[2]),
+    .a(add_b_x),
+    .b(add_b_y),
+    .result(add_b_result)
   );
 
-  lstm_fp32_add u_add_output (
-    .clk(clk),
-    .rst(rst),
-    .scan_en(scan_en),
-    .in_valid(valid[1]),
-    .a(pre_word[127:96]),
-    .b({projection_output, 16'b0}),
-    .result(output_sum)
-  );
-
-  // Stabilizer difference, arrival + 3
+  // Adder C: output gate sum at + 2, stabilizer difference a - i at + 3
   logic [31:0] stabilizer_a;
-  logic [31:0] difference;
-  logic [5:4][63:0] stabilizer_line;
+  logic [31:0] input_sum;
 
-  assign stabilizer_a = tag3.first ? FP32_NEG_INF : forget_sum;
+  assign input_sum = add_a_result;
+  assign stabilizer_a = tag3.first ? FP32_NEG_INF : add_b_result;
+  assign add_c_x = valid[3] ? stabilizer_a : pre_output;
+  assign add_c_y = valid[3] ? {~input_sum[31], input_sum[30:0]} : {projection_output_late, 16'b0};
 
-  lstm_fp32_add u_sub_stabilizer (
+  lstm_fp32_add u_add_c (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .in_valid(valid[3]),
-    .a(stabilizer_a),
-    .b({~input_sum[31], input_sum[30:0]}),
-    .result(difference)
+    .in_valid(valid[2] | valid[3]),
+    .a(add_c_x),
+    .b(add_c_y),
+    .result(add_c_result)
   );
+
+  logic [5:4][63:0] stabilizer_line;
 
   lstm_gate_delay #(.WIDTH(64), .DEPTH(2)) u_stabilizer_line (
     .clk(clk),
@@ -264,7 +303,7 @@ module lstm_gate_update
     .q(stabilizer_line)
   );
 
-  // Cell input and output gate beside the stabilizer
+  // Cell input and output gate, + 4 to + 8
   logic [31:0] cell_input;
   logic [31:0] output_gate;
 
@@ -272,8 +311,8 @@ module lstm_gate_update
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .in_valid(valid[3]),
-    .x(cell_sum),
+    .in_valid(valid[4]),
+    .x(add_b_result),
     .result(cell_input)
   );
 
@@ -281,19 +320,21 @@ module lstm_gate_update
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .in_valid(valid[3]),
-    .x(output_sum),
+    .in_valid(valid[4]),
+    .x(add_c_result),
     .result(output_gate)
   );
 
-  // Maximum and exponential, arrival + 5
+  // Maximum and exponential, + 5 to + 8
+  logic [31:0] difference;
   logic difference_nan;
   logic forget_max;
   logic [31:0] memory_new;
   logic [31:0] exponential;
   logic [8:6] forget_max_line;
-  logic [12:6][31:0] memory_line;
+  logic [13:6][31:0] memory_line;
 
+  assign difference = add_c_result;
   assign difference_nan = (&difference[30:23]) & (|difference[22:0]);
   assign forget_max = ~difference_nan & ~difference[31];
   assign memory_new = forget_max ? stabilizer_line[5][63:32] : stabilizer_line[5][31:0];
@@ -316,76 +357,33 @@ module lstm_gate_update
     .q(forget_max_line)
   );
 
-  lstm_gate_delay #(.WIDTH(32), .DEPTH(7)) u_memory_line (
+  lstm_gate_delay #(.WIDTH(32), .DEPTH(8)) u_memory_line (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .load(valid[11:5]),
+    .load(valid[12:5]),
     .d(memory_new),
     .q(memory_line)
   );
 
-  // Gate values wait for the state products
-  logic [8:8][31:0] cell_input_line;
-  logic [16:8][31:0] output_gate_line;
-
-  lstm_gate_delay #(.WIDTH(32), .DEPTH(1)) u_cell_input_line (
-    .clk(clk),
-    .rst(rst),
-    .scan_en(scan_en),
-    .load(valid[7]),
-    .d(cell_input),
-    .q(cell_input_line)
-  );
-
-  lstm_gate_delay #(.WIDTH(32), .DEPTH(9)) u_output_gate_line (
-    .clk(clk),
-    .rst(rst),
-    .scan_en(scan_en),
-    .load(valid[15:7]),
-    .d(output_gate),
-    .q(output_gate_line)
-  );
-
-  // State products, arrival + 8
+  // Gate factors at + 8: f' = 1, i' = e when a wins, else i' = 1, f' = e
   logic [31:0] forget_factor;
   logic [31:0] input_factor;
-  logic [31:0] forget_normalizer;
-  logic [31:0] forget_cell;
-  logic [31:0] input_cell;
+  logic [31:0] forget_factor_late;
   logic [10:9][31:0] input_factor_line;
+  logic [31:0] cell_input_late;
+  logic [16:9][31:0] output_gate_line;
 
   assign forget_factor = forget_max_line[8] ? FP32_ONE : exponential;
   assign input_factor = forget_max_line[8] ? exponential : FP32_ONE;
 
-  lstm_fp32_mul u_mul_forget_normalizer (
+  lstm_gate_register #(.WIDTH(64)) u_factors_late (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .in_valid(valid[8]),
-    .a(forget_factor),
-    .b(cell_normalizer_line[11][63:32]),
-    .result(forget_normalizer)
-  );
-
-  lstm_fp32_mul u_mul_forget_cell (
-    .clk(clk),
-    .rst(rst),
-    .scan_en(scan_en),
-    .in_valid(valid[8]),
-    .a(forget_factor),
-    .b(cell_normalizer_line[11][31:0]),
-    .result(forget_cell)
-  );
-
-  lstm_fp32_mul u_mul_input_cell (
-    .clk(clk),
-    .rst(rst),
-    .scan_en(scan_en),
-    .in_valid(valid[8]),
-    .a(input_factor),
-    .b(cell_input_line[8]),
-    .result(input_cell)
+    .load(valid[8]),
+    .d({forget_factor, cell_input}),
+    .q({forget_factor_late, cell_input_late})
   );
 
   lstm_gate_delay #(.WIDTH(32), .DEPTH(2)) u_input_factor_line (
@@ -397,92 +395,125 @@ module lstm_gate_update
     .q(input_factor_line)
   );
 
-  // State sums, arrival + 10
-  logic [31:0] normalizer;
-  logic [31:0] cell_state;
-
-  lstm_fp32_add u_add_normalizer (
+  lstm_gate_delay #(.WIDTH(32), .DEPTH(8)) u_output_gate_line (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .in_valid(valid[10]),
-    .a(forget_normalizer),
-    .b(input_factor_line[10]),
-    .result(normalizer)
+    .load(valid[15:8]),
+    .d(output_gate),
+    .q(output_gate_line)
   );
 
-  lstm_fp32_add u_add_cell_state (
+  // Multiplier A: f' * n_prev at + 8, f' * c_prev at + 9
+  assign mul_a_x = valid[8] ? forget_factor : forget_factor_late;
+  assign mul_a_y = valid[8] ? cell_normalizer_line[11][63:32] : cell_prev;
+
+  lstm_fp32_mul u_mul_a (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .in_valid(valid[10]),
-    .a(forget_cell),
-    .b(input_cell),
-    .result(cell_state)
+    .in_valid(valid[8] | valid[9]),
+    .a(mul_a_x),
+    .b(mul_a_y),
+    .result(mul_a_result)
   );
 
-  // State write-back, loaded at arrival + 12 and written on the next, odd, cycle
-  lstm_gate_register #(.WIDTH(1 + 8 + 96)) u_state_write (
-    .clk(clk),
-    .rst(rst),
-    .scan_en(scan_en),
-    .load(valid[12]),
-    .d({tag12.lane[1], tag12.stream, tag12.lane[0], tag12.row, memory_line[12], normalizer, cell_state}),
-    .q({write_bank, write_address, write_data})
-  );
-
-  assign write_valid = valid[13];
-
-  // Reciprocal, arrival + 12
+  // Multiplier B: i' * z at + 9, o * recip(n) at + 16
   logic [31:0] reciprocal;
-  logic [18:13][31:0] cell_line;
+
+  assign mul_b_x = valid[9] ? input_factor_line[9] : output_gate_line[16];
+  assign mul_b_y = valid[9] ? cell_input_late : reciprocal;
+
+  lstm_fp32_mul u_mul_b (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .in_valid(valid[9] | valid[16]),
+    .a(mul_b_x),
+    .b(mul_b_y),
+    .result(mul_b_result)
+  );
+
+  // Adder D: n at + 10, c at + 11
+  assign add_d_y = valid[10] ? input_factor_line[10] : mul_b_result;
+
+  lstm_fp32_add u_add_d (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .in_valid(valid[10] | valid[11]),
+    .a(mul_a_result),
+    .b(add_d_y),
+    .result(add_d_result)
+  );
+
+  // Reciprocal of n, + 12 to + 16
+  logic [31:0] normalizer;
+  logic [18:14][31:0] cell_line;
 
   lstm_fp32_recip u_recip (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
     .in_valid(valid[12]),
-    .x(normalizer),
+    .x(add_d_result),
     .result(reciprocal)
   );
 
-  lstm_gate_delay #(.WIDTH(32), .DEPTH(6)) u_cell_line (
+  lstm_gate_register #(.WIDTH(32)) u_normalizer (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .load(valid[17:12]),
-    .d(cell_state),
+    .load(valid[12]),
+    .d(add_d_result),
+    .q(normalizer)
+  );
+
+  lstm_gate_delay #(.WIDTH(32), .DEPTH(5)) u_cell_line (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .load(valid[17:13]),
+    .d(add_d_result),
     .q(cell_line)
   );
 
-  // Hidden value h = c * (o * recip(n))
-  logic [31:0] output_ratio;
-  logic [31:0] hidden;
+  // State write-back at + 13, an odd cycle, straight from the adder's output register
+  assign write_valid = valid[13];
+  assign write_bank = tag13.lane[1];
+  assign write_address = {tag13.stream, tag13.lane[0], tag13.row};
+  assign write_data = {memory_line[13], normalizer, add_d_result};
 
-  lstm_fp32_mul u_mul_output_ratio (
+  // Multiplier C: h = c * (o * recip(n)) at + 18, h * h at + 21
+  logic [31:0] hidden;
+  logic [31:0] hidden_late;
+
+  assign hidden = mul_c_result;
+  assign mul_c_x = valid[18] ? cell_line[18] : hidden_late;
+  assign mul_c_y = valid[18] ? mul_b_result : hidden_late;
+
+  lstm_fp32_mul u_mul_c (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .in_valid(valid[16]),
-    .a(output_gate_line[16]),
-    .b(reciprocal),
-    .result(output_ratio)
+    .in_valid(valid[18] | valid[21]),
+    .a(mul_c_x),
+    .b(mul_c_y),
+    .result(mul_c_result)
   );
 
-  lstm_fp32_mul u_mul_hidden (
+  lstm_gate_register #(.WIDTH(32)) u_hidden_late (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .in_valid(valid[18]),
-    .a(cell_line[18]),
-    .b(output_ratio),
-    .result(hidden)
+    .load(valid[20]),
+    .d(hidden),
+    .q(hidden_late)
   );
 
   assign h_valid = valid[20];
   assign h_lane = tag20.lane;
   assign h_row = tag20.row;
-  assign h_stream = tag20.stream;
   assign h_slot = tag20.slot;
   assign h_value = hidden;
 
@@ -517,9 +548,55 @@ module lstm_gate_update
     );
   end
 
+  // Adder E: S1 + h at + 20, S2 + h * h at + 23, in row order per head
+  logic [HEADS-1:0][31:0] head_sum;
+  logic [HEADS-1:0][31:0] head_sum_squares;
+
+  assign add_e_x = valid[20] ? ((tag20.row == 6'd0) ? 32'b0 : head_sum[tag20.lane])
+                             : ((tag23.row == 6'd0) ? 32'b0 : head_sum_squares[tag23.lane]);
+  assign add_e_y = valid[20] ? hidden : mul_c_result;
+
+  lstm_fp32_add u_add_e (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .in_valid(valid[20] | valid[23]),
+    .a(add_e_x),
+    .b(add_e_y),
+    .result(add_e_result)
+  );
+
+  for (genvar k = 0; k < HEADS; k++) begin : g_sums
+    lstm_gate_register #(.WIDTH(32)) u_sum (
+      .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .load(valid[22] & (tag22.lane == 2'(k))),
+      .d(add_e_result),
+      .q(head_sum[k])
+    );
+
+    lstm_gate_register #(.WIDTH(32)) u_sum_squares (
+      .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .load(valid[25] & (tag25.lane == 2'(k))),
+      .d(add_e_result),
+      .q(head_sum_squares[k])
+    );
+  end
+
+  // Final sums of a head after its row 63
+  assign sums_valid = valid[25] & (tag25.row == 6'(ROWS - 1));
+  assign sums_head = tag25.lane;
+  assign sums_slot = tag25.slot;
+  assign sums_stream = tag25.stream;
+  assign sum = head_sum[tag25.lane];
+  assign sum_squares = add_e_result;
+
   assign busy = (|ahead_valid) | (|valid);
 
-  // Each row must arrive from the lane whose state was read for it
+  // Each row must arrive from the lane whose state was read for it, and on the read's schedule
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert ($onehot0(pre_valid));

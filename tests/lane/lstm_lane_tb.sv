@@ -14,14 +14,16 @@ module lstm_lane_tb;
   localparam int RETURN_DELAY = lstm_pkg::TOP_FORWARD_DELAY + lstm_pkg::GATE_DELAY + lstm_pkg::TOP_RETURN_DELAY;
   localparam int LOOP_LIMIT = 40;
   localparam int LATE = LOOP_LIMIT + 1 - (lstm_pkg::LANE_PRE_DELAY + RETURN_DELAY + 2);
-  localparam int STEPS = 5;
+  localparam int STEPS = 6;
 
   // Steps as the case generator models them: stream 0 restarts as early as allowed, then the
-  // two streams alternate back to back
-  localparam int STEP_STREAM [STEPS] = '{0, 0, 1, 0, 1};
-  localparam bit STEP_FIRST [STEPS] = '{1, 0, 1, 0, 0};
+  // two streams alternate back to back. Before the last step the engine is stopped and row 0's
+  // weights of gate i and its scales are loaded anew.
+  localparam int STEP_STREAM [STEPS] = '{0, 0, 1, 0, 1, 0};
+  localparam bit STEP_FIRST [STEPS] = '{1, 0, 1, 0, 0, 0};
   localparam int STEP_OFFSET [STEPS] = '{0, RESTART, RESTART + STEP_LENGTH, RESTART + 2 * STEP_LENGTH,
-                                         RESTART + 3 * STEP_LENGTH};
+                                         RESTART + 3 * STEP_LENGTH, RESTART + 4 * STEP_LENGTH + 80};
+  localparam int RELOAD_OFFSET = RESTART + 4 * STEP_LENGTH + 40;
 
   logic core_clk = 1'b0;
   logic core_rst_n = 1'b0;
@@ -249,6 +251,18 @@ module lstm_lane_tb;
     end
     start = cycle;
     for (int step = 0; step < STEPS; step++) begin
+      if (step == STEPS - 1) begin
+        while (cycle < start + RELOAD_OFFSET) begin
+          @(negedge core_clk);
+        end
+        for (int address = 0; address < 4; address++) begin
+          weight_i[address] = ~weight_i[address];
+          cfg_access(1'b1, 0, address, weight_i[address]);
+        end
+        scales[0] = {scales[0][15:0], scales[0][63:16]};
+        cfg_access(1'b1, 4, 0, {64'h0, scales[0]});
+        cfg_idle();
+      end
       while (cycle < start + STEP_OFFSET[step] - (fault == "early" && step == 2 ? STEP_LENGTH - 2 : 0)) begin
         @(negedge core_clk);
         if (fault == "busy" && cycle == start + 100) begin

@@ -14,8 +14,9 @@ import lstm_numerics as numerics  # noqa: E402
 ROWS = 64
 GATES = "ifzo"
 
-# Steps in the order the testbench starts them: (stream, first step)
-STEPS = [(0, True), (0, False), (1, True), (0, False), (1, False)]
+# Steps in the order the testbench starts them: (stream, first step). The last one runs after
+# row 0's weights of gate i are complemented and its four scales rotated by one gate.
+STEPS = [(0, True), (0, False), (1, True), (0, False), (1, False), (0, False)]
 
 # A few special scales and biases: (row, gate, table, BF16 pattern)
 SPECIALS = [
@@ -84,7 +85,10 @@ def main():
     # Expected pre-activations, one line per row of every step, FP32 o, z, f, i from the left
     hidden = {0: [0] * ROWS, 1: [0] * ROWS}
     lines = []
-    for stream, first in STEPS:
+    for step, (stream, first) in enumerate(STEPS):
+        if step == len(STEPS) - 1:
+            weights[0][0] = [-value - 1 for value in weights[0][0]]
+            scales[0] = scales[0][1:] + scales[0][:1]
         vector = [0] * ROWS if first else hidden[stream]
         returned = []
         for row in range(ROWS):

@@ -122,9 +122,19 @@ def values_int(generator):
     return [(x, 0, numerics.int_to_fp32(x)) for x in cases]
 
 
+def every_exponent(generator):
+    """Both signs of every exponent with a zero, a full and a random fraction."""
+    cases = []
+    for exponent in range(256):
+        for fraction in (0, 0x7FFFFF, generator.getrandbits(23)):
+            for sign in (0, 1):
+                cases.append((sign << 31) | (exponent << 23) | fraction)
+    return cases
+
+
 def single(function, domain):
     def make(generator):
-        cases = list(SPECIALS)
+        cases = list(SPECIALS) + every_exponent(generator)
         for _ in range(RANDOM_COUNT):
             choice = generator.random()
             if choice < 0.6:
@@ -178,15 +188,19 @@ UNITS = {
 
 
 def main():
+    global RANDOM_COUNT
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases", "units"))
+    parser.add_argument("--random", type=int, default=RANDOM_COUNT, help="random operands per unit")
+    parser.add_argument("--seed", type=int, default=1000)
     parser.add_argument("units", nargs="*", default=sorted(UNITS))
     arguments = parser.parse_args()
+    RANDOM_COUNT = arguments.random
     os.makedirs(arguments.out, exist_ok=True)
     for index, name in enumerate(sorted(UNITS)):
         if name not in arguments.units:
             continue
-        generator = random.Random(1000 + index)
+        generator = random.Random(arguments.seed + index)
         vectors = UNITS[name](generator)
         path = os.path.join(arguments.out, name + ".hex")
         with open(path, "w") as handle:

@@ -274,20 +274,20 @@ LOG2E = _fixed(1 / Decimal(2).ln(), 31)
 EXP_TABLE = QuadraticTable(
     "exp",
     [(_pow2, Fraction(j, 32), Fraction(1, 32)) for j in range(32)],
-    fa=26, fb=26, fc=27, ub=22, us=17, sq=17, rounding=1 << 2)
+    fa=24, fb=24, fc=24, ub=18, us=12, sq=12, rounding=1)
 
 # recip: the table holds 2 / w on w in [1, 2)
 RECIP_TABLE = QuadraticTable(
     "recip",
     [(lambda w: 2 / _d(w), 1 + Fraction(j, 64), Fraction(1, 64)) for j in range(64)],
-    fa=26, fb=26, fc=27, ub=23, us=17, sq=17, rounding=1 << 2)
+    fa=24, fb=24, fc=24, ub=17, us=12, sq=12, rounding=1)
 
 # rsqrt: the table holds 2 / sqrt(w), entries 0-31 on w in [1, 2), 32-63 on w in [2, 4)
 RSQRT_TABLE = QuadraticTable(
     "rsqrt",
     [(lambda w: 2 / _d(w).sqrt(), 1 + Fraction(j, 32), Fraction(1, 32)) for j in range(32)]
     + [(lambda w: 2 / _d(w).sqrt(), 2 + Fraction(j, 16), Fraction(1, 16)) for j in range(32)],
-    fa=26, fb=26, fc=27, ub=23, us=17, sq=17, rounding=1 << 2)
+    fa=24, fb=24, fc=24, ub=18, us=12, sq=12, rounding=1)
 
 # tanh: binade E of |x| split into 2**J segments. With y(w) = tanh(w * 2**E) / 2**min(E, 0)
 # the table holds y(w) - w for E < 0, where y is close to w, and y(w) itself for E >= 0.
@@ -309,7 +309,7 @@ def _tanh_segments():
     return segments
 
 
-TANH_TABLE = QuadraticTable("tanh", _tanh_segments(), fa=27, fb=27, fc=28, ub=23, us=17, sq=17)
+TANH_TABLE = QuadraticTable("tanh", _tanh_segments(), fa=25, fb=25, fc=25, ub=18, us=12, sq=12)
 
 
 # Elementary functions
@@ -457,7 +457,8 @@ def sigmoid(x):
         total = _tanh_core(half_power, _fraction(x))
         scaled_bits = TANH_TABLE.g
     shift = scaled_bits - SIGMOID_FRACTION_BITS - min(half_power, 0)
-    magnitude = total >> shift
+    # The piece on [8, 16) overshoots 1 by up to 3e-8, which shows at 2**-30.
+    magnitude = min(total >> shift, 1 << SIGMOID_FRACTION_BITS)
     value = (1 << SIGMOID_FRACTION_BITS) + (-magnitude if sign else magnitude)
     if value == 0:
         return 0

@@ -14,6 +14,13 @@ module lstm_unit_tb;
   logic [31:0] add_result;
   logic [31:0] mul_result;
   logic [31:0] int_to_fp32_result;
+  logic [31:0] exp_result;
+  logic [31:0] tanh_result;
+  logic [31:0] sigmoid_result;
+  logic [31:0] recip_result;
+  logic [31:0] rsqrt_result;
+  logic [7:0] to_hq_result;
+  logic [15:0] to_bf16_result;
 
   lstm_fp32_add u_add (
     .clk(clk),
@@ -44,6 +51,69 @@ module lstm_unit_tb;
     .result(int_to_fp32_result)
   );
 
+  lstm_fp32_exp u_exp (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(1'b0),
+    .in_valid(in_valid),
+    .x(operand_a),
+    .result(exp_result)
+  );
+
+  lstm_fp32_tanh u_tanh (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(1'b0),
+    .in_valid(in_valid),
+    .x(operand_a),
+    .result(tanh_result)
+  );
+
+  lstm_fp32_sigmoid u_sigmoid (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(1'b0),
+    .in_valid(in_valid),
+    .x(operand_a),
+    .result(sigmoid_result)
+  );
+
+  lstm_fp32_recip u_recip (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(1'b0),
+    .in_valid(in_valid),
+    .x(operand_a),
+    .result(recip_result)
+  );
+
+  lstm_fp32_rsqrt u_rsqrt (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(1'b0),
+    .in_valid(in_valid),
+    .x(operand_a),
+    .result(rsqrt_result)
+  );
+
+  lstm_fp32_to_hq u_to_hq (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(1'b0),
+    .in_valid(in_valid),
+    .h(operand_a),
+    .result(to_hq_result)
+  );
+
+  lstm_fp32_to_bf16 u_to_bf16 (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(1'b0),
+    .in_valid(in_valid),
+    .x(operand_a),
+    .result(to_bf16_result)
+  );
+
   // Unit selection
   string unit;
   string path;
@@ -54,6 +124,13 @@ module lstm_unit_tb;
       "add": return add_result;
       "mul": return mul_result;
       "int_to_fp32": return int_to_fp32_result;
+      "exp": return exp_result;
+      "tanh": return tanh_result;
+      "sigmoid": return sigmoid_result;
+      "recip": return recip_result;
+      "rsqrt": return rsqrt_result;
+      "to_hq": return {24'd0, to_hq_result};
+      "to_bf16": return {16'd0, to_bf16_result};
       default: return 32'hxxxx_xxxx;
     endcase
   endfunction
@@ -63,6 +140,13 @@ module lstm_unit_tb;
       "add": return 2;
       "mul": return 2;
       "int_to_fp32": return 1;
+      "exp": return 3;
+      "tanh": return 4;
+      "sigmoid": return 4;
+      "recip": return 4;
+      "rsqrt": return 6;
+      "to_hq": return 1;
+      "to_bf16": return 1;
       default: return -1;
     endcase
   endfunction

@@ -156,7 +156,7 @@ module lstm_lane #(
   logic scale_load;
   logic scale_load_phase;
   logic bias_load;
-  logic bias_load_phase;
+  logic bias_phase;
   logic biased_valid;
   logic biased_phase;
   logic biased_stream;
@@ -196,7 +196,7 @@ module lstm_lane #(
     .scale_load(scale_load),
     .scale_load_phase(scale_load_phase),
     .bias_load(bias_load),
-    .bias_load_phase(bias_load_phase),
+    .bias_phase(bias_phase),
     .biased_valid(biased_valid),
     .biased_phase(biased_phase),
     .biased_stream(biased_stream),
@@ -332,7 +332,8 @@ module lstm_lane #(
       .scale(scale_word[32 * t + 16 * int'(scale_load_phase) +: 16]),
       .converted_valid(converted_valid),
       .bias_load(bias_load),
-      .bias(scale_word[32 * t + 16 * int'(bias_load_phase) +: 16]),
+      .biases(scale_word[32 * t +: 32]),
+      .bias_phase(bias_phase),
       .scaled_valid(scaled_valid),
       .result(result[t])
     );

@@ -13,7 +13,8 @@ module lstm_lane_affine (
   input  logic converted_valid,
 
   input  logic bias_load,
-  input  logic [15:0] bias,
+  input  logic [31:0] biases,
+  input  logic bias_phase,
   input  logic scaled_valid,
 
   output logic [31:0] result
@@ -22,7 +23,7 @@ module lstm_lane_affine (
   logic [31:0] converted;
   logic [31:0] scaled;
   logic [15:0] scale_q;
-  logic [15:0] bias_q;
+  logic [31:0] biases_q;
   logic scale_clk;
   logic bias_clk;
 
@@ -59,6 +60,7 @@ module lstm_lane_affine (
   );
 
   // Bias
+  // Both biases of the tree's gates are held for the whole row.
   lstm_clock_gate u_bias_gate (
     .clk(clk),
     .enable(rst | bias_load),
@@ -67,7 +69,7 @@ module lstm_lane_affine (
   );
 
   always_ff @(posedge bias_clk) begin
-    bias_q <= rst ? '0 : bias;
+    biases_q <= rst ? '0 : biases;
   end
 
   lstm_fp32_add u_bias (
@@ -76,7 +78,7 @@ module lstm_lane_affine (
     .scan_en(scan_en),
     .in_valid(scaled_valid),
     .a(scaled),
-    .b({bias_q, 16'h0000}),
+    .b({bias_phase ? biases_q[31:16] : biases_q[15:0], 16'h0000}),
     .result(result)
   );
 

@@ -40,7 +40,7 @@ module lstm_lane_sequencer #(
   output logic scale_load,
   output logic scale_load_phase,
   output logic bias_load,
-  output logic bias_load_phase,
+  output logic bias_phase,
 
   output logic biased_valid,
   output logic biased_phase,
@@ -186,13 +186,21 @@ module lstm_lane_sequencer #(
   assign converted_valid = valid[6];
   assign scaled_valid = valid[8];
 
-  // Scale SRAM: scales one cycle before the multiply, biases one cycle before the add
-  assign scale_read = (valid[4] & tag[4].last) | valid[6];
-  assign scale_address = valid[6] ? {tag[6].row, 1'b1} : {tag[4].row, 1'b0};
+  // Scale SRAM, two reads per row
+  // The biases are read three cycles before gate i's total and held for the row. The scales follow
+  // two cycles later and stay on the SRAM output until the next row's bias read, which comes after
+  // the multiply of gate f.
+  logic bias_read;
+  logic scale_word_read;
+
+  assign bias_read = valid[2] & tag[2].last & !tag[2].phase;
+  assign scale_word_read = valid[4] & tag[4].last & !tag[4].phase;
+  assign scale_read = bias_read | scale_word_read;
+  assign scale_address = scale_word_read ? {tag[4].row, 1'b0} : {tag[2].row, 1'b1};
   assign scale_load = total_valid;
   assign scale_load_phase = tag[TOTAL].phase;
-  assign bias_load = valid[7];
-  assign bias_load_phase = tag[7].phase;
+  assign bias_load = scale_word_read;
+  assign bias_phase = tag[8].phase;
 
   // Output banks
   assign biased_valid = valid[10];

@@ -55,6 +55,18 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Design
+set resets {}
+if {[regexp {"reset"\s*:\s*\{[^\}]*"port"\s*:\s*"([^"]+)"} $design -> port]} {
+  lappend resets $port
+}
+if {[regexp {"more_resets"\s*:\s*\[([^\]]*)\]} $design -> more]} {
+  foreach {-> port} [regexp -all -inline {"port"\s*:\s*"([^"]+)"} $more] {
+    lappend resets $port
+  }
+}
+if {[llength $resets]} {
+  set_reset_inputs $resets
+}
 set read_options [list -top $top]
 foreach box $boxes {
   lappend read_options -blackbox $box
@@ -73,6 +85,8 @@ if {[llength $clock_gates]} {
 }
 
 # Synthesis
+# A late derate on top of the SDC's leaves room for the scan muxes and what placement loses
+set_layout_estimate -figures {derate 0.05}
 synthesize -stages $out_dir/stages
 report_results > $out_dir/synth_results.txt
 report_checks -path_count 4 > $out_dir/synth_paths.txt

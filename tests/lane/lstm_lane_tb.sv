@@ -151,6 +151,13 @@ module lstm_lane_tb;
     end
   end
 
+  // Control outputs are known from the end of reset on
+  always @(negedge core_clk) begin
+    if (core_rst_n && $isunknown({pre_valid, cfg_read_valid})) begin
+      fail("pre_valid or cfg_read_valid unknown");
+    end
+  end
+
   // Rows of pre-activations, checked in order, and the hidden value each one returns
   typedef struct {
     int cycle;

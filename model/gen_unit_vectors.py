@@ -5,6 +5,7 @@ import argparse
 import os
 import random
 import sys
+import zlib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -173,6 +174,15 @@ def tanh_domain(generator):
         else generator.choice((-1, 1)) * 2.0 ** generator.uniform(-14, 5)
 
 
+def tanh_sigmoid_cases(generator):
+    """Both functions of the shared unit, the function drawn afresh for every operand."""
+    cases = []
+    for x, _, _ in single(numerics.tanh, tanh_domain)(generator):
+        select = generator.getrandbits(1)
+        cases.append((x, select, numerics.sigmoid(x) if select else numerics.tanh(x)))
+    return cases
+
+
 UNITS = {
     "add": pairs_add,
     "mul": pairs_mul,
@@ -180,6 +190,7 @@ UNITS = {
     "exp": single(numerics.exp_neg, lambda g: -g.uniform(0.0, 90.0)),
     "tanh": single(numerics.tanh, tanh_domain),
     "sigmoid": single(numerics.sigmoid, lambda g: 2 * tanh_domain(g)),
+    "tanh_sigmoid": tanh_sigmoid_cases,
     "recip": single(numerics.recip, lambda g: 2.0 ** g.uniform(-126, 126)),
     "rsqrt": single(numerics.rsqrt, lambda g: 2.0 ** g.uniform(-126, 127)),
     "to_hq": hq_cases,
@@ -197,10 +208,10 @@ def main():
     arguments = parser.parse_args()
     RANDOM_COUNT = arguments.random
     os.makedirs(arguments.out, exist_ok=True)
-    for index, name in enumerate(sorted(UNITS)):
+    for name in sorted(UNITS):
         if name not in arguments.units:
             continue
-        generator = random.Random(arguments.seed + index)
+        generator = random.Random(arguments.seed + zlib.crc32(name.encode()))
         vectors = UNITS[name](generator)
         path = os.path.join(arguments.out, name + ".hex")
         with open(path, "w") as handle:

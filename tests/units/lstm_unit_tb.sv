@@ -17,6 +17,7 @@ module lstm_unit_tb;
   logic [31:0] exp_result;
   logic [31:0] tanh_result;
   logic [31:0] sigmoid_result;
+  logic [31:0] tanh_sigmoid_result;
   logic [31:0] recip_result;
   logic [31:0] rsqrt_result;
   logic [7:0] to_hq_result;
@@ -78,6 +79,16 @@ module lstm_unit_tb;
     .result(sigmoid_result)
   );
 
+  lstm_fp32_tanh_sigmoid u_tanh_sigmoid (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(1'b0),
+    .in_valid(in_valid),
+    .x(operand_a),
+    .sigmoid(operand_b[0]),
+    .result(tanh_sigmoid_result)
+  );
+
   lstm_fp32_recip u_recip (
     .clk(clk),
     .rst(rst),
@@ -127,6 +138,7 @@ module lstm_unit_tb;
       "exp": return exp_result;
       "tanh": return tanh_result;
       "sigmoid": return sigmoid_result;
+      "tanh_sigmoid": return tanh_sigmoid_result;
       "recip": return recip_result;
       "rsqrt": return rsqrt_result;
       "to_hq": return {24'd0, to_hq_result};
@@ -143,6 +155,7 @@ module lstm_unit_tb;
       "exp": return 3;
       "tanh": return 4;
       "sigmoid": return 4;
+      "tanh_sigmoid": return 4;
       "recip": return 4;
       "rsqrt": return 6;
       "to_hq": return 1;

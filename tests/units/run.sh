@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 build=build/arith/units
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-units=${UNITS:-"add mul int_to_fp32 exp recip tanh sigmoid to_hq to_bf16 rsqrt"}
+units=${UNITS:-"add mul int_to_fp32 exp recip tanh sigmoid tanh_sigmoid to_hq to_bf16 rsqrt"}
 vectors=${VECTORS:-tests/cases/units}
 
 if [ ! -f "$cells" ]; then
@@ -23,6 +23,7 @@ verilator --binary --timing -j 2 --Mdir "$build" --top-module lstm_unit_tb \
   rtl/lstm_exp_table.sv rtl/lstm_recip_table.sv rtl/lstm_rsqrt_table.sv rtl/lstm_tanh_table.sv rtl/lstm_tanh_index.sv \
   rtl/lstm_fp32_add.sv rtl/lstm_fp32_mul.sv rtl/lstm_int_to_fp32.sv \
   rtl/lstm_fp32_exp.sv rtl/lstm_fp32_recip.sv rtl/lstm_fp32_rsqrt.sv rtl/lstm_fp32_tanh.sv rtl/lstm_fp32_sigmoid.sv \
+  rtl/lstm_fp32_tanh_sigmoid.sv \
   rtl/lstm_fp32_to_hq.sv rtl/lstm_fp32_to_bf16.sv \
   tests/units/lstm_unit_tb.sv "$cells" > "$build/compile.log" 2>&1 || {
     tail -30 "$build/compile.log"

@@ -72,6 +72,10 @@ by the valid bit of that stage or by ``rst``. All registers read zero after rese
      - ``x[31:0]``
      - sigmoid(x)
      - 4
+   * - ``lstm_fp32_tanh_sigmoid``
+     - ``x[31:0]``, ``sigmoid``
+     - sigmoid(x) if ``sigmoid`` is 1, else tanh(x)
+     - 4
    * - ``lstm_fp32_recip``
      - ``x[31:0]``
      - recip(x)
@@ -88,6 +92,10 @@ by the valid bit of that stage or by ``rst``. All registers read zero after rese
      - ``x[31:0]``
      - ``result[15:0]``
      - 1
+
+``lstm_fp32_tanh_sigmoid`` takes a new operand and function every cycle, so one core can
+serve both the cell input z and the output gate o. ``lstm_fp32_tanh`` and
+``lstm_fp32_sigmoid`` are the same unit with the function tied.
 
 The first stage of every unit starts at its operand ports, so operands should come
 straight from registers. The model's names are the result column, plus ``sub``,
@@ -398,11 +406,12 @@ BF16 zero. A NaN in any h_r makes every y_r of that head ``7FC0``.
 Testing the units
 -----------------
 
-``tests/units/run.sh`` builds one Verilator testbench with all ten units and runs it once
+``tests/units/run.sh`` builds one Verilator testbench with all the units and runs it once
 per unit on the vectors in ``tests/cases/units``. The vectors are written by
 ``model/gen_unit_vectors.py`` from the model: every pair of special operands for the
 adder and multiplier, every exponent with a zero, a full and a random fraction for the
 functions, about 3,000 random and near-tie cases per unit, and results at the edges of the
-exponent range. The testbench feeds them with random gaps, changes the operands while
+exponent range. The shared tanh and sigmoid unit gets a random function with every
+operand. The testbench feeds them with random gaps, changes the operands while
 ``in_valid`` is low, and checks that every result reads zero after reset. A run prints
 BENCH PASS only when every vector was checked and matched.

@@ -50,7 +50,7 @@ module lstm_egress
     RESPONSE
   } state_t;
 
-  // Output skid buffer; a marker rides with the last beat of an output packet
+  // Output skid buffer, with a marker on the last beat of each output packet
   logic push;
   logic push_ready;
   logic push_last;

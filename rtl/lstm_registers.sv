@@ -41,7 +41,8 @@ module lstm_registers
     run <= rst ? 1'b0 : (control_write ? write_data[0] : run);
   end
 
-  // ERROR, write 1 to clear; a new event wins over a clear in the same cycle
+  // ERROR, write 1 to clear
+  // A new event wins over a clear in the same cycle.
   logic [2:0] error;
   logic [2:0] error_set;
   logic [2:0] error_clear;

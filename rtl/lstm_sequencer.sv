@@ -116,7 +116,8 @@ module lstm_sequencer
     end
   end
 
-  // Buffer states; the claim, load, start and release of one cycle never touch one buffer
+  // Buffer states
+  // A claim and a load can meet on one buffer (a projection header with last set), and the load wins.
   always_ff @(posedge clk) begin
     for (int s = 0; s < STREAMS; s++) begin
       for (int b = 0; b < 2; b++) begin
@@ -171,8 +172,9 @@ module lstm_sequencer
   assign loaded0 = 2'((buffer_state[0][0] == LOADED)) + 2'((buffer_state[0][1] == LOADED));
   assign loaded1 = 2'((buffer_state[1][0] == LOADED)) + 2'((buffer_state[1][1] == LOADED));
 
-  // Spacing counters run down to zero; a start sets them so that the next start
-  // is allowed exactly RESTART_CYCLES or STEP_CYCLES later
+  // Spacing counters
+  // A start loads them and they run down to zero, so the next start is allowed exactly
+  // RESTART_CYCLES or STEP_CYCLES later.
   always_ff @(posedge clk) begin
     for (int s = 0; s < STREAMS; s++) begin
       if (rst) begin
@@ -203,8 +205,9 @@ module lstm_sequencer
     end
   end
 
-  // Steps in flight: pending until the gate has sent the last normalized beat,
-  // unsent until that packet has left the egress port
+  // Steps in flight
+  // A step is pending until the gate has handed over its last normalized beat, and unsent
+  // until that beat has left the egress port.
   always_ff @(posedge clk) begin
     pending <= rst ? '0 : pending + 2'(fire) - 2'(norm_packet_done);
     unsent <= rst ? '0 : unsent + 3'(fire) - 3'(output_sent);

@@ -20,4 +20,5 @@ $(LEVELS:%=$(BUILD)/%/synth.v): $(BUILD)/%/synth.v: tools/synth.tcl constraints/
 	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; rm -f $@; exit 1; }
 	@if grep 'SDC-002\] [^ ]*\.sdc:' $(@D)/synth.log; then \
 	  echo "synthesis: a constraint of constraints/$*.sdc could not be applied"; rm -f $@; exit 1; fi
+	awk -f tools/cell_summary.awk $(@D)/synth_cells.txt > $(@D)/synth_summary.txt
 	@grep -E 'FLOW-04[0-2]' $(@D)/synth.log

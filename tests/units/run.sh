@@ -16,6 +16,25 @@ if [ ! -f "$cells" ]; then
 fi
 
 mkdir -p "$build"
+
+# Committed tables and vectors must be what the model gives today
+rm -rf "$build/generated"
+mkdir -p "$build/generated/rtl" "$build/generated/units"
+python3 model/gen_tables.py --out "$build/generated/rtl" > /dev/null
+python3 model/gen_unit_vectors.py --out "$build/generated/units" > /dev/null
+stale=0
+for file in "$build"/generated/rtl/*.sv; do
+  cmp -s "$file" "rtl/$(basename "$file")" || { echo "stale: rtl/$(basename "$file")"; stale=1; }
+done
+for file in "$build"/generated/units/*.hex; do
+  cmp -s "$file" "tests/cases/units/$(basename "$file")" || { echo "stale: tests/cases/units/$(basename "$file")"; stale=1; }
+done
+if [ "$stale" -ne 0 ]; then
+  echo "rerun model/gen_tables.py and model/gen_unit_vectors.py"
+  echo "BENCH FAIL"
+  exit 1
+fi
+
 verilator --binary --timing -j 2 --Mdir "$build" --top-module lstm_unit_tb \
   -Wno-fatal -Wno-SPECIFYIGN -Wno-PINMISSING -Wno-MULTIDRIVEN -Wno-COMBDLY \
   rtl/lstm_pkg.sv rtl/lstm_clock_gate.sv \

@@ -2,6 +2,7 @@
 
 import math
 import random
+import struct
 import sys
 from decimal import Decimal, ROUND_HALF_EVEN, getcontext
 from fractions import Fraction
@@ -20,12 +21,10 @@ MASK32 = 0xFFFFFFFF
 
 def float_to_bits(value):
     """FP32 pattern of a Python float, rounded to nearest even (no flushing)."""
-    import struct
     return struct.unpack("<I", struct.pack("<f", value))[0]
 
 
 def bits_to_float(bits):
-    import struct
     return struct.unpack("<f", struct.pack("<I", bits & MASK32))[0]
 
 
@@ -269,7 +268,6 @@ def _tanh(x):
 
 
 # exp(-y) = 2**-t with t = y * log2(e). The table holds 2**r on r in [0, 1).
-EXP_INDEX_BITS = 5
 LOG2E = _fixed(1 / Decimal(2).ln(), 31)
 EXP_TABLE = QuadraticTable(
     "exp",

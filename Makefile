@@ -47,7 +47,7 @@ $(LEVELS:%=check-%): check-%:
 # Continuous integration
 # The lane runs through global placement, whose stages stop on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or an unconnected supply. Its placed netlist
-# is then proved equal to the RTL, and every level's constraints are judged.
+# is then proved equal to the RTL, and every level's constraints and SLVT share are judged.
 ci:
 	$(MAKE) $(foreach level,$(LEVELS),check-$(level))
 	$(MAKE) lane-gpl
@@ -55,3 +55,6 @@ ci:
 	$(MAKE) early-lane EARLY_INPUT=$(BUILD)/lane/placed.def
 	$(MAKE) early-gate early-engine
 	$(MAKE) lane-check-floorplan
+	scripts/check_vt.sh $(BUILD)/lane/placed.v
+	scripts/check_vt.sh $(BUILD)/gate/synth.v
+	scripts/check_vt.sh $(BUILD)/engine/synth.v

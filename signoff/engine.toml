@@ -20,15 +20,15 @@ sdc = ["constraints/engine.sdc"]
 # Partitions, hardened at their own level
 [[macro]]
 name = "lstm_lane"
-lef = "$build/lane/lstm_lane.lef"
+lef = "$build/lane/abstract/lane.lef"
 gds = "$build/lane/final.gds"
-lib = { slow = "$build/lane/lstm_lane_slow.lib", fast = "$build/lane/lstm_lane_fast.lib", typical = "$build/lane/lstm_lane_typical.lib" }
+lib = { slow = "$build/lane/abstract/lane.slow.lib", fast = "$build/lane/abstract/lane.fast.lib" }
 
 [[macro]]
 name = "lstm_gate"
-lef = "$build/gate/lstm_gate.lef"
+lef = "$build/gate/abstract/gate.lef"
 gds = "$build/gate/final.gds"
-lib = { slow = "$build/gate/lstm_gate_slow.lib", fast = "$build/gate/lstm_gate_fast.lib", typical = "$build/gate/lstm_gate_typical.lib" }
+lib = { slow = "$build/gate/abstract/gate.slow.lib", fast = "$build/gate/abstract/gate.fast.lib" }
 
 # SRAMs inside the partitions
 [[macro]]

@@ -356,6 +356,60 @@ The figures below are the worst errors against Python's double-precision math ov
    * - sigmoid
      - 3.0e-7 absolute
 
+Size and timing
+~~~~~~~~~~~~~~~
+
+Each unit was synthesized alone at the slow corner (0.63 V, 100 C, RVT and LVT cells)
+with its operands driven from registers. Against a 1058 ps clock with 35 ps of
+uncertainty, that is 10% below the 1176 ps period, every stage meets timing by the
+synthesis layout estimate, so each stage has at least 118 ps in hand at 1176 ps. The
+cell counts and areas below are from synthesis against 1176 ps, before placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um2)
+   * - ``lstm_fp32_add``
+     - 1,290
+     - 121
+   * - ``lstm_fp32_mul``
+     - 1,412
+     - 167
+   * - ``lstm_int_to_fp32``
+     - 420
+     - 40
+   * - ``lstm_fp32_exp``
+     - 2,688
+     - 298
+   * - ``lstm_fp32_recip``
+     - 2,090
+     - 243
+   * - ``lstm_fp32_rsqrt``
+     - 2,329
+     - 280
+   * - ``lstm_fp32_tanh_sigmoid``
+     - 3,853
+     - 400
+   * - ``lstm_fp32_tanh`` alone
+     - 3,026
+     - 332
+   * - ``lstm_fp32_sigmoid`` alone
+     - 3,818
+     - 399
+   * - ``lstm_fp32_to_hq``
+     - 180
+     - 16
+   * - ``lstm_fp32_to_bf16``
+     - 81
+     - 10
+
+The function units are dominated by the quadratic sum (two products and three terms in
+one carry-save tree) and by the tables. The coefficient widths keep the quantization
+error near 1e-7, well inside the approximation error. A first choice with two to five
+more bits in each term was about 30% larger.
+
 Lane and gate equations
 -----------------------
 

@@ -51,7 +51,7 @@ module lstm_fp32_exp
     .gated_clk(stage1_clk)
   );
 
-  // A distance of 36 or more shifts every product bit out; 63 stands for all of them.
+  // A distance of 36 or more shifts every product bit out, so it is held as 63.
   always_ff @(posedge stage1_clk) begin
     product_q <= rst ? '0 : product[55:20];
     shift_q <= rst ? '0 : ((distance >= 8'd36) ? 6'd63 : distance[5:0]);

@@ -187,10 +187,14 @@ module lstm_gate
   logic [1:0][7:0] state_address;
   logic [1:0][127:0] state_data;
   logic [1:0][127:0] state_read_data;
+  logic reread_valid;
+  logic [1:0] reread_lane;
+  logic [5:0] reread_row;
+  logic reread_stream;
 
   for (genvar b = 0; b < 2; b++) begin : g_state
     assign state_config[b] = config_valid & (config_mem == 3'(GATE_MEM_STATE0 + b));
-    assign state_read[b] = issue_valid & (issue_lane[1] == 1'(b));
+    assign state_read[b] = (issue_valid & (issue_lane[1] == 1'(b))) | (reread_valid & (reread_lane[1] == 1'(b)));
     assign state_write[b] = write_valid & (write_bank == 1'(b));
     assign state_enable[b] = state_config[b] | state_read[b] | state_write[b];
     assign state_write_enable[b] = state_config[b] ? config_write : state_write[b];
@@ -201,6 +205,9 @@ module lstm_gate
         state_data[b] = config_data;
       end else if (state_write[b]) begin
         state_address[b] = write_address;
+        state_data[b] = {32'b0, write_data};
+      end else if (reread_valid & (reread_lane[1] == 1'(b))) begin
+        state_address[b] = {reread_stream, reread_lane[0], reread_row};
         state_data[b] = {32'b0, write_data};
       end else begin
         state_address[b] = {issue_stream, issue_lane[0], issue_row};
@@ -215,6 +222,7 @@ module lstm_gate
         assert (!state_write[b] || parity);
         assert (!(state_read[b] && state_write[b]));
         assert (!(state_config[b] && (state_read[b] || state_write[b])));
+        assert (!(issue_valid && issue_lane[1] == 1'(b) && reread_valid && reread_lane[1] == 1'(b)));
       end
     end
   end
@@ -337,12 +345,12 @@ module lstm_gate
   logic [5:0] h_row;
   logic h_slot;
   logic [31:0] h_value;
-  logic sums_valid;
-  logic [1:0] sums_head;
-  logic sums_slot;
-  logic sums_stream;
-  logic [31:0] sum;
-  logic [31:0] sum_squares;
+  logic step_done;
+  logic step_done_slot;
+  logic step_done_stream;
+  logic [HEADS-1:0][31:0] final_sum;
+  logic [HEADS-1:0][31:0] final_sum_squares;
+  logic final_sum_write;
   logic update_busy;
 
   assign pre_valid = {pre3_valid, pre2_valid, pre1_valid, pre0_valid};
@@ -360,8 +368,12 @@ module lstm_gate
     .read_stream(read_stream),
     .read_first(read_first),
     .read_slot(read_slot),
-    .state_word(state_read_data[read_lane[1]][95:0]),
+    .state_word({state_read_data[1][95:0], state_read_data[0][95:0]}),
     .projection_word(projection_read_data[{read_stream, read_buffer}]),
+    .reread_valid(reread_valid),
+    .reread_lane(reread_lane),
+    .reread_row(reread_row),
+    .reread_stream(reread_stream),
     .pre_valid(pre_valid),
     .pre_row(pre_row),
     .pre_stream(pre_stream),
@@ -379,12 +391,12 @@ module lstm_gate
     .h_row(h_row),
     .h_slot(h_slot),
     .h_value(h_value),
-    .sums_valid(sums_valid),
-    .sums_head(sums_head),
-    .sums_slot(sums_slot),
-    .sums_stream(sums_stream),
-    .sum(sum),
-    .sum_squares(sum_squares),
+    .step_done(step_done),
+    .step_done_slot(step_done_slot),
+    .step_done_stream(step_done_stream),
+    .final_sum(final_sum),
+    .final_sum_squares(final_sum_squares),
+    .final_sum_write(final_sum_write),
     .busy(update_busy)
   );
 
@@ -393,16 +405,16 @@ module lstm_gate
   assign {hid3_stream, hid2_stream, hid1_stream, hid0_stream} = hid_stream;
   assign {hid3_data, hid2_data, hid1_data, hid0_data} = hid_data;
 
-  // Normalization statistics
+  // Group normalization and output
   logic buffer_write_valid;
   logic buffer_write_slot;
   logic [6:0] buffer_write_address;
   logic [63:0] buffer_write_data;
-  logic stats_done;
-  logic stats_done_slot;
-  logic stats_done_stream;
-  logic [1:0][HEADS-1:0][31:0] mean;
-  logic [1:0][HEADS-1:0][31:0] scale;
+  logic drain_read_valid;
+  logic drain_read_slot;
+  logic [6:0] drain_read_address;
+  logic [1:0][63:0] norm_read_data;
+  logic stats_pending;
   logic norm_busy;
 
   lstm_gate_norm u_norm (
@@ -414,41 +426,16 @@ module lstm_gate
     .h_row(h_row),
     .h_slot(h_slot),
     .h_value(h_value),
-    .sums_valid(sums_valid),
-    .sums_head(sums_head),
-    .sums_slot(sums_slot),
-    .sums_stream(sums_stream),
-    .sum(sum),
-    .sum_squares(sum_squares),
+    .step_done(step_done),
+    .step_done_slot(step_done_slot),
+    .step_done_stream(step_done_stream),
+    .final_sum(final_sum),
+    .final_sum_squares(final_sum_squares),
     .norm_eps(norm_eps),
     .buffer_write_valid(buffer_write_valid),
     .buffer_write_slot(buffer_write_slot),
     .buffer_write_address(buffer_write_address),
     .buffer_write_data(buffer_write_data),
-    .stats_done(stats_done),
-    .stats_done_slot(stats_done_slot),
-    .stats_done_stream(stats_done_stream),
-    .mean(mean),
-    .scale(scale),
-    .busy(norm_busy)
-  );
-
-  // Normalized output
-  logic drain_read_valid;
-  logic drain_read_slot;
-  logic [6:0] drain_read_address;
-  logic [1:0][63:0] norm_read_data;
-  logic drain_busy;
-
-  lstm_gate_drain u_drain (
-    .clk(clk),
-    .rst(rst),
-    .scan_en(scan_en),
-    .stats_done(stats_done),
-    .stats_done_slot(stats_done_slot),
-    .stats_done_stream(stats_done_stream),
-    .mean(mean),
-    .scale(scale),
     .read_valid(drain_read_valid),
     .read_slot(drain_read_slot),
     .read_address(drain_read_address),
@@ -458,7 +445,8 @@ module lstm_gate
     .norm_data(norm_data),
     .norm_stream(norm_stream),
     .norm_last(norm_last),
-    .busy(drain_busy)
+    .stats_pending(stats_pending),
+    .busy(norm_busy)
   );
 
   // Normalization buffers, one per step in turn
@@ -572,13 +560,16 @@ module lstm_gate
   // Step timing and stopped-only access
   logic steps_busy;
 
-  assign steps_busy = fetch_busy | update_busy | norm_busy | drain_busy;
+  assign steps_busy = fetch_busy | update_busy | norm_busy;
 
+  // A step's final sums are read once the previous step's output is through the arithmetic, and the next
+  // step must not overwrite them before. The top's rule of at most two steps with output pending keeps this.
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!step_start || !parity);
       assert (!(|pre_valid) || !parity);
       assert (!cfg_valid || !steps_busy);
+      assert (!(final_sum_write && stats_pending));
     end
   end
 

@@ -1,6 +1,7 @@
 // Per-row update of the gate partition
 // The state and projection words of a row are read four cycles before its pre-activations arrive, so the
-// forget pre-add add(p_f, m_prev) is ready when the row is. The row then runs the serial chain of stabilizer,
+// forget pre-add add(p_f, m_prev) is ready when the row is. Its c and n are read again on arrival, which
+// costs fewer flops than carrying them. The row then runs the serial chain of stabilizer,
 // exponential, state update, reciprocal and the two products, and leaves as an INT8 hidden value for its lane
 // GATE_DELAY cycles after it arrived. The same pipeline also sums h and h * h per head for the normalization.
 //
@@ -19,8 +20,13 @@ module lstm_gate_update
   input  logic read_stream,
   input  logic read_first,
   input  logic read_slot,
-  input  logic [95:0] state_word,
+  input  logic [1:0][95:0] state_word,
   input  logic [63:0] projection_word,
+
+  output logic reread_valid,
+  output logic [1:0] reread_lane,
+  output logic [5:0] reread_row,
+  output logic reread_stream,
 
   input  logic [HEADS-1:0] pre_valid,
   input  logic [HEADS-1:0][5:0] pre_row,
@@ -43,12 +49,12 @@ module lstm_gate_update
   output logic h_slot,
   output logic [31:0] h_value,
 
-  output logic sums_valid,
-  output logic [1:0] sums_head,
-  output logic sums_slot,
-  output logic sums_stream,
-  output logic [31:0] sum,
-  output logic [31:0] sum_squares,
+  output logic step_done,
+  output logic step_done_slot,
+  output logic step_done_stream,
+  output logic [HEADS-1:0][31:0] final_sum,
+  output logic [HEADS-1:0][31:0] final_sum_squares,
+  output logic final_sum_write,
 
   output logic busy
 );
@@ -106,19 +112,17 @@ module lstm_gate_update
   // Read words, two cycles before arrival
   row_tag_t read_tag;
   row_tag_t tag_ahead;
-  logic [63:0] cell_normalizer_read;
   logic [31:0] memory_prev;
   logic [63:0] projection;
 
   assign read_tag = {read_lane, read_row, read_stream, read_first, read_slot};
-  assign cell_normalizer_read = read_first ? 64'b0 : state_word[63:0];
 
   lstm_gate_register #(.WIDTH(TAG_WIDTH + 32 + 64)) u_read_words (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
     .load(read_valid),
-    .d({read_tag, state_word[95:64], projection_word}),
+    .d({read_tag, state_word[read_lane[1]][95:64], projection_word}),
     .q({tag_ahead, memory_prev, projection})
   );
 
@@ -133,27 +137,6 @@ module lstm_gate_update
     .q(ahead_line)
   );
 
-  // Previous n waits until arrival + 8, c until + 9
-  logic [11:1][63:0] cell_normalizer_line;
-  logic [31:0] cell_prev;
-
-  lstm_gate_delay #(.WIDTH(64), .DEPTH(11)) u_cell_normalizer_line (
-    .clk(clk),
-    .rst(rst),
-    .scan_en(scan_en),
-    .load({valid[7:1], ahead_valid[0], ahead_valid[1], ahead_valid[2], read_valid}),
-    .d(cell_normalizer_read),
-    .q(cell_normalizer_line)
-  );
-
-  lstm_gate_register #(.WIDTH(32)) u_cell_prev (
-    .clk(clk),
-    .rst(rst),
-    .scan_en(scan_en),
-    .load(valid[8]),
-    .d(cell_normalizer_line[11][31:0]),
-    .q(cell_prev)
-  );
 
   // Arrival register
   logic [127:0] pre_selected;
@@ -203,6 +186,38 @@ module lstm_gate_update
     .q({tag_arrival, projection_output, projection_cell, projection_input, forget_memory})
   );
 
+  // Second state read on arrival, on an even cycle like the first, for n at + 8 and c at + 9
+  logic [63:0] cell_normalizer_read;
+  logic [8:2][63:0] cell_normalizer_line;
+  logic [31:0] cell_prev;
+
+  row_tag_t tag_reread;
+
+  assign tag_reread = ahead_line[2][TAG_WIDTH+47:48];
+  assign reread_valid = ahead_valid[0];
+  assign reread_lane = tag_reread.lane;
+  assign reread_row = tag_reread.row;
+  assign reread_stream = tag_reread.stream;
+  assign cell_normalizer_read = tag_arrival.first ? 64'b0 : state_word[tag_arrival.lane[1]][63:0];
+
+  lstm_gate_delay #(.WIDTH(64), .DEPTH(7)) u_cell_normalizer_line (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .load(valid[7:1]),
+    .d(cell_normalizer_read),
+    .q(cell_normalizer_line)
+  );
+
+  lstm_gate_register #(.WIDTH(32)) u_cell_prev (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .load(valid[8]),
+    .d(cell_normalizer_line[8][31:0]),
+    .q(cell_prev)
+  );
+
   // Row tag, arrival + 2 to + 25
   logic [LAST_STAGE:2][TAG_WIDTH-1:0] tag_line;
   row_tag_t tag3;
@@ -230,6 +245,40 @@ module lstm_gate_update
   assign tag23 = tag_line[23];
   assign tag25 = tag_line[25];
 
+  // Operand selects of the shared units. Each is a flop of its own, so that it drives only its multiplexer,
+  // because the units' first stages leave little time for a select that fans out further.
+  logic select_a;
+  logic select_b;
+  logic select_c_inf;
+  logic select_c_sub;
+  logic select_c_output;
+  logic select_sigmoid;
+  logic select_mul_a_one;
+  logic select_mul_a_exp;
+  logic select_mul_b;
+  logic select_d;
+  logic select_mul_c;
+  logic select_e;
+  row_tag_t tag2;
+  logic [8:6] forget_max_line;
+
+  assign tag2 = tag_line[2];
+
+  always_ff @(posedge clk) begin
+    select_a <= rst ? 1'b0 : ahead_valid[0] & pre_any;
+    select_b <= rst ? 1'b0 : ahead_valid[0] & pre_any;
+    select_c_inf <= rst ? 1'b0 : valid[2] & tag2.first;
+    select_c_sub <= rst ? 1'b0 : valid[2] & ~tag2.first;
+    select_c_output <= rst ? 1'b0 : valid[1];
+    select_sigmoid <= rst ? 1'b0 : valid[3];
+    select_mul_a_one <= rst ? 1'b0 : valid[7] & forget_max_line[7];
+    select_mul_a_exp <= rst ? 1'b0 : valid[7] & ~forget_max_line[7];
+    select_mul_b <= rst ? 1'b0 : valid[8];
+    select_d <= rst ? 1'b0 : valid[9];
+    select_mul_c <= rst ? 1'b0 : valid[17];
+    select_e <= rst ? 1'b0 : valid[19];
+  end
+
   // Cell and output gate sums wait one cycle for a free adder
   logic [31:0] pre_cell;
   logic [31:0] pre_output;
@@ -246,8 +295,8 @@ module lstm_gate_update
   );
 
   // Adder A: forget pre-add at arrival - 2, input sum at + 1
-  assign add_a_x = valid[1] ? pre_word[31:0] : {projection[31:16], 16'b0};
-  assign add_a_y = valid[1] ? {projection_input, 16'b0} : memory_prev;
+  assign add_a_x = select_a ? pre_word[31:0] : {projection[31:16], 16'b0};
+  assign add_a_y = select_a ? {projection_input, 16'b0} : memory_prev;
 
   lstm_fp32_add u_add_a (
     .clk(clk),
@@ -260,8 +309,8 @@ module lstm_gate_update
   );
 
   // Adder B: forget sum at + 1, cell input sum at + 2
-  assign add_b_x = valid[1] ? pre_word[63:32] : pre_cell;
-  assign add_b_y = valid[1] ? forget_memory : {projection_cell_late, 16'b0};
+  assign add_b_x = select_b ? pre_word[63:32] : pre_cell;
+  assign add_b_y = select_b ? forget_memory : {projection_cell_late, 16'b0};
 
   lstm_fp32_add u_add_b (
     .clk(clk),
@@ -279,8 +328,9 @@ module lstm_gate_update
 
   assign input_sum = add_a_result;
   assign stabilizer_a = tag3.first ? FP32_NEG_INF : add_b_result;
-  assign add_c_x = valid[3] ? stabilizer_a : pre_output;
-  assign add_c_y = valid[3] ? {~input_sum[31], input_sum[30:0]} : {projection_output_late, 16'b0};
+  assign add_c_x = ({32{select_c_inf}} & FP32_NEG_INF) | ({32{select_c_sub}} & add_b_result)
+                 | ({32{select_c_output}} & pre_output);
+  assign add_c_y = select_c_output ? {projection_output_late, 16'b0} : {~input_sum[31], input_sum[30:0]};
 
   lstm_fp32_add u_add_c (
     .clk(clk),
@@ -303,26 +353,27 @@ module lstm_gate_update
     .q(stabilizer_line)
   );
 
-  // Cell input and output gate, + 4 to + 8
-  logic [31:0] cell_input;
-  logic [31:0] output_gate;
+  // One tanh core: o = sigmoid at + 4 to + 8, z = tanh one cycle later, + 5 to + 9
+  logic [31:0] cell_sum;
+  logic [31:0] gate_function;
 
-  lstm_fp32_tanh u_tanh (
+  lstm_gate_register #(.WIDTH(32)) u_cell_sum (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .in_valid(valid[4]),
-    .x(add_b_result),
-    .result(cell_input)
+    .load(valid[4]),
+    .d(add_b_result),
+    .q(cell_sum)
   );
 
-  lstm_fp32_sigmoid u_sigmoid (
+  lstm_fp32_tanh_sigmoid u_tanh_sigmoid (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .in_valid(valid[4]),
-    .x(add_c_result),
-    .result(output_gate)
+    .in_valid(valid[4] | valid[5]),
+    .x(select_sigmoid ? add_c_result : cell_sum),
+    .sigmoid(select_sigmoid),
+    .result(gate_function)
   );
 
   // Maximum and exponential, + 5 to + 8
@@ -331,7 +382,6 @@ module lstm_gate_update
   logic forget_max;
   logic [31:0] memory_new;
   logic [31:0] exponential;
-  logic [8:6] forget_max_line;
   logic [13:6][31:0] memory_line;
 
   assign difference = add_c_result;
@@ -371,19 +421,18 @@ module lstm_gate_update
   logic [31:0] input_factor;
   logic [31:0] forget_factor_late;
   logic [10:9][31:0] input_factor_line;
-  logic [31:0] cell_input_late;
   logic [16:9][31:0] output_gate_line;
 
   assign forget_factor = forget_max_line[8] ? FP32_ONE : exponential;
   assign input_factor = forget_max_line[8] ? exponential : FP32_ONE;
 
-  lstm_gate_register #(.WIDTH(64)) u_factors_late (
+  lstm_gate_register #(.WIDTH(32)) u_forget_factor_late (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
     .load(valid[8]),
-    .d({forget_factor, cell_input}),
-    .q({forget_factor_late, cell_input_late})
+    .d(forget_factor),
+    .q(forget_factor_late)
   );
 
   lstm_gate_delay #(.WIDTH(32), .DEPTH(2)) u_input_factor_line (
@@ -400,13 +449,14 @@ module lstm_gate_update
     .rst(rst),
     .scan_en(scan_en),
     .load(valid[15:8]),
-    .d(output_gate),
+    .d(gate_function),
     .q(output_gate_line)
   );
 
   // Multiplier A: f' * n_prev at + 8, f' * c_prev at + 9
-  assign mul_a_x = valid[8] ? forget_factor : forget_factor_late;
-  assign mul_a_y = valid[8] ? cell_normalizer_line[11][63:32] : cell_prev;
+  assign mul_a_x = ({32{select_mul_a_one}} & FP32_ONE) | ({32{select_mul_a_exp}} & exponential)
+                 | ({32{~select_mul_a_one & ~select_mul_a_exp}} & forget_factor_late);
+  assign mul_a_y = (select_mul_a_one | select_mul_a_exp) ? cell_normalizer_line[8][63:32] : cell_prev;
 
   lstm_fp32_mul u_mul_a (
     .clk(clk),
@@ -421,8 +471,8 @@ module lstm_gate_update
   // Multiplier B: i' * z at + 9, o * recip(n) at + 16
   logic [31:0] reciprocal;
 
-  assign mul_b_x = valid[9] ? input_factor_line[9] : output_gate_line[16];
-  assign mul_b_y = valid[9] ? cell_input_late : reciprocal;
+  assign mul_b_x = select_mul_b ? input_factor_line[9] : output_gate_line[16];
+  assign mul_b_y = select_mul_b ? gate_function : reciprocal;
 
   lstm_fp32_mul u_mul_b (
     .clk(clk),
@@ -435,7 +485,7 @@ module lstm_gate_update
   );
 
   // Adder D: n at + 10, c at + 11
-  assign add_d_y = valid[10] ? input_factor_line[10] : mul_b_result;
+  assign add_d_y = select_d ? input_factor_line[10] : mul_b_result;
 
   lstm_fp32_add u_add_d (
     .clk(clk),
@@ -489,8 +539,8 @@ module lstm_gate_update
   logic [31:0] hidden_late;
 
   assign hidden = mul_c_result;
-  assign mul_c_x = valid[18] ? cell_line[18] : hidden_late;
-  assign mul_c_y = valid[18] ? mul_b_result : hidden_late;
+  assign mul_c_x = select_mul_c ? cell_line[18] : hidden_late;
+  assign mul_c_y = select_mul_c ? mul_b_result : hidden_late;
 
   lstm_fp32_mul u_mul_c (
     .clk(clk),
@@ -548,13 +598,35 @@ module lstm_gate_update
     );
   end
 
-  // Adder E: S1 + h at + 20, S2 + h * h at + 23, in row order per head
+  // Adder E: S1 + h at + 20, S2 + h * h at + 23, in row order per head. Row 63's sums go to registers
+  // of their own, which keep them for the statistics while the next step's rows already add up.
   logic [HEADS-1:0][31:0] head_sum;
   logic [HEADS-1:0][31:0] head_sum_squares;
+  logic last_row22;
+  logic last_row25;
 
-  assign add_e_x = valid[20] ? ((tag20.row == 6'd0) ? 32'b0 : head_sum[tag20.lane])
-                             : ((tag23.row == 6'd0) ? 32'b0 : head_sum_squares[tag23.lane]);
-  assign add_e_y = valid[20] ? hidden : mul_c_result;
+  assign last_row22 = (tag22.row == 6'(ROWS - 1));
+  assign last_row25 = (tag25.row == 6'(ROWS - 1));
+  assign final_sum_write = (valid[22] & last_row22) | (valid[25] & last_row25);
+
+  // The running sum is picked a cycle early, when the row's tag is known
+  logic [31:0] sum_operand;
+  row_tag_t tag19;
+
+  assign tag19 = tag_line[19];
+
+  lstm_gate_register #(.WIDTH(32)) u_sum_operand (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .load(valid[19] | valid[22]),
+    .d(valid[19] ? ((tag19.row == 6'd0) ? 32'b0 : head_sum[tag19.lane])
+                 : ((tag22.row == 6'd0) ? 32'b0 : head_sum_squares[tag22.lane])),
+    .q(sum_operand)
+  );
+
+  assign add_e_x = sum_operand;
+  assign add_e_y = select_e ? hidden : mul_c_result;
 
   lstm_fp32_add u_add_e (
     .clk(clk),
@@ -571,7 +643,7 @@ module lstm_gate_update
       .clk(clk),
       .rst(rst),
       .scan_en(scan_en),
-      .load(valid[22] & (tag22.lane == 2'(k))),
+      .load(valid[22] & (tag22.lane == 2'(k)) & ~last_row22),
       .d(add_e_result),
       .q(head_sum[k])
     );
@@ -580,19 +652,43 @@ module lstm_gate_update
       .clk(clk),
       .rst(rst),
       .scan_en(scan_en),
-      .load(valid[25] & (tag25.lane == 2'(k))),
+      .load(valid[25] & (tag25.lane == 2'(k)) & ~last_row25),
       .d(add_e_result),
       .q(head_sum_squares[k])
     );
+
+    lstm_gate_register #(.WIDTH(32)) u_final_sum (
+      .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .load(valid[22] & (tag22.lane == 2'(k)) & last_row22),
+      .d(add_e_result),
+      .q(final_sum[k])
+    );
+
+    lstm_gate_register #(.WIDTH(32)) u_final_sum_squares (
+      .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .load(valid[25] & (tag25.lane == 2'(k)) & last_row25),
+      .d(add_e_result),
+      .q(final_sum_squares[k])
+    );
   end
 
-  // Final sums of a head after its row 63
-  assign sums_valid = valid[25] & (tag25.row == 6'(ROWS - 1));
-  assign sums_head = tag25.lane;
-  assign sums_slot = tag25.slot;
-  assign sums_stream = tag25.stream;
-  assign sum = head_sum[tag25.lane];
-  assign sum_squares = add_e_result;
+  // All sums of a step are final after lane 3's row 63
+  always_ff @(posedge clk) begin
+    step_done <= rst ? 1'b0 : valid[25] & (tag25.lane == 2'(HEADS - 1)) & last_row25;
+  end
+
+  lstm_gate_register #(.WIDTH(2)) u_step_done (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .load(valid[25]),
+    .d({tag25.slot, tag25.stream}),
+    .q({step_done_slot, step_done_stream})
+  );
 
   assign busy = (|ahead_valid) | (|valid);
 

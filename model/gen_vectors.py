@@ -23,7 +23,8 @@ CORE_RESET = 6
 NET_RESET = 7
 FIGURE = 8
 WAIT_STALL = 9
-WATCHDOG = 10
+MARK = 11
+WAIT_MARK = 12
 END = 15
 
 # Egress ready patterns
@@ -85,14 +86,14 @@ class Script:
     def egress_mode(self, mode, density=0, count=0):
         self.command(EGRESS_MODE, mode | (density << 8) | (count << 32))
 
-    def watchdog(self, cycles):
-        self.command(WATCHDOG, cycles)
-
     def net_reset(self, cycles):
         self.command(NET_RESET, cycles)
 
     def wait_stall(self):
         self.command(WAIT_STALL)
+
+    def mark(self):
+        self.command(MARK)
 
     def figure(self, which, first, last):
         self.command(FIGURE, which | (first << 32) | (last << 64))
@@ -120,9 +121,11 @@ class Script:
         self.command(WAIT_RESPONSES, self.response_packets)
 
     # Ingress packets
-    def send(self, beats, unstarted=(0, 0), expected=None):
+    def send(self, beats, unstarted=(0, 0), expected=None, last_at=None):
         for index, beat in enumerate(beats):
             last = index == len(beats) - 1
+            if last and last_at is not None:
+                self.command(WAIT_MARK, last_at)
             self.command(BEAT_LAST if last else BEAT, beat)
         packets = self.engine.ingress(beats, unstarted)
         for packet in packets:
@@ -162,11 +165,11 @@ class Script:
             self.send([header(lm.OP_MEM_READ, target=target, address=(first + start) & 0xFF,
                               tag=self.next_tag(), count=count - 1)])
 
-    def projection(self, stream, first, words):
+    def projection(self, stream, first, words, last_at=None):
         beats = [header(lm.OP_PROJECTION, target=(first << 1) | stream)]
         for index in range(128):
             beats.append(words[2 * index] | (words[2 * index + 1] << 64))
-        self.send(beats)
+        self.send(beats, last_at=last_at)
 
     def core_reset(self, cycles, started, delivered, state_lost=()):
         """A core reset with `started` pending steps of each stream already started and
@@ -400,6 +403,21 @@ def run_loads(script):
     script.projection(0, 0, script.random_projection())
     script.projection(1, 0, script.random_projection())
     script.wait_outputs()
+
+    # The same with the next step already waiting when the engine stops
+    script.projection(0, 0, script.random_projection())
+    script.idle(40)
+    script.projection(0, 0, script.random_projection())
+    script.stop(unstarted=(1, 0))
+    for lane in range(4):
+        for gate in range(4):
+            script.mem_load(lane_target(lane, gate), 0, script.random_weights()[:4])
+            script.mem_read(lane_target(lane, gate), 9, 1)
+        script.mem_load(lane_target(lane, 4), 0, script.random_scales()[:2])
+        script.mem_read(lane_target(lane, 4), 50, 1)
+    script.reg_read(lm.REG_STATUS)
+    script.run()
+    script.wait_outputs()
     script.stop()
     script.reg_read(lm.REG_STEPS0)
     script.reg_read(lm.REG_ERROR)
@@ -550,15 +568,16 @@ def run_numeric(script):
     script.stop()
     script.read_state()
 
-    # Stream 1 becomes ready one cycle later in each trial, around 512 cycles after stream 0
+    # Stream 1 becomes ready one cycle later in each trial, a little over 512 cycles after
+    # stream 0 started: its packet's last beat is held until then
     for trial in range(4):
         script.projection(0, 0, script.random_projection())
         script.run()
-        script.idle(391 + trial)
-        script.projection(1, 0, script.random_projection())
+        script.mark()
+        script.projection(1, 0, script.random_projection(), last_at=512 + trial)
         script.wait_outputs()
         script.stop()
-        script.read_state()
+    script.read_state()
 
     run_directed(script)
 

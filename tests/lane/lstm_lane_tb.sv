@@ -290,6 +290,7 @@ module lstm_lane_tb;
     // Drain, then check that the SRAMs still answer with their own words
     repeat (STEP_LENGTH + 64) @(negedge core_clk);
     for (int mem = 0; mem < 5; mem++) begin
+      cfg_access(1'b0, mem, 0, memory_word(mem, 0));
       cfg_access(1'b0, mem, 127, memory_word(mem, 127));
     end
     cfg_idle();

@@ -5,7 +5,9 @@
 // buffer is sent out as BF16 channels. Configuration accesses reach every SRAM while the engine is stopped.
 module lstm_gate
   import lstm_pkg::*;
-(
+#(
+  parameter int LANE_MULTIPLIERS = lstm_pkg::LANE_MULTIPLIERS
+) (
   input  logic core_clk,
   input  logic core_rst_n,
   input  logic scan_en,
@@ -104,7 +106,7 @@ module lstm_gate
   logic read_slot;
   logic fetch_busy;
 
-  lstm_gate_fetch u_fetch (
+  lstm_gate_fetch #(.LANE_MULTIPLIERS(LANE_MULTIPLIERS)) u_fetch (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),

@@ -5,6 +5,7 @@
 module lstm_gate_fetch
   import lstm_pkg::*;
 #(
+  parameter int LANE_MULTIPLIERS = lstm_pkg::LANE_MULTIPLIERS,
   parameter int READ_AHEAD = 4
 ) (
   input  logic clk,
@@ -35,12 +36,13 @@ module lstm_gate_fetch
 );
 
   // Lane 0's row 0 reaches the partition this many cycles after the notice
-  localparam int ROW_ARRIVAL = LANE_PRODUCT_DELAY + ROW_CYCLES - 1 + LANE_PRE_DELAY + TOP_FORWARD_DELAY;
+  localparam int CYCLES_PER_ROW = HEADS * ROWS / LANE_MULTIPLIERS;
+  localparam int ROW_ARRIVAL = LANE_PRODUCT_DELAY + CYCLES_PER_ROW - 1 + LANE_PRE_DELAY + TOP_FORWARD_DELAY;
   localparam int FETCH_LEAD = ROW_ARRIVAL - READ_AHEAD;
   localparam int LEAD_BITS = $clog2(FETCH_LEAD);
-  localparam int ROW_BITS = $clog2(ROW_CYCLES);
-  localparam int TIME_BITS = $clog2(STEP_CYCLES);
-  localparam int LAST_ISSUE = (ROWS - 1) * ROW_CYCLES + 2 * (HEADS - 1);
+  localparam int ROW_BITS = $clog2(CYCLES_PER_ROW);
+  localparam int TIME_BITS = $clog2(ROWS * CYCLES_PER_ROW);
+  localparam int LAST_ISSUE = (ROWS - 1) * CYCLES_PER_ROW + 2 * (HEADS - 1);
 
   logic notice_stream;
   logic notice_first;

@@ -1,15 +1,24 @@
 // Smoke testbench of the gate partition alone
 `timescale 1ns/1ps
 
-module lstm_gate_tb;
+module lstm_gate_tb
   import lstm_pkg::*;
+#(
+  parameter int LANE_MULTIPLIERS = lstm_pkg::LANE_MULTIPLIERS
+);
 
   localparam int STEP_COUNT = 3;
-  localparam int ROW_ARRIVAL = LANE_PRODUCT_DELAY + ROW_CYCLES - 1 + LANE_PRE_DELAY + TOP_FORWARD_DELAY;
+  localparam int CYCLES_PER_ROW = HEADS * ROWS / LANE_MULTIPLIERS;
+  localparam int STEP_LENGTH = ROWS * CYCLES_PER_ROW;
+  localparam int ROW_ARRIVAL = LANE_PRODUCT_DELAY + CYCLES_PER_ROW - 1 + LANE_PRE_DELAY + TOP_FORWARD_DELAY;
   localparam int FIRST_STEP = 1200;
   localparam int LOAD_START = 10;
-  localparam int READ_START = FIRST_STEP + 2 * STEP_CYCLES + 1200;
-  localparam int END_CYCLE = READ_START + 1000;
+  localparam int READ_LENGTH = 512 + 256 + 256;
+
+  // The output is held back for a while after the first step's statistics, so that the second step's
+  // statistics wait for it and the third step waits for a free normalization buffer, as the top's rule says.
+  localparam int STALL_START = FIRST_STEP + STEP_LENGTH + 60;
+  localparam int STALL_END = STALL_START + 500;
 
   // Step plan, as in make_cases.py
   localparam logic [STEP_COUNT-1:0] STEP_STREAM = 3'b010;
@@ -90,7 +99,7 @@ module lstm_gate_tb;
   logic status_proj_release;
   logic [GATE_SCAN_CHAINS-1:0] scan_out;
 
-  lstm_gate dut (
+  lstm_gate #(.LANE_MULTIPLIERS(LANE_MULTIPLIERS)) dut (
     .core_clk(clk),
     .core_rst_n(rst_n),
     .scan_en(1'b0),
@@ -163,8 +172,20 @@ module lstm_gate_tb;
     end
   endfunction
 
+  // Steps start as the top starts them: at most two with output pending, STEP_LENGTH apart, on even cycles
+  int start_cycle [STEP_COUNT];
+  int started = 0;
+  int outputs_done = 0;
+  int read_start = -1;
+
+  initial begin
+    for (int step = 0; step < STEP_COUNT; step++) begin
+      start_cycle[step] = 1 << 30;
+    end
+  end
+
   function automatic int step_cycle(input int step);
-    return FIRST_STEP + step * STEP_CYCLES + ((fault == "odd" && step == 1) ? 1 : 0);
+    return start_cycle[step];
   endfunction
 
   function automatic int row_arrival();
@@ -209,7 +230,7 @@ module lstm_gate_tb;
     pre_stream <= '0;
     pre_data <= '0;
     lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
-    ready = rst_n && (lfsr[2:0] != 3'd0) && (lfsr[7:4] != 4'd5);
+    ready = rst_n && (lfsr[2:0] != 3'd0) && (lfsr[7:4] != 4'd5) && (cycle < STALL_START || cycle >= STALL_END);
     norm_ready <= ready;
     if (rst_n) begin
       // Normalized output beats in step order
@@ -219,6 +240,12 @@ module lstm_gate_tb;
                                                           beat, norm_data, output_beat[beat]));
           check(norm_last == (beat % 64 == 63), $sformatf("norm_last on beat %0d", beat));
           check(norm_stream == STEP_STREAM[beat / 64], $sformatf("norm_stream on beat %0d", beat));
+        if (norm_last) begin
+          outputs_done <= outputs_done + 1;
+        end
+        if (beat == STEP_COUNT * 64 - 1) begin
+          read_start <= now + 100;
+        end
         end else begin
           check(1'b0, "norm beat beyond the last step");
         end
@@ -246,21 +273,25 @@ module lstm_gate_tb;
       end
 
       // Step notices and rows on the fixed schedule
+      if (started < STEP_COUNT && now >= FIRST_STEP && started - outputs_done < 2
+          && (started == 0 || now >= start_cycle[started - 1] + STEP_LENGTH)
+          && (now % 2 == ((fault == "odd" && started == 1) ? 1 : 0))) begin
+        step_start <= 1'b1;
+        step_stream <= STEP_STREAM[started];
+        step_first <= STEP_FIRST[started];
+        step_buffer <= STEP_BUFFER[started];
+        start_cycle[started] = now;
+        started <= started + 1;
+      end
       for (int step = 0; step < STEP_COUNT; step++) begin
-        if (now == step_cycle(step)) begin
-          step_start <= 1'b1;
-          step_stream <= STEP_STREAM[step];
-          step_first <= STEP_FIRST[step];
-          step_buffer <= STEP_BUFFER[step];
-        end
         for (int lane = 0; lane < HEADS; lane++) begin
           int offset;
           offset = now - step_cycle(step) - row_arrival() - 2 * lane;
-          if (offset >= 0 && offset % ROW_CYCLES == 0 && offset / ROW_CYCLES < ROWS) begin
+          if (offset >= 0 && offset % CYCLES_PER_ROW == 0 && offset / CYCLES_PER_ROW < ROWS) begin
             pre_valid[lane] <= 1'b1;
-            pre_row[lane] <= 6'(offset / ROW_CYCLES);
+            pre_row[lane] <= 6'(offset / CYCLES_PER_ROW);
             pre_stream[lane] <= STEP_STREAM[step];
-            pre_data[lane] <= preactivation[step * 256 + lane * 64 + offset / ROW_CYCLES];
+            pre_data[lane] <= preactivation[step * 256 + lane * 64 + offset / CYCLES_PER_ROW];
           end
         end
       end
@@ -272,9 +303,9 @@ module lstm_gate_tb;
       end
 
       // Read back every state word, the first projection buffer and both normalization buffers
-      if (now >= READ_START && now < READ_START + 512 + 256 + 256) begin
+      if (read_start >= 0 && now >= read_start && now < read_start + READ_LENGTH) begin
         int index;
-        index = now - READ_START;
+        index = now - read_start;
         cfg_valid <= 1'b1;
         if (index < 512) begin
           cfg_mem <= (index < 256) ? GATE_MEM_STATE0 : GATE_MEM_STATE1;
@@ -303,10 +334,10 @@ module lstm_gate_tb;
         for (int step = 0; step < STEP_COUNT; step++) begin
           int offset;
           offset = cycle - GATE_DELAY - step_cycle(step) - ROW_ARRIVAL - 2 * lane;
-          if (offset >= 0 && offset % ROW_CYCLES == 0 && offset / ROW_CYCLES < ROWS) begin
+          if (offset >= 0 && offset % CYCLES_PER_ROW == 0 && offset / CYCLES_PER_ROW < ROWS) begin
             expected_valid = 1'b1;
             expected_step = step;
-            expected_index = step * 256 + lane * 64 + offset / ROW_CYCLES;
+            expected_index = step * 256 + lane * 64 + offset / CYCLES_PER_ROW;
           end
         end
         check(hid_valid[lane] == expected_valid, $sformatf("hid%0d_valid %0b", lane, hid_valid[lane]));
@@ -327,7 +358,7 @@ module lstm_gate_tb;
       bit expected;
       expected = 1'b0;
       for (int step = 0; step < STEP_COUNT; step++) begin
-        if (cycle == step_cycle(step) + ROW_ARRIVAL - 4 + (ROWS - 1) * ROW_CYCLES + 2 * (HEADS - 1) + 1) begin
+        if (cycle == step_cycle(step) + ROW_ARRIVAL - 4 + (ROWS - 1) * CYCLES_PER_ROW + 2 * (HEADS - 1) + 1) begin
           expected = 1'b1;
         end
       end
@@ -340,8 +371,8 @@ module lstm_gate_tb;
     if (rst_n && cycle >= 1) begin
       int index;
       bit expected_valid;
-      index = cycle - CFG_READ_DELAY - READ_START;
-      expected_valid = index >= 0 && index < 1024;
+      index = cycle - CFG_READ_DELAY - read_start;
+      expected_valid = read_start >= 0 && index >= 0 && index < READ_LENGTH;
       check(cfg_read_valid == expected_valid, $sformatf("cfg_read_valid %0b", cfg_read_valid));
       if (expected_valid && cfg_read_valid) begin
         logic [127:0] expected;
@@ -360,8 +391,13 @@ module lstm_gate_tb;
 
   // Finish
   always @(negedge clk) begin
-    if (cycle == END_CYCLE) begin
+    if ((read_start >= 0 && cycle == read_start + READ_LENGTH + 20) || cycle == 40000) begin
+      check(started == STEP_COUNT, $sformatf("%0d steps started, expected %0d", started, STEP_COUNT));
       check(beat == STEP_COUNT * 64, $sformatf("%0d norm beats, expected %0d", beat, STEP_COUNT * 64));
+      for (int step = 0; step < STEP_COUNT; step++) begin
+        $display("step %0d started in cycle %0d", step, start_cycle[step]);
+      end
+      $display("output done in cycle %0d", read_start - 100);
       $display("gate: %0d passed, %0d failed", checks - errors, errors);
       if (errors != 0) begin
         $fatal(1, "gate testbench failed");

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Gate partition smoke testbench, then each injected fault, which must fail
+# Gate partition smoke testbench at both multiplier counts, then each injected fault, which must fail
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -13,45 +13,49 @@ if [ ! -f "$cells" ]; then
   exit 1
 fi
 
-mkdir -p "$build"
-if ! verilator --binary --timing -j 2 --assert --timescale 1ns/1ps \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-PINMISSING -Wno-MULTIDRIVEN -Wno-COMBDLY \
-    --top-module lstm_gate_tb --Mdir "$build" -o gate_tb \
-    rtl/lstm_pkg.sv rtl/lstm_table_pkg.sv tests/gate/lstm_gate_tb.sv "$cells" -y rtl -y macros \
-    > "$build/compile.log" 2>&1; then
-  tail -20 "$build/compile.log"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
-
 passed=0
 failed=0
-for fault in none odd late busy value; do
-  log="$build/$fault.log"
-  case "$fault" in
-    odd) message="lstm_gate.sv.*Assertion failed" ;;
-    late) message="lstm_gate_update.sv.*Assertion failed" ;;
-    busy) message="lstm_gate.sv.*Assertion failed" ;;
-    value) message="FAIL cycle" ;;
-    *) message="" ;;
-  esac
-  "$build/gate_tb" +fault="$fault" > "$log" 2>&1
-  status=$?
-  if [ "$fault" = none ]; then
-    expected="pass"
-    grep -q "^gate: [0-9]* passed, 0 failed" "$log" && [ "$status" -eq 0 ] && outcome=pass || outcome=fail
-  else
-    expected="fail"
-    grep -q "$message" "$log" && [ "$status" -ne 0 ] && outcome=fail || outcome=pass
-  fi
-  if [ "$outcome" = "$expected" ]; then
-    echo "fault $fault: $outcome as expected"
-    passed=$((passed + 1))
-  else
-    echo "fault $fault: $outcome, expected $expected"
-    grep -m 5 -e FAIL -e Error "$log"
+
+for multipliers in 32 16; do
+  mkdir -p "$build/$multipliers"
+  if ! verilator --binary --timing -j 2 --assert --timescale 1ns/1ps \
+      -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-PINMISSING -Wno-MULTIDRIVEN -Wno-COMBDLY \
+      --top-module lstm_gate_tb -GLANE_MULTIPLIERS="$multipliers" --Mdir "$build/$multipliers" -o gate_tb \
+      rtl/lstm_pkg.sv rtl/lstm_table_pkg.sv tests/gate/lstm_gate_tb.sv "$cells" -y rtl -y macros \
+      > "$build/$multipliers/compile.log" 2>&1; then
+    tail -20 "$build/$multipliers/compile.log"
+    echo "$multipliers multipliers: build FAIL"
     failed=$((failed + 1))
+    continue
   fi
+
+  for fault in none odd late busy value; do
+    log="$build/$multipliers/$fault.log"
+    case "$fault" in
+      odd) message="lstm_gate.sv.*Assertion failed" ;;
+      late) message="lstm_gate_update.sv.*Assertion failed" ;;
+      busy) message="lstm_gate.sv.*Assertion failed" ;;
+      value) message="FAIL cycle" ;;
+      *) message="" ;;
+    esac
+    "$build/$multipliers/gate_tb" +fault="$fault" > "$log" 2>&1
+    status=$?
+    if [ "$fault" = none ]; then
+      expected="pass"
+      grep -q "^gate: [0-9]* passed, 0 failed" "$log" && [ "$status" -eq 0 ] && outcome=pass || outcome=fail
+    else
+      expected="fail"
+      grep -q "$message" "$log" && [ "$status" -ne 0 ] && outcome=fail || outcome=pass
+    fi
+    if [ "$outcome" = "$expected" ]; then
+      echo "$multipliers multipliers, fault $fault: $outcome as expected"
+      passed=$((passed + 1))
+    else
+      echo "$multipliers multipliers, fault $fault: $outcome, expected $expected"
+      grep -m 5 -e FAIL -e Error "$log"
+      failed=$((failed + 1))
+    fi
+  done
 done
 
 echo "$passed passed, $failed failed"

@@ -270,7 +270,7 @@ module lstm_gate_update
     select_c_inf <= rst ? 1'b0 : valid[2] & tag2.first;
     select_c_sub <= rst ? 1'b0 : valid[2] & ~tag2.first;
     select_c_output <= rst ? 1'b0 : valid[1];
-    select_sigmoid <= rst ? 1'b0 : valid[3];
+    select_sigmoid <= rst ? 1'b0 : valid[5];
     select_mul_a_one <= rst ? 1'b0 : valid[7] & forget_max_line[7];
     select_mul_a_exp <= rst ? 1'b0 : valid[7] & ~forget_max_line[7];
     select_mul_b <= rst ? 1'b0 : valid[8];
@@ -353,25 +353,35 @@ module lstm_gate_update
     .q(stabilizer_line)
   );
 
-  // One tanh core: o = sigmoid at + 4 to + 8, z = tanh one cycle later, + 5 to + 9
-  logic [31:0] cell_sum;
+  // One tanh core: z = tanh at + 5 to + 9, o = sigmoid at + 6 to + 10, each operand from a register
+  logic [31:0] output_sum;
+  logic [31:0] function_operand;
   logic [31:0] gate_function;
 
-  lstm_gate_register #(.WIDTH(32)) u_cell_sum (
+  lstm_gate_register #(.WIDTH(32)) u_output_sum (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
     .load(valid[4]),
-    .d(add_b_result),
-    .q(cell_sum)
+    .d(add_c_result),
+    .q(output_sum)
+  );
+
+  lstm_gate_register #(.WIDTH(32)) u_function_operand (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .load(valid[4] | valid[5]),
+    .d(valid[4] ? add_b_result : output_sum),
+    .q(function_operand)
   );
 
   lstm_fp32_tanh_sigmoid u_tanh_sigmoid (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .in_valid(valid[4] | valid[5]),
-    .x(select_sigmoid ? add_c_result : cell_sum),
+    .in_valid(valid[5] | valid[6]),
+    .x(function_operand),
     .sigmoid(select_sigmoid),
     .result(gate_function)
   );
@@ -421,7 +431,7 @@ module lstm_gate_update
   logic [31:0] input_factor;
   logic [31:0] forget_factor_late;
   logic [10:9][31:0] input_factor_line;
-  logic [16:9][31:0] output_gate_line;
+  logic [16:11][31:0] output_gate_line;
 
   assign forget_factor = forget_max_line[8] ? FP32_ONE : exponential;
   assign input_factor = forget_max_line[8] ? exponential : FP32_ONE;
@@ -444,11 +454,11 @@ module lstm_gate_update
     .q(input_factor_line)
   );
 
-  lstm_gate_delay #(.WIDTH(32), .DEPTH(8)) u_output_gate_line (
+  lstm_gate_delay #(.WIDTH(32), .DEPTH(6)) u_output_gate_line (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .load(valid[15:8]),
+    .load(valid[15:10]),
     .d(gate_function),
     .q(output_gate_line)
   );

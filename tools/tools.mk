@@ -11,6 +11,7 @@ export EQUIV_CPUS
 PNR_THREADS ?= 4
 PNR_CPUS ?= 8-11
 ROUTER = taskset -c $(PNR_CPUS) laypnr -no_splash -threads $(PNR_THREADS) -exit
+export LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks.tcl
 EQUIV = tools/equiv.sh
 
 # Synthesis of a level (gatesyn)

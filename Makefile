@@ -23,6 +23,7 @@ RTL := $(wildcard rtl/*.sv)
 
 include tools/tools.mk
 -include flow/layout.mk
+-include scripts/checks.mk
 
 .PHONY: synth ci $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) early-$(level) check-$(level))
 

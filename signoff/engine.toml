@@ -22,13 +22,13 @@ sdc = ["constraints/engine.sdc"]
 name = "lstm_lane"
 lef = "$build/lane/abstract/lane.lef"
 gds = "$build/lane/final.gds"
-lib = { slow = "$build/lane/abstract/lane.slow.lib", fast = "$build/lane/abstract/lane.fast.lib" }
+lib = { slow = "$build/lane/abstract/lane.slow.lib", fast = "$build/lane/abstract/lane.fast.lib", typical = "$build/lane/abstract/lane.typical.lib" }
 
 [[macro]]
 name = "lstm_gate"
 lef = "$build/gate/abstract/gate.lef"
 gds = "$build/gate/final.gds"
-lib = { slow = "$build/gate/abstract/gate.slow.lib", fast = "$build/gate/abstract/gate.fast.lib" }
+lib = { slow = "$build/gate/abstract/gate.slow.lib", fast = "$build/gate/abstract/gate.fast.lib", typical = "$build/gate/abstract/gate.typical.lib" }
 
 # SRAMs inside the partitions
 [[macro]]

@@ -258,7 +258,6 @@ module lstm_gate_update
   logic select_mul_b;
   logic select_d;
   logic select_mul_c;
-  logic select_e;
   row_tag_t tag2;
   logic [8:6] forget_max_line;
 
@@ -276,7 +275,6 @@ module lstm_gate_update
     select_mul_b <= rst ? 1'b0 : valid[8];
     select_d <= rst ? 1'b0 : valid[9];
     select_mul_c <= rst ? 1'b0 : valid[17];
-    select_e <= rst ? 1'b0 : valid[19];
   end
 
   // Cell and output gate sums wait one cycle for a free adder
@@ -636,7 +634,7 @@ module lstm_gate_update
   );
 
   assign add_e_x = sum_operand;
-  assign add_e_y = select_e ? hidden : mul_c_result;
+  assign add_e_y = mul_c_result;
 
   lstm_fp32_add u_add_e (
     .clk(clk),

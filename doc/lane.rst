@@ -21,7 +21,7 @@ Structure
    * - ``lstm_lane_sequencer``
      - read counter, the tag pipeline that times every later stage, scale SRAM reads
    * - ``lstm_lane_hidden``
-     - the four hidden buffers (two per stream) and the operand register, loop and
+     - the four hidden buffers (two per stream) and their read selection, loop and
        written-before-read assertions
    * - ``lstm_lane_tree``
      - multipliers, two adder stages and the accumulator of one tree
@@ -51,7 +51,7 @@ cycle t.
    * - t
      - address and chip enable at the SRAM
    * - t + 1
-     - weight word on the SRAM output, hidden bytes in the operand register
+     - weight word on the SRAM output, hidden bytes read from the buffer
    * - t + 2
      - product register (the last product register of the schedule)
    * - t + 3
@@ -88,10 +88,11 @@ two trade roles. In the cycle of ``step_start`` itself the roles have not traded
 the first read uses the buffer that is still marked for writing.
 
 A returning value is in the input register one cycle after ``hid_valid`` and in the
-buffer one cycle later. The operand register is loaded a cycle before the product, so a
-value still in the input register is forwarded into it. A product can therefore use a
-hidden value three cycles after its ``hid_valid``, as the schedule allows. A first step
-reads zeros, whatever the buffer holds.
+buffer one cycle later. The buffer and the word are chosen in the read cycle, and the
+bytes go from the buffer to the multipliers in the next cycle, beside the SRAM word. A
+product can therefore use a hidden value three cycles after its ``hid_valid``, as the
+schedule allows. This read path, a 16 to 1 byte selection and an 8 x 8 multiply, is the
+lane's longest stage. A first step reads zeros, whatever the buffer holds.
 
 Configuration access
 --------------------

@@ -419,8 +419,7 @@ module lstm_lane #(
       LANE_MEM_WF: return_word = weight_word[1];
       LANE_MEM_WZ: return_word = weight_word[2];
       LANE_MEM_WO: return_word = weight_word[3];
-      LANE_MEM_SCALE: return_word = {64'h0, scale_word};
-      default: return_word = '0;
+      default: return_word = {64'h0, scale_word};
     endcase
   end
 

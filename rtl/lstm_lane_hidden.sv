@@ -1,7 +1,7 @@
 // Hidden vector buffers of the head lane
 // Each stream has two 64-entry INT8 buffers: the running step reads one while its own hidden values
-// return into the other, and the two trade roles at every step start of that stream. The operand register
-// takes the bytes of the word being read, and a first step reads zeros.
+// return into the other, and the two trade roles at every step start of that stream. The bytes of the
+// word being multiplied go straight from the buffer to the trees, and a first step reads zeros.
 module lstm_lane_hidden #(
   parameter int ROW_CYCLES = 8,
   parameter int TREE = 16
@@ -28,6 +28,7 @@ module lstm_lane_hidden #(
 
   import lstm_pkg::*;
 
+  localparam int SLICE_BITS = $clog2(ROW_CYCLES / 2);
   localparam int TREE_BITS = $clog2(TREE);
   localparam int LOOP_LIMIT = 40;
   localparam int ELAPSED_BITS = 12;
@@ -36,11 +37,6 @@ module lstm_lane_hidden #(
   logic select_clk;
   logic [7:0] buffer [STREAMS][2][ROWS];
   logic [ROWS - 1:0] written [STREAMS][2];
-  logic read_select;
-  logic [TREE - 1:0] bypass;
-  logic [TREE * 8 - 1:0] operand_next;
-  logic [TREE * 8 - 1:0] operand_q;
-  logic operand_clk;
 
   // Buffer roles
   lstm_clock_gate u_select_gate (
@@ -102,47 +98,49 @@ module lstm_lane_hidden #(
   end
 
   // Operand read
+  // The buffer and word are chosen in the read cycle and the bytes are read from the buffer in the
+  // next one, beside the SRAM word, so a value written there is used three cycles after hid_valid.
   // In the cycle of step_start the roles have not traded yet, so the step reads the buffer that is
-  // still selected for writing. A value still in the input register is forwarded, which lets a
-  // product use it three cycles after hid_valid.
-  assign read_select = write_select_q[read_stream] ^ !step_start;
+  // still selected for writing.
+  logic fetch_stream_q;
+  logic fetch_select_q;
+  logic fetch_first_q;
+  logic fetch_valid_q;
+  logic [SLICE_BITS - 1:0] fetch_slice_q;
+  logic fetch_clk;
 
-  always_comb begin
-    for (int b = 0; b < TREE; b++) begin
-      logic [5:0] column;
-      column = {read_slice, TREE_BITS'(b)};
-      bypass[b] = hid_valid & (hid_stream == read_stream) & (write_select_q[hid_stream] == read_select)
-                & (hid_row == column);
-      if (read_first) begin
-        operand_next[b * 8 +: 8] = '0;
-      end else if (bypass[b]) begin
-        operand_next[b * 8 +: 8] = hid_data;
-      end else begin
-        operand_next[b * 8 +: 8] = buffer[read_stream][read_select][column];
-      end
-    end
+  always_ff @(posedge clk) begin
+    fetch_valid_q <= rst ? 1'b0 : read_valid;
   end
 
-  lstm_clock_gate u_operand_gate (
+  lstm_clock_gate u_fetch_gate (
     .clk(clk),
     .enable(rst | read_valid),
     .test_enable(scan_en),
-    .gated_clk(operand_clk)
+    .gated_clk(fetch_clk)
   );
 
-  always_ff @(posedge operand_clk) begin
-    operand_q <= rst ? '0 : operand_next;
+  always_ff @(posedge fetch_clk) begin
+    fetch_stream_q <= rst ? 1'b0 : read_stream;
+    fetch_select_q <= rst ? 1'b0 : write_select_q[read_stream] ^ !step_start;
+    fetch_first_q <= rst ? 1'b0 : read_first;
+    fetch_slice_q <= rst ? '0 : read_slice;
   end
 
-  assign operand = operand_q;
+  always_comb begin
+    for (int b = 0; b < TREE; b++) begin
+      operand[b * 8 +: 8] = fetch_first_q ? 8'h00
+                          : buffer[fetch_stream_q][fetch_select_q][{fetch_slice_q, TREE_BITS'(b)}];
+    end
+  end
 
   // Every hidden value read was written during the previous step of the stream
   always @(posedge clk) begin
-    if (!rst && read_valid && !read_first) begin
+    if (!rst && fetch_valid_q && !fetch_first_q) begin
       for (int b = 0; b < TREE; b++) begin
-        assert (bypass[b] || written[read_stream][read_select][{read_slice, TREE_BITS'(b)}])
+        assert (written[fetch_stream_q][fetch_select_q][{fetch_slice_q, TREE_BITS'(b)}])
           else $error("lane: hidden value %0d of stream %0d read before it was written",
-                      {read_slice, TREE_BITS'(b)}, read_stream);
+                      {fetch_slice_q, TREE_BITS'(b)}, fetch_stream_q);
       end
     end
   end

@@ -39,13 +39,11 @@
    "rtl/lstm_fp32_exp.sv",
    "rtl/lstm_fp32_recip.sv",
    "rtl/lstm_fp32_rsqrt.sv",
-   "rtl/lstm_fp32_sigmoid.sv",
-   "rtl/lstm_fp32_tanh.sv",
+   "rtl/lstm_fp32_tanh_sigmoid.sv",
    "rtl/lstm_fp32_to_bf16.sv",
    "rtl/lstm_fp32_to_hq.sv",
    "rtl/lstm_gate.sv",
    "rtl/lstm_gate_delay.sv",
-   "rtl/lstm_gate_drain.sv",
    "rtl/lstm_gate_fetch.sv",
    "rtl/lstm_gate_norm.sv",
    "rtl/lstm_gate_register.sv",

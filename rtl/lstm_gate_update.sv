@@ -1,12 +1,8 @@
 // Per-row update of the gate partition
-// The state and projection words of a row are read four cycles before its pre-activations arrive, so the
-// forget pre-add add(p_f, m_prev) is ready when the row is. Its c and n are read again on arrival, which
-// costs fewer flops than carrying them. The row then runs the serial chain of stabilizer,
-// exponential, state update, reciprocal and the two products, and leaves as an INT8 hidden value for its lane
-// GATE_DELAY cycles after it arrived. The same pipeline also sums h and h * h per head for the normalization.
-//
-// Rows arrive on even cycles only, so every adder and multiplier serves one operation on even cycles and
-// another on odd cycles. Operations off the critical path were moved by a cycle to pair them up this way.
+// A row's m and projections are read four cycles before its pre-activations arrive, so add(p_f, m_prev) is
+// ready when the row is, and its c and n are read again on arrival. The row then runs the serial chain of
+// stabilizer, exponential, state update, reciprocal and products, and leaves for its lane GATE_DELAY cycles
+// later. Rows come on even cycles only, so each adder and multiplier serves one even and one odd operation.
 module lstm_gate_update
   import lstm_pkg::*;
 (

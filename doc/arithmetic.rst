@@ -64,14 +64,6 @@ by the valid bit of that stage or by ``rst``. All registers read zero after rese
      - ``x[31:0]``
      - exp_neg(x) = exp(-\|x\|)
      - 3
-   * - ``lstm_fp32_tanh``
-     - ``x[31:0]``
-     - tanh(x)
-     - 4
-   * - ``lstm_fp32_sigmoid``
-     - ``x[31:0]``
-     - sigmoid(x)
-     - 4
    * - ``lstm_fp32_tanh_sigmoid``
      - ``x[31:0]``, ``sigmoid``
      - sigmoid(x) if ``sigmoid`` is 1, else tanh(x)
@@ -94,8 +86,7 @@ by the valid bit of that stage or by ``rst``. All registers read zero after rese
      - 1
 
 ``lstm_fp32_tanh_sigmoid`` takes a new operand and function every cycle, so one core can
-serve both the cell input z and the output gate o. ``lstm_fp32_tanh`` and
-``lstm_fp32_sigmoid`` are the same unit with the function tied.
+serve both the cell input z and the output gate o.
 
 The first stage of every unit starts at its operand ports, so operands should come
 straight from registers. The model's names are the result column, plus ``sub``,
@@ -392,10 +383,10 @@ cell counts and areas below are from synthesis against 1176 ps, before placement
    * - ``lstm_fp32_tanh_sigmoid``
      - 3,853
      - 400
-   * - ``lstm_fp32_tanh`` alone
+   * - the same, tanh only
      - 3,026
      - 332
-   * - ``lstm_fp32_sigmoid`` alone
+   * - the same, sigmoid only
      - 3,818
      - 399
    * - ``lstm_fp32_to_hq``

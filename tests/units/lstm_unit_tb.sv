@@ -61,21 +61,23 @@ module lstm_unit_tb;
     .result(exp_result)
   );
 
-  lstm_fp32_tanh u_tanh (
+  lstm_fp32_tanh_sigmoid u_tanh (
     .clk(clk),
     .rst(rst),
     .scan_en(1'b0),
     .in_valid(in_valid),
     .x(operand_a),
+    .sigmoid(1'b0),
     .result(tanh_result)
   );
 
-  lstm_fp32_sigmoid u_sigmoid (
+  lstm_fp32_tanh_sigmoid u_sigmoid (
     .clk(clk),
     .rst(rst),
     .scan_en(1'b0),
     .in_valid(in_valid),
     .x(operand_a),
+    .sigmoid(1'b1),
     .result(sigmoid_result)
   );
 

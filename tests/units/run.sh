@@ -41,7 +41,7 @@ verilator --binary --timing -j 2 --Mdir "$build" --top-module lstm_unit_tb \
   rtl/lstm_table_pkg.sv rtl/lstm_quadratic.sv \
   rtl/lstm_exp_table.sv rtl/lstm_recip_table.sv rtl/lstm_rsqrt_table.sv rtl/lstm_tanh_table.sv rtl/lstm_tanh_index.sv \
   rtl/lstm_fp32_add.sv rtl/lstm_fp32_mul.sv rtl/lstm_int_to_fp32.sv \
-  rtl/lstm_fp32_exp.sv rtl/lstm_fp32_recip.sv rtl/lstm_fp32_rsqrt.sv rtl/lstm_fp32_tanh.sv rtl/lstm_fp32_sigmoid.sv \
+  rtl/lstm_fp32_exp.sv rtl/lstm_fp32_recip.sv rtl/lstm_fp32_rsqrt.sv \
   rtl/lstm_fp32_tanh_sigmoid.sv \
   rtl/lstm_fp32_to_hq.sv rtl/lstm_fp32_to_bf16.sv \
   tests/units/lstm_unit_tb.sv "$cells" > "$build/compile.log" 2>&1 || {

@@ -253,7 +253,9 @@ module lstm_engine_tb;
 
   always @(negedge core_clk) begin
     bit transfer;
-    transfer = egress_valid_seen === 1'b1 && egress_ready;
+
+    // Beats around a reset belong to a packet that the reset cuts, so they are not judged
+    transfer = !core_reset_window && egress_valid_seen === 1'b1 && egress_ready;
     if (transfer) begin
       take_egress_beat(egress_data_seen, egress_last_seen);
       if (ready_mode == READY_COUNT && ready_count > 0) begin

@@ -324,22 +324,14 @@ module lstm_ingress
         end
       end
 
-      // Header taken, no free buffer yet
+      // Header taken while running, no free buffer yet
+      // The engine cannot stop here, because the write that clears run is still queued behind.
       PROJ_WAIT: begin
         if (buffer_ready) begin
           proj_claim = 1'b1;
           sink_next = 1'b1;
           if (packet_header_last) begin
             proj_done = 1'b1;
-            error_bad_packet = 1'b1;
-            state_next = HEADER;
-          end else begin
-            state_next = PROJ_DATA;
-          end
-        end else if (stopped) begin
-          error_projection_dropped = 1'b1;
-          sink_next = 1'b0;
-          if (packet_header_last) begin
             error_bad_packet = 1'b1;
             state_next = HEADER;
           end else begin

@@ -178,7 +178,8 @@ wrong expected value) must each make the run fail. The expected values come from
 Size and timing
 ---------------
 
-Scratch synthesis at the slow corner with the team's synthesis script gives 35,885 cells,
-6,301 of them registers, with 201 clock gates and 16.6% SLVT cells. The 1176 ps clock is
-met by the layout estimate, and the same RTL still meets 1058 ps, so every stage has at
-least 118 ps in hand. The FP32 and table units are about three quarters of the cells.
+Synthesis at the slow corner with the team's script gives 36,487 cells, 6,301 of them
+registers, with 201 clock gates and 11.6% SLVT cells. The 1176 ps clock is met by the layout
+estimate, and the same RTL still meets 1058 ps, so every stage has at least 118 ps in hand.
+The FP32 and table units are about three quarters of the cells. The runs are recorded under
+runs (Gate partition in synthesis).

@@ -1,0 +1,148 @@
+Project checks
+==============
+
+Sign-off judges each level alone. The scripts below cover what it leaves out: scan shift, the
+state of the control outputs after reset, timing and skew across the hierarchy, and the targets of
+the specification that no sign-off check measures. Each prints PASS or FAIL with its figure and
+exits nonzero on a miss or when it cannot run. ``make checks`` runs them all, and ``make
+checks-LEVEL`` one level's. Outputs go to ``$(BUILD)/LEVEL/checks/``.
+
+Checks
+------
+
+=====================  ==========================  ===========================================  ===================
+target                 make target                 what is measured                             limit
+=====================  ==========================  ===========================================  ===================
+scan shift             ``check-scan-LEVEL``        every chain of ``chains.txt`` shifted in     exact length and
+                                                   the stitched netlist with the kit's cell     polarity, every
+                                                   models (the top through the partitions'      flop in its listed
+                                                   chains), scan_out and each flop compared     place
+reset state            ``check-reset-LEVEL``       control outputs in a four-state run from X,  no X or Z from the
+                                                   12 cycles of reset and 200 idle, on the      4th cycle on
+                                                   RTL, the synthesized and the latest layout
+                                                   netlist
+flat timing            ``check-timing-LEVEL``      setup and hold WNS and TNS, func and shift,  no negative slack
+                                                   slow and fast, all levels in one session
+skew                   ``check-timing-LEVEL``      spread of clock arrival over every flop of   100 ps per domain
+                                                   the hierarchy, derates off, SRAMs printed
+SRAM clock gating      ``check-timing-LEVEL``      driver of each SRAM clock pin, through       a clock gate
+                                                   buffers
+network clock          ``check-timing-engine``     registers on net_clk                         network stages and
+                                                                                                their reset only
+slew, flat             ``check-timing-LEVEL``      pins over the SDC's max transition           none
+SLVT share             ``check-slvt``              each level and all levels together (four     25% of cells
+                                                   lanes), by ``scripts/check_vt.sh``
+hold buffers           ``check-hold-LEVEL``        area of the cells listed in                  under 10% of cell
+                                                   ``hold_cells.list``, in the final netlist    area
+starting utilization   ``check-outline``           partitions' floorplan log                    52% within 1 point
+outline, channels      ``check-outline``           top DEF: die aspect, free strips between     1.25:1 within
+                                                   partitions and to the die edge               0.5%, 12 um
+floorplan and chains   ``check-outline``           ``LEVEL-check-floorplan`` of the layout      as in that script
+                                                   flow, called for each level
+multipliers            ``check-targets``           ``LANE_MULTIPLIERS``, no override at the     16 to 48
+                                                   top
+static drop, stacked   ``check-targets``           ``ir_drop_pct`` of the top plus the worse    3%
+                                                   partition, from the sign-off reports
+=====================  ==========================  ===========================================  ===================
+
+Before routing, ``check-timing`` takes each level's latest placed DEF (clock tree, detailed
+placement, global placement, floorplan), writes its netlist and estimates parasitics from
+placement, and says so in its output. Clock nets are estimated on M4 and M5, where the tree is
+routed. Once every level has ``final.v`` and its SPEF, those are read instead, the partitions'
+with ``read_spef -path`` for each copy. The skew check fails while any level has no clock tree.
+
+The scan testbench takes 25 snapshots of every listed flop, because a flop listed one place off
+matches its expected bit half the time in any one snapshot.
+
+The rest of the specification's targets are judged by sign-off at each level: the clock periods,
+corners, uncertainty and derates (sdc, corners, slack, with hold at the fast corner), the modes,
+the port budgets (sdc), max transition at each level (electrical), the routing layers (routing),
+the static drop of each level at 1.5% with the SRAM powers (ir, power), the planned cells (size),
+the network clock's crossings (crossings), and the throughput and 40-cycle loop (goals on the
+bench's step figures).
+
+Results on today's layouts
+--------------------------
+
+The lane and gate were taken at detailed placement and the top at its floorplan. The lane was
+also taken from the first clock-tree database. All timing figures are estimates from placement.
+
+=====================  ======================================================  =======
+check                  figure                                                  result
+=====================  ======================================================  =======
+scan, lane             6 chains of 681 to 682 flops, 4,087 flops in place      PASS
+scan, lane after tree  6 chains of 675 to 676, 4,055 flops in place            PASS
+scan, gate             8 chains of 791 to 792, 6,333 flops in place            PASS
+scan, top              no scan-stitched top yet                                FAIL
+reset, lane            RTL, synthesized and placed: 0 unknown of 416           PASS
+reset, gate            RTL, synthesized and placed: 0 unknown of 1,664         PASS
+reset, top             RTL and synthesized (partitions synthesized): 0 of 832  PASS
+timing, lane           setup +57.9 ps slow, hold -8.8 ps fast (before repair)  FAIL
+timing, lane, tree     setup +27.5 ps slow, hold -0.4 slow and -3.1 ps fast    FAIL
+timing, gate           setup +66.8 ps slow, hold -5.5 slow and -7.5 ps fast    FAIL
+timing, top            setup +57.9 ps, hold -8.8 ps, top nets unannotated      FAIL
+skew, lane, tree       61.3 ps slow and 31.7 ps fast over 4,055 flops          PASS
+skew, others           clocks ideal, no tree                                   FAIL
+SRAM clock gates       28 of 28 behind a clock gate                            PASS
+network clock          1,028 registers, all in the network stages              PASS
+SLVT                   lane 6.8%, gate 17.8%, top 0.5% (synthesis), all 9.8%   PASS
+hold buffers           no ``hold_cells.list`` yet                              FAIL
+utilization            lane 51.5%, gate 51.2%                                  PASS
+outline                294.300 x 235.440 um, 1.2500:1                          PASS
+channels               widest 10.776 um (between the stacked lanes)            PASS
+multipliers            32 per lane, step 512 cycles                            PASS
+static drop, stacked   no sign-off reports yet                                 FAIL
+=====================  ======================================================  =======
+
+The lane's hold misses after the tree are at ports. For example ``step_start`` to
+``step_start_q`` misses by 3.1 ps at the fast corner, because that register's clock arrives
+29 ps after the mean arrival that the port budget counts from::
+
+  149.77 ^ cfg_read_data_q[105]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)   reference pin
+  179.04 ^ step_start_q$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+   -3.07   slack (VIOLATED)
+
+The top's slew misses (344 pins) are on top nets that are neither placed nor buffered yet.
+
+Bad inputs
+----------
+
+Each check was run once on a bad input, a copy of today's files changed as listed, and failed.
+
+=====================  =================================================  ==================================================
+check                  bad input                                          result
+=====================  =================================================  ==================================================
+scan shift             chain 2 positions 10 and 11 swapped in the list    ``FAIL chain 2 position 10 holds 1 after 754
+                                                                          edges, expected 0``
+scan shift             SI of chain 3 flop 100 tied to 0 in the netlist    ``scan_out never follows scan_in (52 bits
+                                                                          wrong)``
+scan shift             last flop of chain 1 left out of the list          ``680 flops listed, scan_out follows after 681
+                                                                          cycles``
+scan shift             chain 4 flop 5 left out of the list                ``chain list is not continuous``
+reset                  input of the pre_valid driver left floating        ``pre_valid is x in cycle 4``
+flat timing            top netlist without parasitics                     ``engine has no parasitics``
+skew                   lane before its tree, taken as built               2,134.6 ps at the slow corner
+SLVT                   every lane cell renamed to SLVT                    lane 100%, all levels 69.1%
+hold buffers           every buffer and inverter listed                   18.18% of 3,502.6 um2
+hold buffers           a name that is not in the netlist                  ``none of the 1 listed cells is in``
+utilization            lane floorplan log with 3,100 um2 of cells         58.9%
+outline                die 306 um wide                                    1.2997:1
+channels               u_lane2 and u_lane3 moved 11.7 um east             widest 19.926 um
+static drop            reports of 1.2% at the top and 1.9% in the gate    3.1%
+=====================  =================================================  ==================================================
+
+In the first version of the scan testbench each flop was compared once, and the swapped pair
+passed (a one-in-four chance). It now compares 25 snapshots.
+
+Open
+----
+
+- The top has no scan chains, placement or clock tree yet, so its scan shift, parasitics and
+  skew are unchecked, and its flat timing has no top wires.
+- No level has routed parasitics. Every timing figure above is an estimate from placement.
+- The hold-buffer check waits for the clock-tree stage to write ``hold_cells.list``.
+- The stacked static drop waits for full sign-off runs with ``ir_drop_pct``.
+- The clock gating of register banks other than the SRAMs is not checked by structure. The
+  layout flow's floorplan check confirms that every clock gate is test-enabled by scan_en.
+- The ECO revision's 10 ps hold uncertainty and 90 ps transition come from its own SDC, which
+  these scripts read once it exists.

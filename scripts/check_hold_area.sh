@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+# Area of the cells that hold repair added, against 10% of a partition's cell area: check_hold_area.sh LEVEL
+# The flow lists them in hold_cells.list. Their area is taken from the final netlist, so later
+# resizing counts, over every standard cell but taps, fill and decap.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+level=$1
+build=${BUILD:-build}
+limit=10
+lef_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
+fail() {
+  echo "FAIL hold_area $level: $*"
+  exit 1
+}
+
+list=$build/$level/hold_cells.list
+netlist=""
+for name in final.v 8_cts.v placed.v; do
+  if [[ -s $build/$level/$name ]]; then
+    netlist=$build/$level/$name
+    break
+  fi
+done
+[[ -s $list ]] || fail "no list of hold cells $list"
+[[ -n $netlist ]] || fail "no netlist in $build/$level"
+lefs=$(ls "$lef_dir"/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef 2> /dev/null)
+[[ $(echo "$lefs" | wc -w) -eq 3 ]] || fail "missing cell LEFs in $lef_dir"
+
+awk -v limit="$limit" -v level="$level" -v netlist="$netlist" '
+  FILENAME ~ /\.lef$/ {
+    if ($1 == "MACRO") master = $2
+    if ($1 == "SIZE") area[master] = $2 * $4
+    next
+  }
+  FILENAME ~ /\.list$/ {
+    if (NF) hold[$1] = 1
+    next
+  }
+  $1 ~ /_ASAP7_75t_(R|L|SL)$/ && $1 !~ /^(TAPCELL|FILLER|DECAP)/ {
+    name = $2
+    sub(/^\\/, "", name)
+    if (!($1 in area)) {
+      printf "FAIL hold_area %s: no LEF size for %s\n", level, $1
+      broken = 1
+      exit 1
+    }
+    cells += area[$1]
+    if (name in hold) {
+      held += area[$1]
+      found++
+    }
+  }
+  END {
+    if (broken) exit 1
+    listed = length(hold)
+    if (cells == 0) {
+      printf "FAIL hold_area %s: no cells in %s\n", level, netlist
+      exit 1
+    }
+    if (listed > 0 && found == 0) {
+      printf "FAIL hold_area %s: none of the %d listed cells is in %s\n", level, listed, netlist
+      exit 1
+    }
+    share = 100 * held / cells
+    figures = sprintf("%d hold cells (%d listed), %.1f um2 of %.1f um2, %.2f%%, limit %d%%", found, listed, held, cells, share, limit)
+    if (share >= limit) {
+      printf "FAIL hold_area %s: %s\n", level, figures
+      exit 1
+    }
+    printf "PASS hold_area %s: %s in %s\n", level, figures, netlist
+  }' $lefs "$list" "$netlist"

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# SLVT share of each level's latest netlist, and of the whole engine with its four lanes
+# The counting is scripts/check_vt.sh. A level that is not placed yet is counted from synthesis.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build}
+out=$build/engine/checks
+failures=0
+netlist_of() {
+  local name
+  for name in final.v placed.v synth.v; do
+    if [[ -s $build/$1/$name ]]; then
+      echo "$build/$1/$name"
+      return
+    fi
+  done
+}
+
+for level in lane gate engine; do
+  netlist=$(netlist_of $level)
+  if [[ -z $netlist ]]; then
+    echo "FAIL slvt $level: no netlist in $build/$level"
+    failures=$((failures + 1))
+    continue
+  fi
+  if line=$(scripts/check_vt.sh "$netlist" 2>&1); then
+    echo "PASS slvt $level: ${line#check_vt: }"
+  else
+    echo "FAIL slvt $level: ${line#check_vt: }"
+    failures=$((failures + 1))
+  fi
+done
+
+# The top's netlist holds the partitions as instances, so the lane counts four times.
+lane=$(netlist_of lane)
+gate=$(netlist_of gate)
+engine=$(netlist_of engine)
+if [[ -n $lane && -n $gate && -n $engine ]]; then
+  mkdir -p "$out"
+  cat "$lane" "$lane" "$lane" "$lane" "$gate" "$engine" > "$out/all_levels.v"
+  if line=$(scripts/check_vt.sh "$out/all_levels.v" 2>&1); then
+    echo "PASS slvt all levels: ${line#check_vt: }"
+  else
+    echo "FAIL slvt all levels: ${line#check_vt: }"
+    failures=$((failures + 1))
+  fi
+  rm -f "$out/all_levels.v"
+else
+  echo "FAIL slvt all levels: a level has no netlist"
+  failures=$((failures + 1))
+fi
+[[ $failures -eq 0 ]]

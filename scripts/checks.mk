@@ -1,0 +1,63 @@
+# The project's own checks of what sign-off does not measure, per level and across the hierarchy
+
+CHECK_CPUS ?= 12-13
+CHECK_LEVELS := lane gate engine
+PARTITION_LEVELS := lane gate
+export SIM_CPUS := $(CHECK_CPUS)
+
+.PHONY: checks check-slvt check-outline check-targets $(CHECK_LEVELS:%=checks-%) \
+  $(CHECK_LEVELS:%=check-scan-%) $(CHECK_LEVELS:%=check-reset-%) $(CHECK_LEVELS:%=check-timing-%) \
+  $(PARTITION_LEVELS:%=check-hold-%)
+
+# Every check, each run whatever the others gave
+define run_checks
+	@failed=; for target in $(1); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks passed: $(1)"
+endef
+
+checks:
+	$(call run_checks,$(CHECK_LEVELS:%=checks-%) check-slvt check-outline check-targets)
+
+checks-lane checks-gate:
+	$(call run_checks,check-scan-$(@:checks-%=%) check-reset-$(@:checks-%=%) check-timing-$(@:checks-%=%) \
+	  check-hold-$(@:checks-%=%))
+
+checks-engine:
+	$(call run_checks,check-scan-engine check-reset-engine check-timing-engine)
+
+# Scan shift through every chain, the top through the partitions' too
+$(CHECK_LEVELS:%=check-scan-%): check-scan-%:
+	BUILD=$(BUILD) scripts/check_scan_shift.sh $*
+
+# Control outputs known after reset: RTL, synthesis and the latest layout netlist
+$(CHECK_LEVELS:%=check-reset-%): check-reset-%:
+	@status=0; for source in rtl synth $$(for name in final placed; do \
+	  [ -s $(BUILD)/$*/$$name.v ] && echo $$name && break; done); do \
+	  BUILD=$(BUILD) scripts/check_reset_x.sh $* $$source || status=1; done; exit $$status
+
+# Flat timing, skew, SRAM clock gates, net_clk reach and slew, in the router's timer
+$(CHECK_LEVELS:%=check-timing-%): PNR_CPUS = $(CHECK_CPUS)
+$(CHECK_LEVELS:%=check-timing-%): PNR_THREADS = 2
+$(CHECK_LEVELS:%=check-timing-%): check-timing-%:
+	BUILD=$(BUILD) ROUTER="$(ROUTER)" PNR_THREADS=$(PNR_THREADS) scripts/check_timing.sh $*
+
+check-slvt:
+	BUILD=$(BUILD) scripts/check_slvt.sh
+
+$(PARTITION_LEVELS:%=check-hold-%): check-hold-%:
+	BUILD=$(BUILD) scripts/check_hold_area.sh $*
+
+# Floorplan and scan targets first, from the flow's own check, then outline and channels
+check-outline: PNR_CPUS = $(CHECK_CPUS)
+check-outline: PNR_THREADS = 2
+check-outline:
+	@status=0; for level in $(CHECK_LEVELS); do \
+	  $(MAKE) --no-print-directory $$level-check-floorplan || status=1; done; \
+	BUILD=$(BUILD) $(ROUTER) scripts/check_outline.tcl > $(BUILD)/engine/check_outline.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|  channel)' $(BUILD)/engine/check_outline.log; \
+	grep -q -E '^(PASS|FAIL)' $(BUILD)/engine/check_outline.log || { tail -5 $(BUILD)/engine/check_outline.log; status=1; }; \
+	exit $$status
+
+check-targets:
+	BUILD=$(BUILD) scripts/check_targets.sh

@@ -45,5 +45,5 @@ little about the margin. The last run shows that every stage has at least 118 ps
 The script now adds a 5% late derate for the scan multiplexers and placement and prices SLVT
 cells up. With it the final RTL gives 36,487 cells, 6,301 registers and 201 clock gates, meets
 1176 ps by 6 ps in the estimate, and uses 11.6% SLVT cells. At 1058 ps it still meets, by 5 ps
-with 37,924 cells. The equivalence checker proved the 1176 ps netlist equal to the RTL. Nothing here was placed, and all figures rest on the synthesis
-estimate of wires and buffers.
+with 37,924 cells. The equivalence checker proved the 1176 ps netlist equal to the RTL. Nothing
+here was placed, and all figures rest on the synthesis estimate of wires and buffers.

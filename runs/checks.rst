@@ -20,7 +20,8 @@ scan shift             ``check-scan-LEVEL``        every chain of ``chains.txt``
 reset state            ``check-reset-LEVEL``       control outputs in a four-state run from X,  no X or Z from the
                                                    12 cycles of reset and 200 idle, on the      4th cycle on
                                                    RTL, the synthesized and the latest layout
-                                                   netlist
+                                                   netlist, and at the top the top's smoke
+                                                   test on the same sources
 flat timing            ``check-timing-LEVEL``      setup and hold WNS and TNS, func and shift,  no negative slack
                                                    slow and fast, all levels in one session
 skew                   ``check-timing-LEVEL``      spread of clock arrival over every flop of   100 ps per domain
@@ -77,6 +78,7 @@ scan, top              no scan-stitched top yet                                F
 reset, lane            RTL, synthesized and placed: 0 unknown of 416           PASS
 reset, gate            RTL, synthesized and placed: 0 unknown of 1,664         PASS
 reset, top             RTL and synthesized (partitions synthesized): 0 of 832  PASS
+smoke test, top        RTL and synthesized, four-state: 45 passed, 0 failed    PASS
 timing, lane           setup +57.9 ps slow, hold -8.8 ps fast (before repair)  FAIL
 timing, lane, tree     setup +27.5 ps slow, hold -0.4 slow and -3.1 ps fast    FAIL
 timing, gate           setup +66.8 ps slow, hold -5.5 slow and -7.5 ps fast    FAIL
@@ -120,6 +122,8 @@ scan shift             last flop of chain 1 left out of the list          ``680 
                                                                           cycles``
 scan shift             chain 4 flop 5 left out of the list                ``chain list is not continuous``
 reset                  input of the pre_valid driver left floating        ``pre_valid is x in cycle 4``
+smoke test             the same lane netlist in the synthesized top       idle run passes, smoke test ``37 passed, 11
+                                                                          failed``
 flat timing            top netlist without parasitics                     ``engine has no parasitics``
 skew                   lane before its tree, taken as built               2,134.6 ps at the slow corner
 SLVT                   every lane cell renamed to SLVT                    lane 100%, all levels 69.1%
@@ -130,6 +134,9 @@ outline                die 306 um wide                                    1.2997
 channels               u_lane2 and u_lane3 moved 11.7 um east             widest 19.926 um
 static drop            reports of 1.2% at the top and 1.9% in the gate    3.1%
 =====================  =================================================  ==================================================
+
+The idle run cannot see a fault behind an idle control output, which is why the top also runs
+its smoke test on the netlists.
 
 In the first version of the scan testbench each flop was compared once, and the swapped pair
 passed (a one-in-four chance). It now compares 25 snapshots.

@@ -93,3 +93,16 @@ if [[ $status -ne 0 || -z $summary ]] || grep -q '^FAIL' "$out/sim.log"; then
   fail "see $out/sim.log (${seconds} s)"
 fi
 echo "PASS reset_x $level $source: $summary, ${seconds} s"
+
+# The top's smoke test, four-state on the same sources: registers, memories, one step, network bus
+if [[ $level == engine ]]; then
+  sed 's#^tests/checks/lstm_reset_x_tb.sv$#tests/top/lstm_engine_smoke.sv#' "$out/files.f" > "$out/smoke.f"
+  tools/simulate.sh "$out/smoke.f" lstm_engine_smoke > "$out/smoke.log" 2>&1
+  status=$?
+  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed' "$out/smoke.log")
+  if [[ $status -ne 0 || ! $summary =~ \ 0\ failed ]]; then
+    grep -m 5 '^FAIL' "$out/smoke.log" | sed 's/^/  /'
+    fail "smoke test ${summary:-did not finish}, see $out/smoke.log"
+  fi
+  echo "PASS reset_x $level $source: smoke test $summary"
+fi

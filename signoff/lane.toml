@@ -43,6 +43,11 @@ model = ["macros/fakeram_256x128.sv"]
 name = "fakeram7_128x64"
 model = ["macros/fakeram7_128x64.sv"]
 
+# The lane is tested where it stands, in the top's bench, which also needs the gate's projection SRAM
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -33,7 +33,8 @@ SLVT price
 
 With the default pricing, synthesis used SLVT freely in the gate's arithmetic. Pricing each SLVT
 cell at 10% over its RVT or LVT twin halved the share in both partitions. The gate even came out
-smaller and faster, because its table units had been sized up in SLVT where LVT served.
+smaller and with more slack, while the lane lost 11 ps of its estimate. At 30% the gate's ideal
+slack fell by 64 ps, so 10% was kept.
 
 ======  ==================  =============  ==========  ========  ======
 level   SLVT price          cells          SLVT        estimate  ideal

@@ -99,7 +99,7 @@ control_rule: $control_rule
 constants: {scan_en: 0}
 hints: ['in/stages']
 threads: 4
-budget_wall_s: 3600
+budget_wall_s: 1200
 report_json: result.json
 log_file: eqcheck.log
 JOB

@@ -35,6 +35,7 @@ SLVT share             ``check-slvt``              each level and all levels tog
                                                    lanes), by ``scripts/check_vt.sh``
 hold buffers           ``check-hold-LEVEL``        area of the cells listed in                  under 10% of cell
                                                    ``hold_cells.list``, in the final netlist    area
+                                                   or the latest clock-tree or routed DEF
 starting utilization   ``check-outline``           partitions' floorplan log                    52% within 1 point
 outline, channels      ``check-outline``           top DEF: die aspect, free strips between     1.25:1 within
                                                    partitions and to the die edge               0.5%, 12 um
@@ -88,7 +89,8 @@ skew, others           clocks ideal, no tree                                   F
 SRAM clock gates       28 of 28 behind a clock gate                            PASS
 network clock          1,028 registers, all in the network stages              PASS
 SLVT                   lane 6.8%, gate 17.8%, top 0.5% (synthesis), all 9.8%   PASS
-hold buffers           no ``hold_cells.list`` yet                              FAIL
+hold buffers, lane     535 cells, 41.7 of 3,582.9 um2, 1.16% (see below)       PASS
+hold buffers, gate     no clock tree yet                                       FAIL
 utilization            lane 51.5%, gate 51.2%                                  PASS
 outline                294.300 x 235.440 um, 1.2500:1                          PASS
 channels               widest 10.776 um (between the stacked lanes)            PASS
@@ -104,7 +106,13 @@ The lane's hold misses after the tree are at ports. For example ``step_start`` t
   179.04 ^ step_start_q$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
    -3.07   slack (VIOLATED)
 
-The top's slew misses (344 pins) are on top nets that are neither placed nor buffered yet.
+The clock-tree stage does not write ``hold_cells.list`` yet, so for the lane the list was made
+from the ``hold*`` names in its ``8_cts.def``. The figure agrees with the stage's own record
+(``hold_share_pct 1.16``, cell area 3,582.9 um2).
+
+The lane's 17 slew misses after the tree are on the scan-enable tree: the port ``scan_en``
+(265 ps) drives the 13 first-level buffers, whose inputs see up to 393 ps, with the SDC's
+BUFx4 driver on the port. The top's slew misses (344 pins) are on top nets that are neither placed nor buffered yet.
 
 Bad inputs
 ----------
@@ -127,7 +135,8 @@ smoke test             the same lane netlist in the synthesized top       idle r
 flat timing            top netlist without parasitics                     ``engine has no parasitics``
 skew                   lane before its tree, taken as built               2,134.6 ps at the slow corner
 SLVT                   every lane cell renamed to SLVT                    lane 100%, all levels 69.1%
-hold buffers           every buffer and inverter listed                   18.18% of 3,502.6 um2
+hold buffers           every buffer and inverter of the lane's tree       20.19% of 3,582.9 um2
+                       database listed
 hold buffers           a name that is not in the netlist                  ``none of the 1 listed cells is in``
 utilization            lane floorplan log with 3,100 um2 of cells         58.9%
 outline                die 306 um wide                                    1.2997:1
@@ -147,7 +156,8 @@ Open
 - The top has no scan chains, placement or clock tree yet, so its scan shift, parasitics and
   skew are unchecked, and its flat timing has no top wires.
 - No level has routed parasitics. Every timing figure above is an estimate from placement.
-- The hold-buffer check waits for the clock-tree stage to write ``hold_cells.list``.
+- The hold-buffer check waits for the clock-tree stage to write ``hold_cells.list``. The lane's
+  figure above rests on a list made by name.
 - The stacked static drop waits for full sign-off runs with ``ir_drop_pct``.
 - The clock gating of register banks other than the SRAMs is not checked by structure. The
   layout flow's floorplan check confirms that every clock gate is test-enabled by scan_en.

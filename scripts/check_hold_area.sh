@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Area of the cells that hold repair added, against 10% of a partition's cell area: check_hold_area.sh LEVEL
-# The flow lists them in hold_cells.list. Their area is taken from the final netlist, so later
-# resizing counts, over every standard cell but taps, fill and decap.
+# The flow lists them in hold_cells.list. Their area is taken from the final netlist, or before it
+# from the latest DEF, so later resizing counts, over every standard cell but taps, fill and decap.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -16,14 +16,14 @@ fail() {
 
 list=$build/$level/hold_cells.list
 netlist=""
-for name in final.v 8_cts.v placed.v; do
+for name in final.v 10_route.def 9_grt.def 8_cts.def; do
   if [[ -s $build/$level/$name ]]; then
     netlist=$build/$level/$name
     break
   fi
 done
 [[ -s $list ]] || fail "no list of hold cells $list"
-[[ -n $netlist ]] || fail "no netlist in $build/$level"
+[[ -n $netlist ]] || fail "no final netlist or clock-tree DEF in $build/$level"
 lefs=$(ls "$lef_dir"/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef 2> /dev/null)
 [[ $(echo "$lefs" | wc -w) -eq 3 ]] || fail "missing cell LEFs in $lef_dir"
 
@@ -37,17 +37,28 @@ awk -v limit="$limit" -v level="$level" -v netlist="$netlist" '
     if (NF) hold[$1] = 1
     next
   }
-  $1 ~ /_ASAP7_75t_(R|L|SL)$/ && $1 !~ /^(TAPCELL|FILLER|DECAP)/ {
+  FILENAME ~ /\.def$/ {
+    if ($1 == "COMPONENTS") inside = 1
+    if ($1 == "END" && $2 == "COMPONENTS") inside = 0
+    if (!inside || $1 != "-") next
+    master = $3
+    name = $2
+    gsub(/\\/, "", name)
+  }
+  FILENAME ~ /\.v$/ {
+    master = $1
     name = $2
     sub(/^\\/, "", name)
-    if (!($1 in area)) {
-      printf "FAIL hold_area %s: no LEF size for %s\n", level, $1
+  }
+  master ~ /_ASAP7_75t_(R|L|SL)$/ && master !~ /^(TAPCELL|FILLER|DECAP)/ {
+    if (!(master in area)) {
+      printf "FAIL hold_area %s: no LEF size for %s\n", level, master
       broken = 1
       exit 1
     }
-    cells += area[$1]
+    cells += area[master]
     if (name in hold) {
-      held += area[$1]
+      held += area[master]
       found++
     }
   }

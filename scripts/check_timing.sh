@@ -45,22 +45,22 @@ for name in $names; do
     continue
   fi
   stage=""
-  for candidate in 8_cts.def 7_detail.def placed.def 1_floorplan.def; do
+  for candidate in 10_route.def 9_grt.def 8_cts.def 7_detail.def placed.def 1_floorplan.def; do
     if [[ -s $build/$name/$candidate ]]; then
       stage=$build/$name/$candidate
       break
     fi
   done
   [[ -n $stage ]] || fail "$name has no placed DEF in $build/$name"
-  [[ $stage == */8_cts.def ]] || clock_tree=0
+  [[ $stage =~ /(8_cts|9_grt|10_route)\.def$ ]] || clock_tree=0
   echo "timing $level: $name estimated from $stage"
   LEVEL=$name BUILD_DIR=$build/$name STAGE_DEF=$stage TIMING_DIR=$out PNR_THREADS=${PNR_THREADS:-2} \
     $ROUTER scripts/timing_estimate.tcl > "$out/estimate_$name.log" 2>&1 \
     || { tail -5 "$out/estimate_$name.log"; fail "no estimate for $name"; }
   grep '^timing estimate' "$out/estimate_$name.log"
 done
-if [[ $level == engine && ! -s $build/engine/8_cts.def && $parasitics == estimated ]]; then
-  echo "note: the top has no clock tree, so its registers and the partitions are timed on ideal clocks"
+if [[ $clock_tree == 0 ]]; then
+  echo "note: a level has no clock tree, so every level is timed on ideal clocks"
 fi
 
 start=$(date +%s)

@@ -219,6 +219,9 @@ if {$level eq "engine"} {
 with_output_to_variable violations {
   report_check_types -max_slew -violators
 }
+set handle [open $work/slew.rpt w]
+puts $handle $violations
+close $handle
 set slew_count [regexp -all -line {VIOLATED} $violations]
 result [expr {$slew_count == 0 ? "PASS" : "FAIL"}] "slew $level: $slew_count pins over the limit"
 

@@ -76,6 +76,7 @@ scan, lane             6 chains of 681 to 682 flops, 4,087 flops in place      P
 scan, lane after tree  6 chains of 675 to 676, 4,055 flops in place            PASS
 scan, gate             8 chains of 791 to 792, 6,333 flops in place            PASS
 scan, top              no scan-stitched top yet                                FAIL
+scan, top stand-in     40 chains, 22,697 flops in place (see below)            PASS
 reset, lane            RTL, synthesized and placed: 0 unknown of 416           PASS
 reset, gate            RTL, synthesized and placed: 0 unknown of 1,664         PASS
 reset, top             RTL and synthesized (partitions synthesized): 0 of 832  PASS
@@ -129,6 +130,8 @@ scan shift             SI of chain 3 flop 100 tied to 0 in the netlist    ``scan
 scan shift             last flop of chain 1 left out of the list          ``680 flops listed, scan_out follows after 681
                                                                           cycles``
 scan shift             chain 4 flop 5 left out of the list                ``chain list is not continuous``
+scan shift             stand-in top with the ports of u_lane0 and         ``FAIL chain 8 position 4 holds 0 after 864
+                       u_lane1 swapped                                    edges, expected 1``
 reset                  input of the pre_valid driver left floating        ``pre_valid is x in cycle 4``
 smoke test             the same lane netlist in the synthesized top       idle run passes, smoke test ``37 passed, 11
                                                                           failed``
@@ -143,6 +146,11 @@ outline                die 306 um wide                                    1.2997
 channels               u_lane2 and u_lane3 moved 11.7 um east             widest 19.926 um
 static drop            reports of 1.2% at the top and 1.9% in the gate    3.1%
 =====================  =================================================  ==================================================
+
+Until the top is stitched, its path through the partitions was tried on a stand-in top netlist:
+two scan flops on each of the top's eight chains (two of them on net_clk), the four placed lanes
+and the placed gate on the top's scan ports as the RTL numbers them. All 40 chains shifted, and
+every partition flop was found in its place under its instance.
 
 The idle run cannot see a fault behind an idle control output, which is why the top also runs
 its smoke test on the netlists.

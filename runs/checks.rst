@@ -82,7 +82,7 @@ reset, gate            RTL, synthesized and placed: 0 unknown of 1,664         P
 reset, top             RTL and synthesized (partitions synthesized): 0 of 832  PASS
 smoke test, top        RTL and synthesized, four-state: 45 passed, 0 failed    PASS
 timing, lane           setup +57.9 ps slow, hold -8.8 ps fast (before repair)  FAIL
-timing, lane, tree     setup +27.5 ps slow, hold -0.4 slow and -3.1 ps fast    FAIL
+timing, lane, tree     setup +27.5 ps slow, hold +11.7 slow and +3.2 ps fast   PASS
 timing, gate           setup +66.8 ps slow, hold -5.5 slow and -7.5 ps fast    FAIL
 timing, top            setup +57.9 ps, hold -8.8 ps, top nets unannotated      FAIL
 skew, lane, tree       61.3 ps slow and 31.7 ps fast over 4,055 flops          PASS
@@ -99,13 +99,25 @@ multipliers            32 per lane, step 512 cycles                            P
 static drop, stacked   no sign-off reports yet                                 FAIL
 =====================  ======================================================  =======
 
-The lane's hold misses after the tree are at ports. For example ``step_start`` to
-``step_start_q`` misses by 3.1 ps at the fast corner, because that register's clock arrives
-29 ps after the mean arrival that the port budget counts from::
+The first version of the flat session read the SDC before the parasitics. With the tree built,
+the SDC takes the register nearest the mean clock arrival as the reference of every port budget,
+and without wires that register was one that arrives 29 ps before the port registers. The lane
+then showed port hold misses after its tree that the clock-tree stage did not see::
 
   149.77 ^ cfg_read_data_q[105]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)   reference pin
   179.04 ^ step_start_q$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
    -3.07   slack (VIOLATED)
+
+Reading the parasitics first (into scenes that already exist, since a file read before them
+reaches only the first scene) gave these figures on the same database:
+
+=====================  ==============  ==============
+lane after its tree    SDC first       parasitics first
+=====================  ==============  ==============
+hold, slow             -0.4 ps         +11.7 ps
+hold, fast             -3.1 ps         +3.2 ps
+setup, slow            +27.5 ps        +27.5 ps
+=====================  ==============  ==============
 
 The clock-tree stage does not write ``hold_cells.list`` yet, so for the lane the list was made
 from the ``hold*`` names in its ``8_cts.def``. The figure agrees with the stage's own record

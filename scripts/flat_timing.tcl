@@ -46,14 +46,8 @@ foreach name [concat $partitions $level] {
 link_design [dict get $tops $level]
 
 # Modes and scenes
-if {$clock_tree} {
-  set ::clock_tree_built 1
-}
 foreach mode {func shift} {
-  set ::SIGNOFF_MODE $mode
-  read_sdc -mode $mode constraints/$level.sdc
-}
-foreach mode {func shift} {
+  set_mode $mode
   foreach corner {slow fast} {
     define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner)
   }
@@ -75,6 +69,15 @@ foreach partition $partitions {
   }
   lappend annotated $partition
 }
+# Constraints, after the parasitics, since the port budgets count from the mean clock arrival
+if {$clock_tree} {
+  set ::clock_tree_built 1
+}
+foreach mode {func shift} {
+  set ::SIGNOFF_MODE $mode
+  read_sdc -mode $mode constraints/$level.sdc
+}
+
 puts "parasitics: [expr {$::env(PARASITICS) eq "routed" ? "extracted from the routed levels" : "estimated from placement"}]\
   for [join $annotated {, }]"
 foreach name [concat $partitions $level] {

@@ -1,5 +1,37 @@
 # Stage checks: each stops the stage with an error
 
+# Signal pins of a hardened partition whose centre line misses every track of its layer
+proc off_track_pins {inst} {
+  set block [ord::get_db_block]
+  set off 0
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+    set layer_name [$layer getName]
+    if {![info exists tracks($layer_name)]} {
+      set grid [$block findTrackGrid $layer]
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        set tracks($layer_name) [lsort -integer -unique [$grid getGridY]]
+      } else {
+        set tracks($layer_name) [lsort -integer -unique [$grid getGridX]]
+      }
+    }
+    set box [$iterm getBBox]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set twice [expr {[$box yMin] + [$box yMax]}]
+    } else {
+      set twice [expr {[$box xMin] + [$box xMax]}]
+    }
+    if {$twice % 2 != 0 || [lsearch -sorted -integer $tracks($layer_name) [expr {$twice / 2}]] < 0} {
+      incr off
+    }
+  }
+  return $off
+}
+
 proc check_macros {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -22,8 +54,15 @@ proc check_macros {} {
         || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       error "illegal macro $name: outside the core"
     }
-    if {[$box xMin] % $site != 0 || [$box yMin] % $track != 0} {
-      error "illegal macro $name: ([$box xMin] [$box yMin]) is off the site and M4 track grid"
+    if {[[$inst getMaster] getName] in $::sram_masters} {
+      if {[$box xMin] % $site != 0 || [$box yMin] % $track != 0} {
+        error "illegal macro $name: ([$box xMin] [$box yMin]) is off the site and M4 track grid"
+      }
+    } else {
+      set off [off_track_pins $inst]
+      if {$off > 0} {
+        error "illegal macro $name: $off signal pins lie off the routing tracks"
+      }
     }
     foreach other $placed {
       set other_box [$other getBBox]
@@ -70,13 +109,47 @@ proc check_grid {} {
   }
 }
 
+# An asynchronous input that the SDC bounds by set_max_delay alone has no input delay, and the
+# synchronizer stage that it reaches counts as unconstrained. Those two are accepted for the inputs
+# that a level lists in asynchronous_inputs, and nothing else.
 proc check_endpoints {} {
   with_output_to_variable report {
     check_setup -verbose
   }
-  if {[string trim $report] ne ""} {
+  set accepted {}
+  if {[info exists ::asynchronous_inputs]} {
+    foreach port $::asynchronous_inputs {
+      lappend accepted $port
+      foreach pin [get_fanout -from [get_ports $port] -endpoints_only -flat] {
+        lappend accepted [get_full_name $pin]
+      }
+    }
+  }
+  set open {}
+  set items 0
+  foreach line [split $report \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[string match "Warning*" $line]} {
+      if {$items == 0 && [info exists heading]} {
+        lappend open $heading
+      }
+      set heading $line
+      set items 0
+      continue
+    }
+    incr items
+    if {[string trim $line] ni $accepted} {
+      lappend open $line
+    }
+  }
+  if {$items == 0 && [info exists heading]} {
+    lappend open $heading
+  }
+  if {[llength $open] > 0} {
     puts $report
-    error "timing setup is incomplete"
+    error "timing setup is incomplete: [llength $open] items"
   }
   puts "check_endpoints: every endpoint is constrained"
 }

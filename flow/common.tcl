@@ -15,9 +15,12 @@ if {[info exists ::env(LAYOUT_CORNER)]} {
   set corner $::env(LAYOUT_CORNER)
 }
 set corner_tag [dict get {slow SS fast FF} $corner]
+
+# The 2025 release of the fast SIMPLE library has XOR cells without arcs, so only the 2021 and 2022
+# files are read.
 set libs {}
 foreach vt {RVT LVT SLVT} {
-  lappend libs {*}[lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${corner_tag}_nldm_2*.lib*]]
+  lappend libs {*}[lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${corner_tag}_nldm_2\[12\]*.lib*]]
 }
 set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
 

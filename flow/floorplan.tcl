@@ -33,8 +33,13 @@ if {[info exists outline]} {
   lassign $outline core_width core_height
 } else {
   set core_area [expr {$macro_area + $cell_area / $utilization}]
-  set core_width [expr {sqrt($core_area / $aspect)}]
-  set core_height [expr {$core_area / $core_width}]
+  if {[info exists height_rule]} {
+    set core_height [expr $height_rule]
+    set core_width [expr {$core_area / $core_height}]
+  } else {
+    set core_width [expr {sqrt($core_area / $aspect)}]
+    set core_height [expr {$core_area / $core_width}]
+  }
   if {[info exists least_height] && $core_height < [expr $least_height]} {
     set core_height [expr $least_height]
     set core_width [expr {$core_area / $core_height}]

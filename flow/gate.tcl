@@ -4,17 +4,23 @@ set design lstm_gate
 set partitions {}
 
 # Floorplan
-# The core is sized from the synthesized cell area at 52%, in the aspect of the planned 52 x 222 um.
-# The middle band must keep about 30 um of each long edge for the pins.
+# The gate column spans the die from north to south, with a lane and a side channel on each side,
+# and the die is 1.25:1. So at 52% the gate's height H solves 1.25 H = 2 (lane + channel) + area / H,
+# which gives the core area's share of width and height together.
 set utilization 0.52
-set aspect [expr {222.0 / 52.0}]
 set macro_halo 0.54
 set pin_room 1.62
-set least_height {2 * 84.0 + 21.6 + 2 * $macro_halo + 30.0}
+set lane_width 104.112
+set side_channel 8.0
+set die_aspect 1.25
+set height_rule {
+  (2 * ($lane_width + $side_channel)
+   + sqrt(pow(2 * ($lane_width + $side_channel), 2) + 4 * $die_aspect * $core_area)) / (2 * $die_aspect)
+}
 
 # State SRAMs at the north end and projection SRAMs at the south end, each pair facing the logic between
-# them. The normalization buffers sit on the projection stacks, because group normalization reads a whole
-# step after the loop and stays out of the middle band that the loop needs.
+# them. The normalization buffers sit on the projection stacks at the edge of the middle band, where the
+# update pipeline writes them and the normalization unit reads them on its way to the east pins.
 set macros {
   {u_state0 fakeram_256x128 MY {0} {$core_height - 84.0}}
   {u_state1 fakeram_256x128 R0 {$core_width - 16.72} {$core_height - 84.0}}
@@ -27,17 +33,22 @@ set macros {
 }
 
 # Pins
-# Lanes 0 and 1 and the ingress side face the west edge, lanes 2 and 3 and egress the east edge.
+# Only the middle band has free edges. Lanes 0 and 2 sit north of the die's centre line and lanes 1
+# and 3 south of it, so each lane's loop ports take the half of the band that faces it. The scan
+# ports face west, where the top's scan pins are.
 set pin_groups {
-  {left {84.0 + 21.6 + $macro_halo + 0.5} {$core_height - 84.0 - $macro_halo - 0.5}
-    {pre0_* hid0_* pre1_* hid1_* proj_* step_* cfg_valid cfg_write cfg_mem* cfg_address* cfg_write_data*
-     cfg_norm_eps* core_clk core_rst_n}}
-  {right {84.0 + 21.6 + $macro_halo + 0.5} {$core_height - 84.0 - $macro_halo - 0.5}
-    {pre2_* hid2_* pre3_* hid3_* norm_* status_* cfg_read_* scan_*}}
+  {left {($core_height + 21.6) / 2} {$core_height - 84.0 - $macro_halo - 0.5}
+    {pre0_* hid0_* step_* core_clk core_rst_n cfg_valid cfg_write cfg_mem* cfg_address* cfg_norm_eps*}}
+  {left {105.6 + $macro_halo + 0.5} {($core_height + 21.6) / 2} {pre1_* hid1_* proj_* cfg_write_data* scan_*}}
+  {right {($core_height + 21.6) / 2} {$core_height - 84.0 - $macro_halo - 0.5} {pre2_* hid2_* norm_* status_*}}
+  {right {105.6 + $macro_halo + 0.5} {($core_height + 21.6) / 2} {pre3_* hid3_* cfg_read_*}}
 }
 
 # Power grid
+# Each strap period holds a VDD and a VSS strap on M5, 0.12 um wide and 0.072 um apart, from its offset.
 set strap_pitch 5.4
+set strap_offset 0.3
+set strap_span 0.312
 
 # Scan chains by clock: first and last chain number
 set scan_domains {{core_clk 0 7}}

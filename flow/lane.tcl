@@ -32,7 +32,10 @@ set pin_groups {
 }
 
 # Power grid
+# Each strap period holds a VDD and a VSS strap on M5, 0.12 um wide and 0.072 um apart, from its offset.
 set strap_pitch 5.4
+set strap_offset 0.3
+set strap_span 0.312
 
 # Scan chains by clock: first and last chain number
 set scan_domains {{core_clk 0 5}}

@@ -6,7 +6,7 @@ PNR_CPUS ?= 8-11
 ROUTER ?= taskset -c $(PNR_CPUS) openroad -no_splash -threads $(PNR_THREADS) -exit
 PICTURE ?= openroad -no_splash -exit
 LAYOUT_LEVELS := lane gate engine
-LAYOUT_STAGES := 1_floorplan 2_pins 3_pdn 4_scan 5_gpl 6_repair 7_detail
+LAYOUT_STAGES := 1_floorplan 2_pdn 3_pins 4_scan 5_gpl 6_repair 7_detail
 LAYOUT_COMMON := flow/common.tcl flow/checks.tcl
 
 # One stage: level, script, log name
@@ -20,13 +20,13 @@ endef
 $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/synth.v flow/floorplan.tcl flow/%.tcl constraints/%.sdc $(LAYOUT_COMMON)
 	$(call layout_stage,$*,floorplan)
 
-$(BUILD)/%/2_pins.odb: $(BUILD)/%/1_floorplan.odb flow/pins.tcl
-	$(call layout_stage,$*,pins)
-
-$(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_pins.odb flow/pdn.tcl
+$(BUILD)/%/2_pdn.odb: $(BUILD)/%/1_floorplan.odb flow/pdn.tcl
 	$(call layout_stage,$*,pdn)
 
-$(BUILD)/%/4_scan.odb: $(BUILD)/%/3_pdn.odb flow/scan.tcl
+$(BUILD)/%/3_pins.odb: $(BUILD)/%/2_pdn.odb flow/pins.tcl
+	$(call layout_stage,$*,pins)
+
+$(BUILD)/%/4_scan.odb: $(BUILD)/%/3_pins.odb flow/scan.tcl
 	$(call layout_stage,$*,scan)
 
 $(BUILD)/%/5_gpl.odb: $(BUILD)/%/4_scan.odb flow/place.tcl
@@ -45,7 +45,16 @@ $(BUILD)/%/abstract/done: $(BUILD)/%/7_detail.odb flow/abstract.tcl
 	$(call layout_stage,$*,abstract,LAYOUT_CORNER=fast NO_DRIVING_CELL=1)
 	touch $@
 
-$(BUILD)/engine/1_floorplan.odb: $(BUILD)/lane/abstract/done $(BUILD)/gate/abstract/done
+# The top places the partitions' abstracts, and its grid lands on their supply pins
+$(BUILD)/engine/1_floorplan.odb: $(BUILD)/engine/synth.v $(BUILD)/lane/abstract/done $(BUILD)/gate/abstract/done \
+    flow/engine_floorplan.tcl flow/engine.tcl constraints/engine.sdc $(LAYOUT_COMMON)
+	$(call layout_stage,engine,engine_floorplan)
+
+$(BUILD)/engine/2_pdn.odb: $(BUILD)/engine/1_floorplan.odb flow/engine_pdn.tcl
+	$(call layout_stage,engine,engine_pdn)
+
+$(BUILD)/engine/3_pins.odb: $(BUILD)/engine/2_pdn.odb flow/engine_pins.tcl
+	$(call layout_stage,engine,engine_pins)
 
 $(BUILD)/%/placed.png: $(BUILD)/%/7_detail.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=$* BUILD_DIR=$(BUILD)/$* $(PICTURE) flow/picture.tcl \
@@ -76,4 +85,4 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
-.PRECIOUS: $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_STAGES:%=$(BUILD)/$(level)/%.odb))
+.PRECIOUS: $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_STAGES:%=$(BUILD)/$(level)/%.odb) $(BUILD)/$(level)/7_detail.def)

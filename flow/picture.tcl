@@ -19,7 +19,10 @@ foreach partition [glob -nocomplain $build_dir/../*/abstract/*.lef] {
 }
 read_def $build_dir/7_detail.def
 
-# Cells and macros over the straps, without the rails
-save_image -width 400 -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
-  -display_option {Layers/V1 false} -display_option {Layers/V2 false} -display_option {Layers/V3 false} \
-  -display_option {Layers/V4 false} -display_option {Layers/M3 false} -display_option {Layers/M4 false} $build_dir/placed.png
+# Cells and macros over the partitions' straps, without the rails and the top's mesh
+set hidden {M1 M2 M3 M4 M6 M7 V1 V2 V3 V4 V5 V6}
+set options {}
+foreach layer $hidden {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -width 300 {*}$options $build_dir/placed.png

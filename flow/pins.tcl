@@ -1,7 +1,7 @@
 # Pins by interface and edge
 
 source [file dirname [info script]]/common.tcl
-load_stage 1_floorplan
+load_stage 2_pdn
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -20,7 +20,9 @@ foreach group $pin_groups {
     -region $edge:[format %.3f [expr $begin]]-[format %.3f [expr $end]]
 }
 
+# The grid is built first, so the placer leaves out the edge slots on the M5 straps, which run out to
+# the north and south edges as the supply pins.
 # M4 is horizontal and M5 vertical, so east and west pins are on M4 and north and south pins on M5.
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
 
-save_stage 2_pins
+save_stage 3_pins

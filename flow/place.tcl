@@ -11,7 +11,14 @@ global_placement -density $place_density
 # Chains
 # Each clock's flops are cut into vertical bands of equal count, one band a chain. A chain runs north
 # through the west half of its band and back south through the east half, so it starts and ends near
-# the southern edge.
+# the southern edge. A level whose scan pins are on the west edge cuts horizontal bands instead, and
+# its chains run east and back west.
+set band_index 1
+set run_index 2
+if {[info exists chain_ends] && $chain_ends eq "west"} {
+  set band_index 2
+  set run_index 1
+}
 set block [ord::get_db_block]
 set chain_file [open $build_dir/chains.txt w]
 puts $chain_file "# chain position flop clock"
@@ -31,14 +38,14 @@ foreach domain $scan_domains {
       lappend flops [list $inst $x $y]
     }
   }
-  set flops [lsort -integer -index 1 $flops]
+  set flops [lsort -integer -index $band_index $flops]
   set count [expr {$last - $first + 1}]
   for {set chain $first} {$chain <= $last} {incr chain} {
     set band [lrange $flops [expr {[llength $flops] * ($chain - $first) / $count}] \
       [expr {[llength $flops] * ($chain - $first + 1) / $count - 1}]]
     set half [expr {[llength $band] / 2}]
-    set order [concat [lsort -integer -index 2 [lrange $band 0 [expr {$half - 1}]]] \
-      [lsort -integer -decreasing -index 2 [lrange $band $half end]]]
+    set order [concat [lsort -integer -index $run_index [lrange $band 0 [expr {$half - 1}]]] \
+      [lsort -integer -decreasing -index $run_index [lrange $band $half end]]]
     set order [lmap entry $order {lindex $entry 0}]
 
     # A chain never ends on a synchronizer's first stage, which would put a crossing on scan_out.

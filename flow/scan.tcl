@@ -1,7 +1,7 @@
 # Scan flops in place of plain flops
 
 source [file dirname [info script]]/common.tcl
-load_stage 3_pdn
+load_stage 3_pins
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -9,7 +9,8 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Swap
 # The kit's scan flops have more pins than the plain ones, so each flop is made anew under its own
-# name and takes over the plain one's nets. SI stays open until the chains are stitched after placement.
+# name and takes over the plain one's nets and placement group. SI stays open until the chains are
+# stitched after placement.
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -24,8 +25,12 @@ foreach inst [$block getInsts] {
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt] $name]
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
   dict for {pin net} $nets {
     if {$net ne "NULL"} {
       [$scan_flop findITerm $pin] connect $net

@@ -1,0 +1,73 @@
+# Engine top settings
+
+set design lstm_engine
+set partitions {lane gate}
+
+# Floorplan
+# The gate column spans the die from north to south. Each side of it holds two lanes, one above the
+# other, with a middle channel between them and strips along the north and south edges, and a side
+# channel towards the gate. The strips take the height that the gate leaves, and the side channels
+# take the width that makes the die 1.25:1.
+set die_aspect 1.25
+set middle_channel 10.8
+set macro_halo 0.54
+
+# Lanes are mirrored so that all four pin corners meet at the centre, beside the gate's middle band.
+# Positions are of the lower-left corner after the turn.
+set macros {
+  {u_lane0 lstm_lane R0 {0} {$die_height - $edge_strip - $lane_height}}
+  {u_lane1 lstm_lane MX {0} {$edge_strip}}
+  {u_lane2 lstm_lane MY {$die_width - $lane_width} {$die_height - $edge_strip - $lane_height}}
+  {u_lane3 lstm_lane R180 {$die_width - $lane_width} {$edge_strip}}
+  {u_gate lstm_gate R0 {$lane_width + $side_channel} {0}}
+}
+
+# Placement of the top's own logic
+# The bus stages keep to their edge strips, and ingress and egress to the outer three quarters of the
+# middle channel at their own edge, so their port paths stay short. The placer keeps every other cell
+# out of these regions, so the inner quarters stay free for the bus repeaters. The decoder, the
+# sequencer and the loop stages are left free, and their nets pull them next to the gate.
+set logic_regions {
+  {u_net_stage1 {0} {$die_height - $edge_strip} {$die_width} {$die_height}}
+  {u_net_stage2 {0} {0} {$die_width} {$edge_strip}}
+  {u_ingress {0} {$edge_strip + $lane_height} {0.75 * $lane_width} {$die_height - $edge_strip - $lane_height}}
+  {u_egress {$die_width - 0.75 * $lane_width} {$edge_strip + $lane_height} {$die_width}
+    {$die_height - $edge_strip - $lane_height}}
+}
+
+# Pins
+# The partitions fill the edges up to M5, so the top's pins are on M6 (east and west) and M7 (north
+# and south), above them. The net_clk chains start and end at the strip of their bus stage, chain 6
+# in the south and chain 7 in the north, so their ports sit at the ends of the west edge.
+set pin_layers {M6 M7}
+set pin_groups {
+  {top {$core_width / 2 - 8.0} {$core_width / 2 + 8.0} {core_clk net_clk core_rst_n net_rst_n}}
+  {left {$core_height / 2 - 24.0} {$core_height / 2 + 24.0} {ingress_*}}
+  {left {4.0} {12.0} {scan_in[6] scan_out[6]}}
+  {left {$core_height - 12.0} {$core_height - 4.0} {scan_in[7] scan_out[7]}}
+  {left {$core_height / 2 + 30.0} {$core_height / 2 + 90.0} {scan_*}}
+  {right {$core_height / 2 - 24.0} {$core_height / 2 + 24.0} {egress_*}}
+  {top {2.0} {$core_width - 2.0} {net_in_*}}
+  {bottom {2.0} {$core_width - 2.0} {net_out_*}}
+}
+
+# Power grid
+# Each mesh period holds a VDD and a VSS strap, 0.288 um wide and 0.096 um apart, the first centred
+# on the offset.
+set rail_strap_pitch 5.4
+set mesh_pitch 10.8
+set mesh_offset 1.0
+set mesh_strap 0.288
+set mesh_width 0.672
+
+# Scan chains by clock: first and last chain number
+set scan_domains {{core_clk 0 5} {net_clk 6 7}}
+set chain_ends west
+set sync_first_stage *first_stage*
+
+# Placement
+set place_density 0.62
+set routing_layers M2-M7
+
+# Reset pins, bounded by set_max_delay alone ahead of their synchronizers
+set asynchronous_inputs {core_rst_n net_rst_n}

@@ -38,7 +38,12 @@ foreach master {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
 foreach partition $partitions {
   read_lef $build_dir/../$partition/abstract/$partition.lef
 }
-read_def $build_dir/7_detail.def
+# The placed DEF of CI's global placement, unless another is named
+set def_file $build_dir/placed.def
+if {[info exists ::env(CHECK_DEF)]} {
+  set def_file $::env(CHECK_DEF)
+}
+read_def $def_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -62,28 +67,49 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {$core_width * $core_height}]
 set placed_utilization [expr {$cell_area / ($core_area - $macro_area)}]
-if {$partitions eq {}} {
-  if {$placed_utilization > 0.75} {
-    fail [format "utilization %.1f%% after repair, over 75%%" [expr {100 * $placed_utilization}]]
-  } else {
-    pass [format "utilization %.1f%% of %.1f x %.1f um" [expr {100 * $placed_utilization}] $core_width $core_height]
-  }
+if {$placed_utilization > 0.75} {
+  fail [format "utilization %.1f%% placed, over 75%%" [expr {100 * $placed_utilization}]]
+} else {
+  pass [format "utilization %.1f%% of %.1f x %.1f um" [expr {100 * $placed_utilization}] $core_width $core_height]
 }
-set handle [open $build_dir/floorplan.log]
-set log [read $handle]
-close $handle
-if {[regexp {outline ([0-9.]+) x ([0-9.]+) um, cells ([0-9.]+) um2, macros ([0-9.]+) um2} $log -> width height cells sram_area]} {
-  set start [expr {$cells / ($width * $height - $sram_area)}]
-  if {[info exists utilization] && abs($start - $utilization) > 0.02} {
-    fail [format "floorplan utilization %.1f%%, target %.0f%%" [expr {100 * $start}] [expr {100 * $utilization}]]
+if {$partitions ne {}} {
+  # The top has no utilization target, only its shape
+  set aspect_found [expr {$core_width / $core_height}]
+  if {abs($aspect_found - $die_aspect) > 0.01 * $die_aspect} {
+    fail [format "die %.3f x %.3f um is %.3f:1, planned %.2f:1" $core_width $core_height $aspect_found $die_aspect]
   } else {
-    pass [format "floorplan utilization %.1f%%" [expr {100 * $start}]]
+    pass [format "die %.3f x %.3f um, %.3f:1" $core_width $core_height $aspect_found]
   }
 } else {
-  fail "floorplan log has no outline line"
+  set handle [open $build_dir/floorplan.log]
+  set log [read $handle]
+  close $handle
+  if {[regexp {outline ([0-9.]+) x ([0-9.]+) um, cells ([0-9.]+) um2, macros ([0-9.]+) um2} $log -> width height cells sram_area]} {
+    set start [expr {$cells / ($width * $height - $sram_area)}]
+    if {[info exists utilization] && abs($start - $utilization) > 0.02} {
+      fail [format "floorplan utilization %.1f%%, target %.0f%%" [expr {100 * $start}] [expr {100 * $utilization}]]
+    } else {
+      pass [format "floorplan utilization %.1f%%" [expr {100 * $start}]]
+    }
+  } else {
+    fail "floorplan log has no outline line"
+  }
 }
 
-# Macros: count, orientation, pin edge towards the logic, keep-outs
+# Sizes that the planned positions are written in
+set die_width $core_width
+set die_height $core_height
+set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
+if {$partitions ne {}} {
+  set db [ord::get_db]
+  set lane_width [expr {double([[$db findMaster lstm_lane] getWidth]) / $dbu}]
+  set lane_height [expr {double([[$db findMaster lstm_lane] getHeight]) / $dbu}]
+  set gate_width [expr {double([[$db findMaster lstm_gate] getWidth]) / $dbu}]
+  set side_channel [expr {($die_width - 2 * $lane_width - $gate_width) / 2}]
+  set edge_strip [expr {($die_height - 2 * $lane_height - $middle_channel) / 2}]
+}
+
+# Macros: count, orientation, planned place, pin edge towards the logic, keep-outs
 if {[llength $macros_found] != [llength $macros]} {
   fail "[llength $macros_found] macros placed, [llength $macros] planned"
 }
@@ -104,6 +130,19 @@ foreach entry $macros {
     continue
   }
   set box [$inst getBBox]
+  set x [expr {double([$box xMin]) / $dbu}]
+  set y [expr {double([$box yMin]) / $dbu}]
+  lassign [lrange $entry 3 4] x_expression y_expression
+  set planned_x [expr $x_expression]
+  set planned_y [expr $y_expression]
+  if {abs($x - $planned_x) > 0.06 || abs($y - $planned_y) > 0.06} {
+    fail [format "macro %s at (%.3f %.3f), planned (%.3f %.3f)" $path $x $y $planned_x $planned_y]
+    continue
+  }
+  if {$master ni $sram_masters} {
+    pass [format "partition %s %s at (%.3f %.3f)" $path $orientation $x $y]
+    continue
+  }
   if {$orientation in {R0 MX}} {
     set pin_edge_free [expr {[$box xMin] > [$die xMin]}]
   } else {
@@ -113,7 +152,14 @@ foreach entry $macros {
     fail "macro $path has its pins on the die edge"
     continue
   }
-  pass "macro $path $orientation, pins towards the logic"
+  pass "macro $path $orientation at its planned place, pins towards the logic"
+}
+# A globally placed cell is not yet on its row, and only the legalizer keeps it out of a halo. So a
+# global placement is legalized in this session before its keep-outs are judged.
+if {[catch {check_placement}]} {
+  if {[catch {detailed_placement} message]} {
+    fail "placement cannot be legalized: $message"
+  }
 }
 set halo [expr {round($macro_halo * $dbu)}]
 set intruders 0
@@ -122,10 +168,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
   foreach macro $macros_found {
     set keepout [$macro getBBox]
-    if {[$box xMin] < [$keepout xMax] + $halo && [$keepout xMin] - $halo < [$box xMax] \
-        && [$box yMin] < [$keepout yMax] + $halo && [$keepout yMin] - $halo < [$box yMax]} {
+    if {$x1 < [$keepout xMax] + $halo && [$keepout xMin] - $halo < $x2 \
+        && $y1 < [$keepout yMax] + $halo && [$keepout yMin] - $halo < $y2} {
       incr intruders
       if {$intruders <= 5} {
         puts "  [$inst getName] lies in the keep-out of [$macro getName]"
@@ -139,8 +186,72 @@ if {$intruders > 0} {
   pass "macro keep-outs of $macro_halo um are clear"
 }
 
-# Pins: edge and stretch of their group, M4 on east and west, M5 on north and south
-set layer_of_edge {left M4 right M4 bottom M5 top M5}
+# Channels and lane corners of the top
+# Every gap between a lane and the gate, between the two lanes of a side, and between a lane and
+# the north or south edge is at most 12 um. The gate spans the die's height at its centre, and each
+# lane lies in its own quadrant, turned so that its pin corner faces the centre.
+if {$partitions ne {}} {
+  proc box_of {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      return {}
+    }
+    set box [$inst getBBox]
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $::dbu}}]
+  }
+  set gaps {}
+  lassign [box_of u_gate] gate_x1 gate_y1 gate_x2 gate_y2
+  if {abs($gate_y1) > 0.01 || abs($gate_y2 - $die_height) > 0.01 \
+      || abs(($gate_x1 + $gate_x2) / 2 - $die_width / 2) > 1.0} {
+    fail [format "gate at (%.3f %.3f %.3f %.3f) is no full-height centre column" $gate_x1 $gate_y1 $gate_x2 $gate_y2]
+  }
+  set corners {u_lane0 {R0 west north} u_lane1 {MX west south} u_lane2 {MY east north} u_lane3 {R180 east south}}
+  dict for {lane corner} $corners {
+    lassign $corner orientation side end
+    lassign [box_of $lane] x1 y1 x2 y2
+    set inst [$block findInst $lane]
+    set x_centre [expr {($x1 + $x2) / 2}]
+    set y_centre [expr {($y1 + $y2) / 2}]
+    if {[$inst getOrient] ne $orientation \
+        || ($side eq "west") != ($x_centre < $die_width / 2) || ($end eq "north") != ($y_centre > $die_height / 2)} {
+      fail "lane $lane is [$inst getOrient] in the [expr {$y_centre > $die_height / 2 ? "north" : "south"}]\
+        [expr {$x_centre < $die_width / 2 ? "west" : "east"}], planned $orientation in the $end $side"
+    } else {
+      pass "lane $lane $orientation in the $end $side, pins towards the centre"
+    }
+    if {$side eq "west"} {
+      dict set gaps "$lane to the gate" [expr {$gate_x1 - $x2}]
+    } else {
+      dict set gaps "$lane to the gate" [expr {$x1 - $gate_x2}]
+    }
+    if {$end eq "north"} {
+      dict set gaps "$lane to the north edge" [expr {$die_height - $y2}]
+    } else {
+      dict set gaps "$lane to the south edge" $y1
+    }
+  }
+  dict set gaps "west middle channel" [expr {[lindex [box_of u_lane0] 1] - [lindex [box_of u_lane1] 3]}]
+  dict set gaps "east middle channel" [expr {[lindex [box_of u_lane2] 1] - [lindex [box_of u_lane3] 3]}]
+  set wide 0
+  dict for {gap width} $gaps {
+    if {$width < 0 || $width > 12.0} {
+      fail [format "channel %s is %.3f um" $gap $width]
+      incr wide
+    }
+  }
+  if {$wide == 0} {
+    pass [format "channels from %.3f to %.3f um" [tcl::mathfunc::min {*}[dict values $gaps]] \
+      [tcl::mathfunc::max {*}[dict values $gaps]]]
+  }
+}
+
+# Pins: edge and stretch of their group, on the level's horizontal layer east and west and its
+# vertical layer north and south
+if {![info exists pin_layers]} {
+  set pin_layers {M4 M5}
+}
+lassign $pin_layers horizontal_layer vertical_layer
+set layer_of_edge [list left $horizontal_layer right $horizontal_layer bottom $vertical_layer top $vertical_layer]
 set misplaced 0
 foreach group $pin_groups {
   lassign $group edge begin end patterns
@@ -150,13 +261,14 @@ foreach group $pin_groups {
     set name [$bterm getName]
     set member 0
     foreach pattern $patterns {
-      if {[string match $pattern $name]} {
+      if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} {
         set member 1
       }
     }
-    if {!$member || [$bterm getSigType] in {POWER GROUND}} {
+    if {!$member || [$bterm getSigType] in {POWER GROUND} || [info exists grouped($name)]} {
       continue
     }
+    set grouped($name) 1
     set pin [lindex [$bterm getBPins] 0]
     set box [lindex [$pin getBoxes] 0]
     set layer [[$box getTechLayer] getName]
@@ -182,7 +294,9 @@ if {$misplaced > 0} {
   pass "pins on their planned edges and layers"
 }
 
-# Routing layers: partitions stop at M5, with the supply pins on M5
+# Routing layers and grid
+# Partitions stop at M5, with their supply pins on the M5 straps. The top adds the M6 and M7 mesh,
+# with its supply pins on M7, and joins the partitions' M5 straps from M6.
 set top_layer [lindex [split $routing_layers -] 1]
 set highest [expr {$partitions eq {} ? "M5" : "M7"}]
 if {[string range $top_layer 1 end] > [string range $highest 1 end]} {
@@ -190,21 +304,124 @@ if {[string range $top_layer 1 end] > [string range $highest 1 end]} {
 } else {
   pass "routing layers $routing_layers"
 }
+set supply_boxes {}
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   set layers {}
+  set partition_vias {}
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
       if {![$wire isVia]} {
-        lappend layers [[$wire getTechLayer] getName]
+        set layer [[$wire getTechLayer] getName]
+        lappend layers $layer
+        dict lappend supply_boxes $layer [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        continue
+      }
+      set via [$wire getTechVia]
+      if {$via eq "NULL"} {
+        set via [$wire getBlockVia]
+      }
+      if {[[$via getBottomLayer] getName] eq "M5" && [[$via getTopLayer] getName] eq "M6"} {
+        lappend partition_vias [list [$wire xMin] [$wire yMin]]
       }
     }
   }
   set layers [lsort -unique $layers]
-  if {[lsearch -regexp $layers {^M[6-9]$}] >= 0 && $partitions eq {}} {
+  set pin_layers_found {}
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pin_layers_found [[$box getTechLayer] getName]
+      }
+    }
+  }
+  set pin_layers_found [lsort -unique $pin_layers_found]
+  set supply_pin_layer [expr {$partitions eq {} ? "M5" : "M7"}]
+  if {$partitions eq {} && [lsearch -regexp $layers {^M[6-9]$}] >= 0} {
     fail "$name grid uses [join $layers { }]"
+  } elseif {$partitions ne {} && ("M6" ni $layers || "M7" ni $layers || [lsearch -regexp $layers {^M[89]$}] >= 0)} {
+    fail "$name grid uses [join $layers { }], planned a mesh on M6 and M7"
+  } elseif {$supply_pin_layer ni $pin_layers_found || [lindex [lsort $pin_layers_found] end] ne $supply_pin_layer} {
+    fail "$name supply pins on [join $pin_layers_found { }], planned up to $supply_pin_layer"
   } else {
-    pass "$name grid on [join $layers { }]"
+    pass "$name grid on [join $layers { }], supply pins on [join $pin_layers_found { }]"
+  }
+  foreach inst $macros_found {
+    if {[[$inst getMaster] getName] in $sram_masters} {
+      continue
+    }
+    set box [$inst getBBox]
+    set joined 0
+    foreach via $partition_vias {
+      lassign $via x y
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        incr joined
+      }
+    }
+    if {$joined == 0} {
+      fail "$name reaches no M5 supply pin of [$inst getName] from M6"
+    } else {
+      pass "$name joins [$inst getName] by $joined vias from M6 to M5"
+    }
+  }
+}
+
+# Signal pins clear of the supply wires on their layer
+set shorted 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {![dict exists $supply_boxes $layer]} {
+        continue
+      }
+      foreach supply [dict get $supply_boxes $layer] {
+        lassign $supply x1 y1 x2 y2
+        if {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
+          incr shorted
+          if {$shorted <= 5} {
+            puts "  pin [$bterm getName] on $layer overlaps a supply wire"
+          }
+        }
+      }
+    }
+  }
+}
+if {$shorted > 0} {
+  fail "$shorted signal pins overlap supply wires"
+} else {
+  pass "signal pins clear of the supply wires"
+}
+
+# Regions of the top's logic
+if {[info exists logic_regions]} {
+  foreach entry $logic_regions {
+    lassign $entry path x1 y1 x2 y2
+    set x1 [expr {round([expr $x1] * $dbu)}]
+    set y1 [expr {round([expr $y1] * $dbu)}]
+    set x2 [expr {round([expr $x2] * $dbu)}]
+    set y2 [expr {round([expr $y2] * $dbu)}]
+    set inside 0
+    set outside 0
+    foreach inst [$block getInsts] {
+      if {![string match "${path}.*" [$inst getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+        incr inside
+      } else {
+        incr outside
+      }
+    }
+    if {$outside > 0 || $inside == 0} {
+      fail "$path has $outside of [expr {$inside + $outside}] cells outside its region"
+    } else {
+      pass "$path: $inside cells in its region"
+    }
   }
 }
 

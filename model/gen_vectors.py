@@ -121,11 +121,13 @@ class Script:
         self.command(WAIT_RESPONSES, self.response_packets)
 
     # Ingress packets
-    def send(self, beats, unstarted=(0, 0), expected=None, last_at=None):
+    def send(self, beats, unstarted=(0, 0), expected=None, last_at=None, gap=None):
         for index, beat in enumerate(beats):
             last = index == len(beats) - 1
             if last and last_at is not None:
                 self.command(WAIT_MARK, last_at)
+            if gap is not None and index == gap[0]:
+                self.idle(gap[1])
             self.command(BEAT_LAST if last else BEAT, beat)
         packets = self.engine.ingress(beats, unstarted)
         for packet in packets:
@@ -165,10 +167,11 @@ class Script:
             self.send([header(lm.OP_MEM_READ, target=target, address=(first + start) & 0xFF,
                               tag=self.next_tag(), count=count - 1)])
 
-    def projection(self, stream, first, words, last_at=None):
+    def projection(self, stream, first, words, last_at=None, extra=0):
         beats = [header(lm.OP_PROJECTION, target=(first << 1) | stream)]
         for index in range(128):
             beats.append(words[2 * index] | (words[2 * index + 1] << 64))
+        beats += [self.random.getrandbits(128) for index in range(extra)]
         self.send(beats, last_at=last_at)
 
     def core_reset(self, cycles, started, delivered, state_lost=()):
@@ -348,6 +351,21 @@ def run_loads(script):
     script.reg_write(lm.REG_ERROR, 0x4)
     script.reg_read(lm.REG_ERROR)
 
+    # More malformed packets: a load without payload, reads with extra beats, a pause inside a load
+    script.send([header(lm.OP_MEM_LOAD, target=lane_target(2, 0), address=3)])
+    script.reg_read(lm.REG_ERROR)
+    script.reg_write(lm.REG_ERROR, 0x4)
+    script.send([header(lm.OP_MEM_READ, target=gate_target(6), address=4, tag=script.next_tag(), count=1), 5, 6])
+    script.send([header(lm.OP_REG_READ, address=lm.REG_IDENT, tag=script.next_tag()), 7])
+    script.send([header(lm.OP_MEM_READ, target=lane_target(3, 7), tag=script.next_tag()), 8])
+    script.reg_read(lm.REG_ERROR)
+    script.reg_write(lm.REG_ERROR, 0x4)
+    script.send([header(lm.OP_MEM_LOAD, target=lane_target(0, 3), address=60, count=5)]
+                + [rng.getrandbits(128) for index in range(6)], gap=(3, 7))
+    script.mem_read(lane_target(2, 0), 2, 3)
+    script.mem_read(lane_target(0, 3), 59, 8)
+    script.reg_read(lm.REG_ERROR)
+
     # Accesses while running are dropped
     script.load_parameters()
     script.run()
@@ -468,9 +486,11 @@ def run_projection(script):
     script.projection(0, 0, script.random_projection())
     script.projection(0, 0, script.random_projection())
     script.projection(1, 1, script.random_projection())
+    script.projection(1, 0, script.random_projection(), extra=2)
     script.reg_read(lm.REG_ERROR)
     script.wait_outputs()
     script.stop()
+    script.reg_write(lm.REG_ERROR, 0x4)
 
     # Stopped with both buffers full: the third packet is dropped, the restart goes through
     script.projection(0, 0, script.random_projection())

@@ -289,14 +289,14 @@ class Engine:
             return []
         if opcode == OP_REG_READ:
             if payload:
-                raise ModelError("register read with payload: response kind is not specified")
+                self.error |= ERR_BAD_PACKET
             return [self.register_read(address, tag)]
         if opcode == OP_MEM_LOAD:
             self.memory_load(target, address, count, payload)
             return []
         if opcode == OP_MEM_READ:
             if payload:
-                raise ModelError("memory read with payload: response kind is not specified")
+                self.error |= ERR_BAD_PACKET
             return [self.memory_read(target, address, tag, count)]
         self.error |= ERR_BAD_PACKET
         return []
@@ -304,8 +304,11 @@ class Engine:
     def projection(self, target, payload):
         stream = target & 1
         first = (target >> 1) & 1
-        if len(payload) != 128:
-            raise ModelError("short or long projection packets are not modelled")
+        if len(payload) < 128:
+            raise ModelError("a short projection packet leaves its buffer partly unknown")
+        if len(payload) > 128:
+            self.error |= ERR_BAD_PACKET
+            payload = payload[:128]
         if self.stopped and len(self.pending[stream]) >= 2:
             self.error |= ERR_PROJ_DROPPED
             return []

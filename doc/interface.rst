@@ -187,7 +187,7 @@ number and [114:112] the memory. Bits [116:115] are 0.
    * - gate
      - 0, 1
      - state bank b, heads 2b and 2b + 1. Address {stream, head bit 0, row}. FP32 c in
-       [31:0], n in [63:32], m in [95:64], [127:96] unused
+       [31:0], n in [63:32], m in [95:64]. A step writes [127:96] as 0
      - 256 x 128
    * - gate
      - 2 to 5
@@ -316,7 +316,10 @@ Registers
      - 4C530100
      - identification
 
-Writes to read-only registers are ignored. ERROR bits are cleared by writing 1.
+Writes to read-only registers are ignored, and bits that the table does not list read
+as 0. ERROR bits are cleared by writing 1. STATUS counts a projection packet as loaded
+from its last beat until its step starts. STEPS0 and STEPS1 count up in the cycle a step
+starts.
 
 Running, stopping and steps
 ---------------------------
@@ -348,7 +351,9 @@ set. Register reads and other register writes are accepted at any time.
 Projection buffers
 ------------------
 
-Each stream has two projection buffers, used in turn. A buffer is free from reset, is
+Each stream has two projection buffers, used in turn, starting with buffer 0 after
+reset. The engine takes projection payload beats at most every other cycle, since each
+beat is written as two words into one single-port buffer. A buffer is free from reset, is
 filled by one projection packet, and stays occupied until the gate partition has made
 the last projection read of the step that used it. A projection packet is only written
 into a free buffer. When it arrives with no free buffer:
@@ -359,7 +364,12 @@ into a free buffer. When it arrives with no free buffer:
 * while the engine is stopped, it is discarded with ERROR.projection_dropped.
 
 A stream can therefore hold at most two projection packets beyond its last started
-step, and a packet that waits never blocks a buffer that a running step still reads.
+step, and a packet that waits never blocks a buffer that a running step still reads. A
+projection packet that ends early still counts as loaded, with its missing words as the
+buffer held them.
+
+The gate partition writes each step's hidden values into the normalization buffers in
+turn, starting with buffer 0 (memory 6) after reset.
 
 Resets
 ------

@@ -1,0 +1,240 @@
+# Clock tree, SRAM clocks, scan enable, and timing repair on the built tree
+
+source [file dirname [info script]]/common.tcl
+source $flow_dir/checks.tcl
+source $flow_dir/route_common.tcl
+read_physical
+load_stage_by_corner 7_detail
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock wires
+# The tree is routed on M4 and M5, whose resistance is about 20 ohm/um against the platform's
+# all-layer clock figure of 51, so the tree is built and timed with theirs.
+set_wire_rc -clock -layers $clock_wire_layers
+estimate_parasitics -placement
+
+# Scan enable tree
+build_scan_enable_tree $scan_enable_levels $scan_enable_fanout
+
+# SRAM clock gates off the tree
+# The tree builder would balance each SRAM's gate like any register. Its clock pin is taken off
+# and hung on the built tree further up, so the SRAM is clocked ahead of its launching registers.
+set sram_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    error "SRAM [$inst getName] is clocked by [$gate getName], not by a clock gate"
+  }
+  dict set sram_gates [$inst getName] $gate
+  [$gate findITerm CLK] disconnect
+}
+puts "clock tree: [dict size $sram_gates] SRAM clock gates held off"
+
+# SRAM clock buffers
+# The wrappers' ICGx5 reaches a 25 fF SRAM clock pin in 85 to 105 ps at SS, which is over the limit,
+# so a strong buffer beside the gate drives the pin and the gate drives the buffer alone.
+dict for {sram gate} $sram_gates {
+  lassign [$gate getLocation] x y
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $sram/clk] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name sram_clock -net_name sram_clock
+}
+
+# Tree
+set_max_transition -clock_path $clock_slew_aim [get_clocks core_clk]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  {*}[tree_limits $clock_slew_aim $clock_skew_limit]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM clocks hung on the tree
+# Each gate is tried on the nearest tree nets that arrive early enough, and kept on the one that
+# leaves the macro at least sram_lead ahead of the earliest register that launches into it at both
+# corners, with the least lead at the slow corner, while the net's transition stays within
+# sram_tap_slew. The lead shrinks at the fast corner with every other
+# delay, so it binds there.
+proc rise_arrival {pin corner} {
+  with_output_to_variable text {
+    report_arrival -scene $corner -digits 3 $pin
+  }
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising core_clk arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc launch_arrival {sram corner} {
+  set inputs [get_pins -of_objects [get_cells $sram] -filter "direction == input"]
+  set inputs [lsearch -all -inline -not -glob [lmap pin $inputs {get_full_name $pin}] */clk]
+  set earliest ""
+  foreach start [get_fanin -to [get_pins $inputs] -startpoints_only -flat] {
+    if {![get_property $start is_register_clock]} {
+      continue
+    }
+    set arrival [rise_arrival $start $corner]
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  return $earliest
+}
+
+proc sram_leads {sram} {
+  set leads {}
+  foreach corner {slow fast} {
+    set launch [launch_arrival $sram $corner]
+    set arrival [rise_arrival [get_pins $sram/clk] $corner]
+    dict set leads $corner [list $launch $arrival [expr {$launch - $arrival}]]
+  }
+  return $leads
+}
+
+set taps {}
+foreach net [clock_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  lappend taps [list $net [rise_arrival $pin slow] [[$driver getInst] getLocation]]
+}
+
+set sram_report [open $build_dir/sram_clocks.rpt w]
+puts $sram_report "# sram tap slow_lead_ps fast_lead_ps"
+dict for {sram gate} $sram_gates {
+  set launch [launch_arrival $sram slow]
+  lassign [$gate getLocation] gate_x gate_y
+  set near {}
+  foreach tap $taps {
+    lassign $tap net arrival location
+    lassign $location x y
+    if {$arrival < $launch - $sram_lead - $tap_window} {
+      lappend near [list $net [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+    }
+  }
+  set clock_pin [$gate findITerm CLK]
+  set best {}
+  set fallback {}
+  set tried 0
+  foreach candidate [lsort -integer -index 1 $near] {
+    set net [lindex $candidate 0]
+    if {[$clock_pin getNet] ne "NULL"} {
+      $clock_pin disconnect
+    }
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set slow_lead [lindex [dict get [sram_leads $sram] slow] 2]
+    set fast_lead [lindex [dict get [sram_leads $sram] fast] 2]
+    if {[lindex [net_worst_slew $net] 0] > $sram_tap_slew || $slow_lead < $sram_lead} {
+      incr tried
+      continue
+    }
+    if {$fast_lead >= $sram_lead && ($best eq "" || $slow_lead < [lindex $best 1])} {
+      set best [list $net $slow_lead $fast_lead]
+    }
+    if {$fallback eq "" || $fast_lead > [lindex $fallback 2]} {
+      set fallback [list $net $slow_lead $fast_lead]
+    }
+    if {[incr tried] >= $tap_trials && $best ne ""} {
+      break
+    }
+  }
+  if {$best eq ""} {
+    set best $fallback
+  }
+  if {$best eq ""} {
+    close $sram_report
+    error "SRAM $sram: no tree net leaves it $sram_lead ps ahead of its launching registers"
+  }
+  $clock_pin disconnect
+  $clock_pin connect [lindex $best 0]
+  set short [expr {[lindex $best 2] < $sram_lead ? "short at the fast corner" : ""}]
+  puts $sram_report [format "%s %s %.1f %.1f %s" $sram [[lindex $best 0] getName] {*}[lrange $best 1 2] $short]
+  puts [format "SRAM %s: on %s, clocked %.1f ps (slow) and %.1f ps (fast) ahead of its launching registers %s" \
+    $sram [[lindex $best 0] getName] {*}[lrange $best 1 2] $short]
+}
+close $sram_report
+estimate_parasitics -placement
+
+# Constraints on the built tree
+# Port delays now count from the mean clock arrival at the registers, at each corner.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+check_clock_slew $clock_slew_limit $build_dir/clock_slew.rpt
+
+# Insertion delay, for the top's tree
+set insertion [open $build_dir/insertion.txt w]
+puts $insertion "# corner mean_ps"
+foreach corner {slow fast} {
+  set mean [mean_clock_arrival core_clk $corner]
+  puts $insertion [format "%s %.1f" $corner $mean]
+  puts [format "insertion delay at the %s corner: %.1f ps" $corner $mean]
+}
+close $insertion
+
+# Setup, then hold at both corners
+repair_timing -setup -skip_pin_swap
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Hold cells
+set hold_area 0.0
+set hold_count 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {![dict exists $before [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+}
+set hold_share [expr {100.0 * $hold_area / $cell_area}]
+set handle [open $build_dir/hold_cells.list w]
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    puts $handle [$inst getName]
+  }
+}
+close $handle
+set handle [open $build_dir/hold_cells.txt w]
+puts $handle [format "hold_cells %d\nhold_area_um2 %.1f\ncell_area_um2 %.1f\nhold_share_pct %.2f" \
+  $hold_count $hold_area $cell_area $hold_share]
+close $handle
+puts [format "hold repair: %d cells, %.1f um2, %.2f%% of cell area" $hold_count $hold_area $hold_share]
+if {$hold_share >= $hold_area_limit} {
+  error "hold cells take [format %.2f $hold_share]% of the cell area"
+}
+
+# Checks and reports
+check_scan_enable_tree $scan_enable_fanout $build_dir/scan_enable.rpt
+check_macros
+check_supplies
+estimate_parasitics -placement
+check_clock_slew $clock_slew_limit $build_dir/clock_slew.rpt
+set report $build_dir/cts_timing.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded > $report
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded >> $report
+corner_slacks
+report_tns
+report_clock_skew
+report_design_area
+report_cts -out_file $build_dir/cts.rpt
+
+save_stage 8_cts

@@ -1,0 +1,59 @@
+# Detailed routing, then a repair round on extracted wires where timing misses
+
+source [file dirname [info script]]/common.tcl
+source $flow_dir/checks.tcl
+source $flow_dir/route_common.tcl
+read_physical
+set ::clock_tree_built 1
+load_stage_by_corner 9_grt
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_wire_rc -clock -layers $clock_wire_layers
+
+# Start only on timing near closure
+# A setup miss at global route of more than route_start_slack would only be paid for again after
+# a long detailed route, so the stage stops instead.
+estimate_parasitics -global_routing
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "global route: setup %.1f ps, hold %.1f ps" $setup $hold]
+if {$setup < -$route_start_slack || $hold < 0} {
+  error "timing at global route is too far from closure for detailed routing"
+}
+
+# Route
+lassign [split $routing_layers -] bottom_layer top_layer
+detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
+set violations [detailed_route -check_only]
+puts "detailed route: $violations violations"
+
+# Extraction drops the router's patches, so the stage is saved first
+save_stage 10_route
+read_corner_parasitics $build_dir/route.spef
+
+# One repair round where the extracted timing misses
+if {[worst_slack -max] < 0 || [worst_slack -min] < $hold_margin} {
+  puts [format "extracted: setup %.1f ps, hold %.1f ps, repairing" [worst_slack -max] [worst_slack -min]]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -skip_pin_swap
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
+  set violations [detailed_route -check_only]
+  puts "detailed route after repair: $violations violations"
+  save_stage 10_route
+  read_corner_parasitics $build_dir/route.spef
+}
+
+set report $build_dir/route_timing.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $report
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} >> $report
+corner_slacks
+report_tns
+check_clock_slew $clock_slew_limit $build_dir/clock_slew_route.rpt
+if {$violations > 0} {
+  error "$violations routing violations are left"
+}

@@ -1,0 +1,316 @@
+# Settings and helpers of the stages from the clock tree on
+
+# Clock tree
+# A level's own file may set any of these first.
+set route_defaults {
+  clock_layers M4-M5
+  clock_wire_layers {M4 M5}
+  clock_root_buffer BUFx16f_ASAP7_75t_R
+  clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+  clock_cluster_size 20
+  clock_cluster_diameter 25
+  sram_clock_buffer BUFx12f_ASAP7_75t_R
+  sram_tap_slew 82
+  clock_slew_aim 55
+  clock_slew_limit 85
+  clock_skew_limit 40
+  sram_lead 20
+  tap_window 30
+  tap_trials 12
+  hold_margin 5
+  hold_area_limit 10
+  scan_enable_fanout 24
+  scan_enable_levels {{BUFx4_ASAP7_75t_R 12} {BUFx8_ASAP7_75t_R 36} {BUFx12f_ASAP7_75t_R 1000}}
+  route_adjustments {M2-M5 0.25}
+  route_start_slack 20
+  fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+}
+foreach {name value} $route_defaults {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+
+# Options that OpenROAD's own commands lack come from the router's hooks, if it has any
+proc tree_limits {slew skew} {
+  return {}
+}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+# Slow and fast corners in one session
+
+proc read_libraries_by_corner {} {
+  define_corners slow fast
+  foreach {corner tag} {slow SS fast FF} {
+    foreach vt {RVT LVT SLVT} {
+      # The fast corner also ships a later SIMPLE library (250407) with arcs missing, so only the
+      # platform's own dates are read.
+      foreach lib [lsort [glob $::platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_2\[12\]*.lib*]] {
+        read_liberty -corner $corner $lib
+      }
+    }
+
+    # The SRAMs have a typical view only, so both corners read it and the SDC derates it
+    foreach master $::sram_masters {
+      read_liberty -corner $corner $::platform_dir/lib/NLDM/$master.lib
+    }
+    foreach partition $::partitions {
+      read_liberty -corner $corner $::build_dir/../$partition/abstract/$partition.$corner.lib
+    }
+  }
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
+}
+
+proc load_stage_by_corner {name} {
+  read_libraries_by_corner
+  read_db $::build_dir/$name.odb
+  read_constraints
+}
+
+# Clock network by netlist
+# Nets from the clock port through buffers, inverters and clock gates, so the SRAM gates that are
+# off the tree for a while are still found once they hang on it again.
+proc clock_nets {} {
+  set block [ord::get_db_block]
+  set queue [list [[$block findBTerm core_clk] getNet]]
+  set found {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Worst transition on one net, in ps
+proc net_worst_slew {net} {
+  set worst 0.0
+  set worst_pin ""
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach transition {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $transition]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  return [list $worst $worst_pin]
+}
+
+# Clock edges at the slow corner
+# Writes the worst transition of every clock net and stops the stage when one passes the limit.
+proc check_clock_slew {limit report} {
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  set handle [open $report w]
+  puts $handle "# net worst_transition_ps pin"
+  foreach net [clock_nets] {
+    lassign [net_worst_slew $net] net_worst net_pin
+    puts $handle [format "%s %.1f %s" [$net getName] $net_worst $net_pin]
+    if {$net_worst > $limit} {
+      incr over
+    }
+    if {$net_worst > $worst} {
+      set worst $net_worst
+      set worst_pin $net_pin
+    }
+  }
+  close $handle
+  puts [format "clock transition: worst %.1f ps at %s, %d nets over %.0f ps" $worst $worst_pin $over $limit]
+  if {$over > 0} {
+    error "$over clock nets are over $limit ps of transition at the slow corner"
+  }
+}
+
+# Scan enable tree
+# scan_en is held constant in both modes, so repair buffers it as it finds it, here in chains up to
+# 14 cells deep. The stage takes those cells out and builds a tree by place, level by level: each
+# buffer drives at most scan_enable_fanout loads of one tile, and the tiles grow up the tree.
+proc scan_enable_sinks {} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm scan_en] getNet]
+  set queue [list [list $port_net 0]]
+  set sinks {}
+  set cells {}
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net inverted
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        lappend cells $inst
+        set next [expr {[string match INV* $master] ? !$inverted : $inverted}]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] $next]
+          }
+        }
+      } elseif {$inverted} {
+        error "scan enable reaches [$inst getName] inverted"
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $port_net $sinks $cells]
+}
+
+# One level of the tree: loads grouped by tile, at most fanout a buffer, each buffer at its
+# loads' centre. Returns the new buffers' inputs.
+proc buffer_scan_enable_level {loads cell tile fanout} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set tiles {}
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] x y
+    dict lappend tiles "[expr {$x / round($tile * $dbu)}] [expr {$y / round($tile * $dbu)}]" [list $load $x $y]
+  }
+  set inputs {}
+  dict for {key members} $tiles {
+    set members [lsort -integer -index 1 $members]
+    for {set first 0} {$first < [llength $members]} {incr first $fanout} {
+      set group [lrange $members $first [expr {$first + $fanout - 1}]]
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach member $group {
+        lassign $member load x y
+        lappend pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set location [list [expr {double($sum_x) / [llength $group] / $dbu}] [expr {double($sum_y) / [llength $group] / $dbu}]]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+        -buffer_name scan_enable -net_name scan_enable]
+      lappend inputs [[ord::get_db_block] findInst [get_full_name $buffer]]
+    }
+  }
+  return [lmap inst $inputs {$inst findITerm A}]
+}
+
+proc build_scan_enable_tree {levels fanout} {
+  lassign [scan_enable_sinks] port_net sinks cells
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && $net ne $port_net && [$iterm isOutputSignal]} {
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  foreach sink $sinks {
+    if {[$sink getNet] ne "NULL"} {
+      $sink disconnect
+    }
+    $sink connect $port_net
+  }
+  puts "scan enable: [llength $cells] old buffers taken out, [llength $sinks] loads"
+
+  # Levels from the leaves up; the last one's tile spans the core, so the port drives one buffer
+  set loads $sinks
+  set built {}
+  foreach level $levels {
+    lassign $level cell tile
+    set loads [buffer_scan_enable_level $loads $cell $tile $fanout]
+    lappend built {*}$loads
+    puts "scan enable tree: [llength $loads] buffers of $cell"
+  }
+
+  # Repair would take the tree apart again, since no timing path runs through it
+  foreach input $built {
+    set inst [$input getInst]
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+  }
+}
+
+# Walks the built tree and stops the stage when a net drives more than max_fanout pins.
+proc check_scan_enable_tree {max_fanout report} {
+  set block [ord::get_db_block]
+  set queue [list [list [[$block findBTerm scan_en] getNet] 0]]
+  set buffers 0
+  set depth 0
+  set worst 0
+  set handle [open $report w]
+  puts $handle "# net level loads"
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net level
+    set queue [lrange $queue 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        incr buffers
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] [expr {$level + 1}]]
+          }
+        }
+      }
+    }
+    puts $handle "[$net getName] $level $loads"
+    set depth [expr {max($depth, $level + 1)}]
+    set worst [expr {max($worst, $loads)}]
+  }
+  close $handle
+  puts "scan enable tree: $buffers buffers, $depth levels, at most $worst loads a net"
+  if {$worst > $max_fanout} {
+    error "a scan enable net drives $worst pins, over $max_fanout"
+  }
+}
+
+# Extracted parasitics
+# One rule set serves both corners, and each corner reads the file on its own, because a single
+# read_spef for all corners left fast-corner hold a few ps off.
+proc read_corner_parasitics {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Worst setup and hold slack of each corner, printed and returned as a dict
+proc corner_slacks {} {
+  set slacks {}
+  foreach corner {slow fast} {
+    set setup [worst_slack -max -corner $corner]
+    set hold [worst_slack -min -corner $corner]
+    puts [format "%s corner: setup %.1f ps, hold %.1f ps" $corner $setup $hold]
+    dict set slacks $corner [list $setup $hold]
+  }
+  return $slacks
+}

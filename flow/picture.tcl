@@ -19,10 +19,15 @@ foreach partition [glob -nocomplain $build_dir/../*/abstract/*.lef] {
 }
 read_def $build_dir/7_detail.def
 
-# Cells and macros over the partitions' straps, without the rails and the top's mesh
-set hidden {M1 M2 M3 M4 M6 M7 V1 V2 V3 V4 V5 V6}
+# Cells and macros, without the grid
+set hidden {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6}
 set options {}
 foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 300 {*}$options $build_dir/placed.png
+# Below about 4.5 pixels a micron the viewer leaves out the standard cells, so a partition gets
+# that scale, and the top at most 600 pixels
+set block [ord::get_db_block]
+set die_width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
+set width [expr {min(600, int(4.5 * $die_width))}]
+save_image -width $width {*}$options $build_dir/placed.png

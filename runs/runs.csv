@@ -4,3 +4,15 @@ lane-halo,lane,stand-in,5_gpl,,,,0.0994,,2322,71.8,lane-halo.rst
 lane-checks,lane,stand-in,5_gpl (bad inputs),,,,,,,,lane-checks.rst
 lane-first,lane,lane RTL,7_detail,-150.5,-1106.3,2.3,0.0995,,3637,51.5 at floorplan,lane-first.rst
 lane-setup-repair,lane,lane RTL,7_detail,62.7,0.0,2.2,0.0995,,3576,51.5 at floorplan,lane-first.rst
+gate-first,gate,work tree (41625 cells),7_detail,62.1,0.0,24.8,,,7164,51.4 at floorplan,gate-first.rst
+gate-shared-units,gate,work tree (36487 cells),7_detail,66.9,0.0,-5.5,,,,51.4 at floorplan,gate-first.rst
+gate-scan-west,gate,work tree (36487 cells),7_detail,30.0,0.0,-4.4,0.0987,,6344,51.7 at floorplan,gate-first.rst
+lane-pins-grid,lane,work tree (17527 cells),7_detail,48.9,0.0,5.6,0.0996,,3461,51.4 at floorplan,lane-pins-grid.rst
+engine-pins,engine,top with partition boxes,3_pins (failed),,,,,,,,engine-first.rst
+engine-endpoints,engine,top with partition boxes,5_gpl (failed),,,,,,,,engine-first.rst
+engine-regions,engine,top with partition boxes,7_detail,-10.5,-16.4,26.7,0.0980,,,,engine-first.rst
+engine-grid-first,engine,top with partition boxes,7_detail,-417.0,-476.1,28.4,,,,,engine-first.rst
+engine-chains-west,engine,top with partition boxes,7_detail,-270.1,-270.1,26.8,,,,,engine-first.rst
+engine-net-chain-ports,engine,top with partition boxes,7_detail,-30.0,-54.1,27.3,,,,,engine-first.rst
+engine-mesh-slots,engine,top with partition boxes,7_detail,91.3,0.0,22.7,0.0974,,2804,34.9 of channels,engine-first.rst
+floorplan-checks-top,gate and engine,as above,7_detail (bad inputs),,,,,,,,floorplan-checks-top.rst

@@ -70,7 +70,8 @@ set placed_utilization [expr {$cell_area / ($core_area - $macro_area)}]
 if {$placed_utilization > 0.75} {
   fail [format "utilization %.1f%% placed, over 75%%" [expr {100 * $placed_utilization}]]
 } else {
-  pass [format "utilization %.1f%% of %.1f x %.1f um" [expr {100 * $placed_utilization}] $core_width $core_height]
+  pass [format "utilization %.1f%% of %.1f x %.1f um, %.0f um2 of cells" [expr {100 * $placed_utilization}] \
+    $core_width $core_height $cell_area]
 }
 if {$partitions ne {}} {
   # The top has no utilization target, only its shape

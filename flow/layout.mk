@@ -86,3 +86,6 @@ endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
 .PRECIOUS: $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_STAGES:%=$(BUILD)/$(level)/%.odb) $(BUILD)/$(level)/7_detail.def)
+
+# Clock tree, routing and the hand-off views
+-include flow/route.mk

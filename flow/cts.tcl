@@ -37,13 +37,23 @@ puts "clock tree: [dict size $sram_gates] SRAM clock gates held off"
 
 # SRAM clock buffers
 # The wrappers' ICGx5 reaches a 25 fF SRAM clock pin in 85 to 105 ps at SS, which is over the limit,
-# so a strong buffer beside the gate drives the pin and the gate drives the buffer alone.
+# so a strong buffer drives the pin and the gate drives the buffer alone. Gate and buffer stand in
+# the free rows beside the pin, since the placer may have left the gate by its enable logic.
 dict for {sram gate} $sram_gates {
-  lassign [$gate getLocation] x y
+  set macro [$block findInst $sram]
+  lassign [[$macro findITerm clk] getAvgXY] found pin_x pin_y
+  set step [expr {round($sram_clock_offset * $dbu)}]
+  if {[$macro getOrient] in {MY R180}} {
+    set x [expr {$pin_x + $step}]
+  } else {
+    set x [expr {$pin_x - $step}]
+  }
+  $gate setLocation $x $pin_y
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $sram/clk] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
     -buffer_name sram_clock -net_name sram_clock
 }
+detailed_placement
 
 # Tree
 set_max_transition -clock_path $clock_slew_aim [get_clocks core_clk]

@@ -10,7 +10,8 @@ set route_defaults {
   clock_cluster_size 20
   clock_cluster_diameter 25
   sram_clock_buffer BUFx12f_ASAP7_75t_R
-  sram_tap_slew 82
+  sram_tap_slew 65
+  sram_clock_offset 1.5
   clock_slew_aim 55
   clock_slew_limit 85
   clock_skew_limit 40

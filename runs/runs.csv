@@ -16,3 +16,7 @@ engine-chains-west,engine,top with partition boxes,7_detail,-270.1,-270.1,26.8,,
 engine-net-chain-ports,engine,top with partition boxes,7_detail,-30.0,-54.1,27.3,,,,,engine-first.rst
 engine-mesh-slots,engine,top with partition boxes,7_detail,91.3,0.0,22.7,0.0974,,2804,34.9 of channels,engine-first.rst
 floorplan-checks-top,gate and engine,as above,7_detail (bad inputs),,,,,,,,floorplan-checks-top.rst
+lane-clock-tree,lane,lane RTL,8_cts,27.7,0.0,7.5 (FF),,,3583,51.5 at floorplan,lane-clock-tree.rst
+lane-grt-first,lane,lane RTL,9_grt (failed),27.7 (8_cts),,7.5 (FF),41% of core (max 1169%),,3583,51.5 at floorplan,lane-congestion.rst
+lane-grt-scale-west,lane,lane RTL,9_grt (failed),2.0 (8_cts),,6.6 (FF),17% of core (max 165%),,3568,51.5 at floorplan,lane-congestion.rst
+lane-grt-tall-strip,lane,lane RTL,9_grt (failed),24.4 (8_cts),,6.6 (FF),18% of core (max 159%),,3598,47.7 at floorplan,lane-congestion.rst

@@ -1,0 +1,63 @@
+Lane global routing
+===================
+
+Global routing of the placed lane, after its clock tree, stopped with overflow on the first
+floorplan and on two trial floorplans. No layer adjustment was tried, because the congestion map
+shows that each time a whole passage lacks tracks, which no adjustment makes up.
+
+First floorplan
+---------------
+
+The router gave up with 41% of the core over capacity::
+
+    [WARNING GRT-9012] 41% of the die asks for more than detailed routing can fill, up to 1169%
+    near (43.3, 14.8) um.
+    [WARNING GRT-1285] 753 nets must cross the edge of the area from (0.0, 0.0) to (55.9, 108.0) um,
+    but at these settings the router counts 76 tracks across it, so the route can't finish.
+
+The map, summed over 3 um squares, has no overflow in the two tree columns. It is worst over the
+scale SRAM in the middle of the south strip (x 44 to 60 um) and in the row lane just above it
+(y 22 to 24 um), with lighter overflow over the f and z SRAMs. A partition routes on M1 to M5,
+and only M2 and M4 run east and west. The SRAMs block M1 to M4, so the f and z SRAMs, which stand
+back to back in the middle of the lane, cut its northern part in two. Every net between the west
+half and the east half must pass through the south strip, and the scale SRAM in the middle of
+the strip leaves only the 2 um row lane for them.
+
+Trials
+------
+
+Both trials kept the netlist and changed only the floorplan settings, in a scratch copy.
+
+The first moved the scale SRAM to the west end of the strip (MY, under the i SRAM) and made the
+timed global placement routability-driven. The strip then carries the crossing, but is still too
+narrow for it::
+
+    [WARNING GRT-1285] 874 nets must cross the edge of the area from (0.0, 0.0) to (51.3, 108.0) um,
+    but at these settings the router counts 674 tracks across it, so the route can't finish.
+
+The second made the strip 8.6 um taller as well (core 104.1 x 116.6 um). The strip's overflow
+went away, and the limit moved to the foot of tree B's column::
+
+    [WARNING GRT-1285] 889 nets must cross the edge of the area from (67.8, 33.1) to (87.8, 116.6) um,
+    but at these settings the router counts 648 tracks across it, so the route can't finish.
+
+Tree B's logic was placed partly in the strip and partly in its 18.6 um column, with about 900
+nets between the two parts.
+
+====================================  ==============  ==============  ==================
+figure                                first           scale SRAM      and 8.6 um taller
+                                      floorplan       at west end     strip
+====================================  ==============  ==============  ==================
+core (um)                             104.1 x 108.0   104.1 x 108.0   104.1 x 116.6
+placed WNS at SS, ideal clocks (ps)   +62.7           -136.4          +73.1
+WNS at SS after the tree (ps)         +27.7           +2.0            +24.4
+share of the core over capacity       41%             17%             18%
+worst gcell                           1169%           165%            159%
+where                                 strip centre    strip centre    foot of tree B
+====================================  ==============  ==============  ==================
+
+The floorplan and placement belong to the placement stages, so the fix was handed to them with
+these figures. Our reading is that the lane needs wider tree columns, or regions that keep each
+tree's adders inside its column, and fewer nets across the middle (the configuration read data
+of the i and f SRAMs crosses to the read mux at the pin corner). Detailed routing, fill, GDS and
+the lane's views were not run.

@@ -25,7 +25,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include scripts/checks.mk
 
-.PHONY: synth ci $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) early-$(level) check-$(level))
+.PHONY: synth ci signoff $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) early-$(level) check-$(level) signoff-$(level))
 
 # Synthesis
 synth: $(foreach level,$(LEVELS),synth-$(level))
@@ -44,6 +44,14 @@ $(LEVELS:%=early-%): early-%: $(BUILD)/%/synth.v
 
 $(LEVELS:%=check-%): check-%:
 	signoff run signoff/$*.toml -D build=$(BUILD) -j $(SIGNOFF_CPUS) --out $(BUILD)/signoff/$*.ci --only $(CI_CHECKS)
+
+# Whole sign-off of a routed level. The partitions go first, because the top's check of levels
+# needs their passing runs on the same GDS and RTL. One run at a time, for memory.
+signoff: $(LEVELS:%=signoff-%)
+	$(MAKE) checks
+signoff-engine: signoff-lane signoff-gate
+$(LEVELS:%=signoff-%): signoff-%: $(BUILD)/%/final.def $(BUILD)/%/final.gds
+	signoff run signoff/$*.toml -D build=$(BUILD) -j $(SIGNOFF_CPUS) --out $(BUILD)/signoff/$*
 
 # Continuous integration
 # The lane runs through global placement, whose stages stop on an unconstrained endpoint, a

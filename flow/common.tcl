@@ -9,12 +9,12 @@ if {[info exists ::env(PLATFORM_DIR)]} {
 }
 set_thread_count $::env(PNR_THREADS)
 
-# The slow corner, unless an abstract's session asks for the fast one
+# The slow corner, unless an abstract's session asks for another
 set corner slow
 if {[info exists ::env(LAYOUT_CORNER)]} {
   set corner $::env(LAYOUT_CORNER)
 }
-set corner_tag [dict get {slow SS fast FF} $corner]
+set corner_tag [dict get {slow SS fast FF typical TT} $corner]
 
 # The 2025 release of the fast SIMPLE library has XOR cells without arcs, so only the 2021 and 2022
 # files are read.

@@ -43,6 +43,7 @@ $(BUILD)/%/abstract/done: $(BUILD)/%/7_detail.odb flow/abstract.tcl
 	@mkdir -p $(BUILD)/$*/abstract
 	$(call layout_stage,$*,abstract,LAYOUT_CORNER=slow NO_DRIVING_CELL=1)
 	$(call layout_stage,$*,abstract,LAYOUT_CORNER=fast NO_DRIVING_CELL=1)
+	$(call layout_stage,$*,abstract,LAYOUT_CORNER=typical NO_DRIVING_CELL=1)
 	touch $@
 
 # The top places the partitions' abstracts, and its grid lands on their supply pins

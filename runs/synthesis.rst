@@ -61,17 +61,18 @@ Checks on bad inputs
 --------------------
 
 Each check of synthesis and CI was run once on a bad input in a scratch copy of the repository.
+The tools' own lines from these runs are kept in ``tools/logs/bad_inputs.txt``.
 
 ==============================  ==========================================  ===================================
 check                           bad input                                   result
 ==============================  ==========================================  ===================================
-synthesis constraints           ``hid_valid`` spelled ``hid_vaild`` in      ``get_ports: nothing is named
-                                ``constraints/lane.sdc``                    hid_vaild``, no netlist, make stops
+synthesis constraints           ``hid_valid`` spelled ``hid_vaild`` in      the query is reported as matching
+                                ``constraints/lane.sdc``                    nothing, no netlist, make stops
 early sign-off                  the same SDC on a good netlist              sdc fails (``port 'hid_vaild' not
                                                                             found``), constrained fails
                                                                             (``hid_valid`` has no input delay)
 early sign-off                  a DEF that does not exist                   ``SIGNOFF ERROR``, make stops
-equivalence                     one ``AND2x2`` of the lane turned into      ``NOT-EQUIVALENT``, with the changed
+equivalence                     one ``AND2x2`` of the lane turned into      not equivalent, with the changed
                                 ``OR2x2``                                   cell named as the suspect
 SLVT share                      limit lowered to 5% on the placed lane      fails at 6.8%
 SLVT share                      a netlist that does not exist               fails

@@ -67,6 +67,15 @@ north strip to stage 2 in the south strip through eleven cells. The top's cells 
 34.9% of the area outside the partitions, against 1,433 um2 in synthesis. Scan flops and the
 repeaters of the 512-bit bus and the lane-to-gate buses make the difference.
 
+The lane-to-gate paths through the forward and return stages keep over 500 ps each, because each
+partition's side of them is budgeted at 400 ps. The reset-gated port outputs meet with room:
+ingress_ready +139.9 ps and egress_valid +252.8 ps.
+
+A clean checkout of 3e63a27 rebuilt all three levels to the last column's figures, and the early
+sign-off of the top's placed DEF, with the partitions' placed views, passed sdc, constrained,
+exceptions and placement (taps). It first stopped because the views had no typical corner, which
+the abstracts now get as well.
+
 Unchecked
 ---------
 

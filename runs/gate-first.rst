@@ -52,6 +52,9 @@ product register, with 35 cells on the path::
 Its slack fell from +66.9 ps when the select moved in front of the multiplier, which the
 arithmetic units' note advises against. It still meets, with 30 ps.
 
+The last column's netlist is that of a clean checkout of 3e63a27, which gave the same figures, and
+the early sign-off of its placed DEF passed sdc, constrained, exceptions and placement (taps).
+
 Unchecked
 ---------
 

@@ -255,42 +255,55 @@ and routed on M7 over the lanes.
 
 Utilization is standard-cell area over core area less macro area, 52% at the floorplan.
 
-.. list-table:: Sizes at 52% (from the estimates; the outline is recomputed from synthesis)
+.. list-table:: Sizes at 52%, planned and from the first synthesis (run ``synthesis``)
    :header-rows: 1
 
    * - Level
-     - Cells (estimate)
+     - Cells, planned
+     - Cells, synthesized
      - Cell area (um2)
      - Macro area (um2)
-     - Core area (um2)
-     - Shape (um)
+     - Core at 52% (um2)
+     - Outline (um)
    * - lane
      - 21,000
-     - about 2,600
+     - 17,728
+     - 2,575
      - 5,979
-     - 5,979 + 2,600 / 0.52 = 10,979
-     - about 103 x 107
+     - 10,931
+     - 104.1 x 108.0
    * - gate
      - 22,000
-     - about 2,700
+     - 36,479
+     - 5,133
      - 6,340
-     - 6,340 + 2,700 / 0.52 = 11,532
-     - about 52 x 222
+     - 16,211
+     - 69.1 x 235.4
    * - top
      - 11,000
-     - about 1,300
+     - 9,123
+     - 1,433
      - 0
      - channels
      -
    * - die
      - 117,000
+     - 116,514
      -
      - 30,256
-     - about 65,500
-     - about 286 x 229 (1.25 : 1)
+     - 69,290
+     - 294.3 x 235.4 (1.25 : 1)
 
-The gate's middle band alone is only about 52 x 54 um, so the update logic must also fill
-the gap between the two state SRAMs. The die is two lane widths, the gate column and two
+The lane came out near its estimate. The gate partition is 1.7 times its estimate, because
+its FP32 adders, multipliers and table units alone take about 27,000 cells even with every
+adder and multiplier shared between an even-cycle and an odd-cycle operation. The total
+still matches the plan's 117,000. We kept the planned die shape rather than the gate's
+planned 52 x 222 um: the gate column spans the die from north to south, so its height is
+two lane heights, a middle channel and two edge strips, and its width follows from its
+area at 52%. The outline joins the limits at RTL freeze.
+
+The gate's middle band alone is too small for its datapath, so the update logic also fills
+the gaps between its SRAMs. The die is two lane widths, the gate column and two
 channels wide, and two lane heights and a channel high.
 
 Partitions route on M1 to M5, with their pins on M4 (east and west edges) and M5 (north

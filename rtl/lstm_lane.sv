@@ -388,11 +388,15 @@ module lstm_lane #(
 
   // Configuration read return
   // The SRAM word is selected one cycle after the access and held one more cycle, which makes
-  // the four cycles from request to cfg_read_valid.
+  // the four cycles from request to cfg_read_valid. The first selection is split by SRAM pair, so
+  // that only one 128-bit word crosses from the i and f half of the lane to the pins.
   logic [2:0] return_valid_q;
   logic [2:0] return_mem_q;
-  logic [127:0] return_word;
-  logic [127:0] return_word_q;
+  logic [127:0] return_west;
+  logic [127:0] return_east;
+  logic [127:0] return_west_q;
+  logic [127:0] return_east_q;
+  logic return_from_east_q;
   logic [127:0] cfg_read_data_q;
   logic return_mem_clk;
   logic return_word_clk;
@@ -415,13 +419,13 @@ module lstm_lane #(
 
   always_comb begin
     case (return_mem_q)
-      LANE_MEM_WI: return_word = weight_word[0];
-      LANE_MEM_WF: return_word = weight_word[1];
-      LANE_MEM_WZ: return_word = weight_word[2];
-      LANE_MEM_WO: return_word = weight_word[3];
-      default: return_word = {64'h0, scale_word};
+      LANE_MEM_WI: return_west = weight_word[0];
+      LANE_MEM_WF: return_west = weight_word[1];
+      default: return_west = {64'h0, scale_word};
     endcase
   end
+
+  assign return_east = (return_mem_q == LANE_MEM_WO) ? weight_word[3] : weight_word[2];
 
   lstm_clock_gate u_return_word_gate (
     .clk(clk),
@@ -431,7 +435,9 @@ module lstm_lane #(
   );
 
   always_ff @(posedge return_word_clk) begin
-    return_word_q <= rst ? '0 : return_word;
+    return_west_q <= rst ? '0 : return_west;
+    return_east_q <= rst ? '0 : return_east;
+    return_from_east_q <= rst ? 1'b0 : (return_mem_q == LANE_MEM_WZ) | (return_mem_q == LANE_MEM_WO);
   end
 
   lstm_clock_gate u_read_data_gate (
@@ -442,7 +448,7 @@ module lstm_lane #(
   );
 
   always_ff @(posedge read_data_clk) begin
-    cfg_read_data_q <= rst ? '0 : return_word_q;
+    cfg_read_data_q <= rst ? '0 : (return_from_east_q ? return_east_q : return_west_q);
   end
 
   assign cfg_read_valid = return_valid_q[2];

@@ -97,9 +97,11 @@ lane's longest stage. A first step reads zeros, whatever the buffer holds.
 Configuration access
 --------------------
 
-A request is registered at the port and reaches its SRAM one cycle later. The read word
-is selected in the next cycle and registered twice, so ``cfg_read_valid`` follows the
-request by exactly four cycles. Requests can come in consecutive cycles, and a read
+A request is registered at the port and reaches its SRAM one cycle later. In the next
+cycle the word is selected per SRAM pair and registered, the i, f and scale words in the
+west half of the lane and the z and o words in the east half. The output register then
+takes one of the two, so ``cfg_read_valid`` follows the request by exactly four cycles and
+only one read word crosses the lane. Requests can come in consecutive cycles, and a read
 straight behind a write of the same word returns the new word. A read of the scale
 memory returns its 64 bits with zeros above.
 

@@ -39,12 +39,18 @@ the same                                       900 ps   19,172     4,087      +1
 hidden bytes straight from the buffer          1176 ps  17,527     3,964      +2 ps
 the same                                       900 ps   19,639     3,964      +10 ps
 the same                                       850 ps   20,047     3,964      +5 ps
+read selection split by SRAM pair              1176 ps  17,642     4,093      +6 ps
 first lane, 16 multipliers                     1176 ps  14,234     3,663      +22 ps
 final lane, 16 multipliers                     1176 ps  13,864     3,637      +18 ps
 =============================================  =======  =========  =========  ======================
 
+The last change came from the layout, where the strip under the SRAMs is the lane's only
+west-east passage and global routing found more nets crossing it than tracks. The read word of
+the i and f SRAMs now passes a register of its own in the west half, so one 128-bit word crosses
+instead of two, for 128 more flops.
+
 The cell counts include the five SRAM macros and 311 clock gates. Since the final RTL meets
 850 ps, every stage has about 300 ps in hand at 1176 ps by the synthesis estimate. The written
 flags and the cycle counters of the lane's assertions were removed as unread in every run, and the
-equivalence checker proved the final 1176 ps netlist equal to the RTL. Nothing here was placed, and
+equivalence checker proved each 1176 ps netlist equal to the RTL. Nothing here was placed, and
 the figures rest on the estimate of wires and buffers and on the typical SRAM Liberty.

@@ -3,7 +3,7 @@
 BUILD ?= build
 LEVELS := lane gate engine
 SIGNOFF_CPUS ?= 4
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 # Levels
 DESIGN_lane := designs/lane.json
@@ -54,11 +54,12 @@ $(LEVELS:%=signoff-%): signoff-%: $(BUILD)/%/final.def $(BUILD)/%/final.gds
 	signoff run signoff/$*.toml -D build=$(BUILD) -j $(SIGNOFF_CPUS) --out $(BUILD)/signoff/$*
 
 # Continuous integration
-# The lane runs through global placement, whose stages stop on an unconstrained endpoint, a
-# constraint that matches nothing, an illegal macro or an unconnected supply. Its placed netlist
-# is then proved equal to the RTL, and every level's constraints and SLVT share are judged.
+# The three levels' testbench and mutant runs go side by side. The lane then runs through global
+# placement, whose stages stop on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal macro or an unconnected supply. Its placed netlist is then proved equal to the RTL, and
+# every level's constraints and SLVT share are judged.
 ci:
-	$(MAKE) $(foreach level,$(LEVELS),check-$(level))
+	$(MAKE) -j 3 --output-sync=target $(foreach level,$(LEVELS),check-$(level))
 	$(MAKE) lane-gpl
 	$(MAKE) equiv-lane NETLIST=$(BUILD)/lane/placed.v
 	$(MAKE) early-lane EARLY_INPUT=$(BUILD)/lane/placed.def

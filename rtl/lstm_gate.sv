@@ -169,6 +169,15 @@ module lstm_gate
     .q({projection_buffer, projection_address, projection_data})
   );
 
+  // Checks start once a reset has been seen, because registers power up at random
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Epsilon is static while steps run
   logic [31:0] norm_eps;
 
@@ -219,7 +228,7 @@ module lstm_gate
 
     // Reads on even cycles, writes on odd, never both
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (checks_armed && !rst) begin
         assert (!state_read[b] || !parity);
         assert (!state_write[b] || parity);
         assert (!(state_read[b] && state_write[b]));
@@ -283,7 +292,7 @@ module lstm_gate
     end
 
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (checks_armed && !rst) begin
         assert ($onehot0({buffer_config, buffer_write, buffer_read}));
       end
     end
@@ -482,7 +491,7 @@ module lstm_gate
     end
 
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (checks_armed && !rst) begin
         assert ($onehot0({buffer_config, buffer_write, buffer_read}));
       end
     end
@@ -567,7 +576,7 @@ module lstm_gate
   // A step's final sums are read once the previous step's output is through the arithmetic, and the next
   // step must not overwrite them before. The top's rule of at most two steps with output pending keeps this.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!step_start || !parity);
       assert (!(|pre_valid) || !parity);
       assert (!cfg_valid || !steps_busy);

@@ -455,12 +455,21 @@ module lstm_gate_norm
   assign norm_valid = entry_valid[0];
   assign {norm_last, norm_stream, norm_data} = entry[0];
 
+  // Checks start once a reset has been seen, because registers power up at random
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A step's sums are read until its statistics are done
   assign stats_pending = (slot_ready[active_slot] & ~drain_phase) | slot_ready[~active_slot];
   assign busy = (|slot_ready) | stats_phase | drain_phase | (|drain_valid) | (count != '0) | buffer_write_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!push || int'(count) < QUEUE_DEPTH || pop);
       assert (!(step_done && slot_ready[step_done_slot]));
       assert ($onehot0({stats_valid[3], stats_valid[6], drain_valid[2]}));

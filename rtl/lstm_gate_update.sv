@@ -696,9 +696,18 @@ module lstm_gate_update
 
   assign busy = (|ahead_valid) | (|valid);
 
+  // Checks start once a reset has been seen, because registers power up at random
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Each row must arrive from the lane whose state was read for it, and on the read's schedule
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert ($onehot0(pre_valid));
       assert (!pre_any || ahead_valid[0]);
       if (valid[1]) begin

@@ -454,9 +454,18 @@ module lstm_lane #(
   assign cfg_read_valid = return_valid_q[2];
   assign cfg_read_data = cfg_read_data_q;
 
+  // Checks start once a reset has been seen, because registers power up at random
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Protocol checks
   always @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!(step_start_q && busy))
         else $error("lane: step_start while the previous step is still reading");
       assert (!(cfg_valid_q && in_flight))

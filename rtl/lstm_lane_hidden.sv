@@ -134,9 +134,18 @@ module lstm_lane_hidden #(
     end
   end
 
+  // Checks start once a reset has been seen, because registers power up at random
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Every hidden value read was written during the previous step of the stream
   always @(posedge clk) begin
-    if (!rst && fetch_valid_q && !fetch_first_q) begin
+    if (checks_armed && !rst && fetch_valid_q && !fetch_first_q) begin
       for (int b = 0; b < TREE; b++) begin
         assert (written[fetch_stream_q][fetch_select_q][{fetch_slice_q, TREE_BITS'(b)}])
           else $error("lane: hidden value %0d of stream %0d read before it was written",
@@ -167,7 +176,7 @@ module lstm_lane_hidden #(
   assign loop = int'(elapsed_q[hid_stream]) + 1 - (ROW_CYCLES * (int'(hid_row) + 1) + 1);
 
   always @(posedge clk) begin
-    if (!rst && hid_valid) begin
+    if (checks_armed && !rst && hid_valid) begin
       assert (loop >= 1 && loop <= LOOP_LIMIT)
         else $error("lane: hidden row %0d of stream %0d took %0d cycles from its last product",
                     hid_row, hid_stream, loop);

@@ -278,9 +278,18 @@ module lstm_sequencer
     .q(steps1)
   );
 
+  // Checks start once a reset has been seen, because registers power up at random
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Parity check
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!step_start || !parity)
         else $error("step started on an odd cycle");
     end

@@ -25,7 +25,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include scripts/checks.mk
 
-.PHONY: synth ci signoff $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) early-$(level) check-$(level) signoff-$(level))
+.PHONY: synth ci slvt-ci signoff $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) early-$(level) check-$(level) signoff-$(level))
 
 # Synthesis
 synth: $(foreach level,$(LEVELS),synth-$(level))
@@ -57,14 +57,17 @@ $(LEVELS:%=signoff-%): signoff-%: $(BUILD)/%/final.def $(BUILD)/%/final.gds
 # The three levels' testbench and mutant runs go side by side. The lane then runs through global
 # placement, whose stages stop on an unconstrained endpoint, a constraint that matches nothing, an
 # illegal macro or an unconnected supply. Its placed netlist is then proved equal to the RTL, and
-# every level's constraints and SLVT share are judged.
+# every level's constraints and SLVT share are judged. Every step runs, also after a failure, so
+# that one run shows all that is wrong.
+CI_STEPS := "-j 3 --output-sync=target $(LEVELS:%=check-%)" lane-gpl \
+  "equiv-lane NETLIST=$(BUILD)/lane/placed.v" "early-lane EARLY_INPUT=$(BUILD)/lane/placed.def" \
+  early-gate early-engine lane-check-floorplan slvt-ci
+
 ci:
-	$(MAKE) -j 3 --output-sync=target $(foreach level,$(LEVELS),check-$(level))
-	$(MAKE) lane-gpl
-	$(MAKE) equiv-lane NETLIST=$(BUILD)/lane/placed.v
-	$(MAKE) early-lane EARLY_INPUT=$(BUILD)/lane/placed.def
-	$(MAKE) early-gate early-engine
-	$(MAKE) lane-check-floorplan
+	@failed=; for step in $(CI_STEPS); do $(MAKE) $$step || failed="$$failed [$$step]"; done; \
+	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; echo "CI passed"
+
+slvt-ci:
 	scripts/check_vt.sh $(BUILD)/lane/placed.v
 	scripts/check_vt.sh $(BUILD)/gate/synth.v
 	scripts/check_vt.sh $(BUILD)/engine/synth.v

@@ -15,8 +15,14 @@ set dbu [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layers $clock_wire_layers
 estimate_parasitics -placement
 
+# Port buffers
+# Sign-off wants a buffer between every switching port and the logic. The clock and scan_en are
+# left out here, since their trees end in a buffer at the port.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # Scan enable tree
 build_scan_enable_tree $scan_enable_levels $scan_enable_fanout
+check_scan_enable_slew $scan_enable_slew
 
 # SRAM clock gates off the tree
 # The tree builder would balance each SRAM's gate like any register. Its clock pin is taken off
@@ -115,6 +121,49 @@ foreach net [clock_nets] {
   lappend taps [list $net [rise_arrival $pin slow] [[$driver getInst] getLocation]]
 }
 
+# One pass over the candidate nets for a gate's clock pin, or for the input of a tap buffer that
+# drives it. Returns {net slow_lead fast_lead short}, or nothing where no net passes.
+proc try_taps {sram pin candidates buffer slew_limit {gate_location {}}} {
+  set best {}
+  set fallback {}
+  set tried 0
+  foreach net $candidates {
+    if {[$pin getNet] ne "NULL"} {
+      $pin disconnect
+    }
+    $pin connect $net
+    if {$buffer ne ""} {
+      lassign [[[$net getFirstOutput] getInst] getLocation] tap_x tap_y
+      lassign $gate_location gate_x gate_y
+      $buffer setLocation [expr {($tap_x + $gate_x) / 2}] [expr {($tap_y + $gate_y) / 2}]
+    }
+    estimate_parasitics -placement
+    set leads [sram_leads $sram]
+    set slow_lead [lindex [dict get $leads slow] 2]
+    set fast_lead [lindex [dict get $leads fast] 2]
+    set slew [lindex [net_worst_slew $net] 0]
+    if {$buffer ne ""} {
+      set slew [expr {max($slew, [lindex [net_worst_slew [[$buffer findITerm Y] getNet]] 0])}]
+    }
+    incr tried
+    puts [format "  %s on %s: lead %.1f ps (slow), %.1f ps (fast), transition %.1f ps" $sram [$net getName] \
+      $slow_lead $fast_lead $slew]
+    if {$slew > $slew_limit || $slow_lead < $::sram_lead} {
+      continue
+    }
+    if {$fast_lead >= $::sram_lead && ($best eq "" || $slow_lead < [lindex $best 1])} {
+      set best [list $net $slow_lead $fast_lead 0]
+    }
+    if {$fallback eq "" || $fast_lead > [lindex $fallback 2]} {
+      set fallback [list $net $slow_lead $fast_lead 1]
+    }
+    if {$tried >= $::tap_trials && $best ne ""} {
+      break
+    }
+  }
+  return [expr {$best ne "" ? $best : $fallback}]
+}
+
 set sram_report [open $build_dir/sram_clocks.rpt w]
 puts $sram_report "# sram tap slow_lead_ps fast_lead_ps"
 dict for {sram gate} $sram_gates {
@@ -128,46 +177,45 @@ dict for {sram gate} $sram_gates {
       lappend near [list $net [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
     }
   }
+  set candidates [lmap entry [lsort -integer -index 1 $near] {lindex $entry 0}]
   set clock_pin [$gate findITerm CLK]
-  set best {}
-  set fallback {}
-  set tried 0
-  foreach candidate [lsort -integer -index 1 $near] {
-    set net [lindex $candidate 0]
-    if {[$clock_pin getNet] ne "NULL"} {
-      $clock_pin disconnect
+  set best [try_taps $sram $clock_pin $candidates "" $sram_tap_slew]
+  set via ""
+
+  # A far gate gets a buffer of its own halfway to the tap, which splits the long wire between the
+  # tree net and the buffer
+  if {$best eq "" || [lindex $best 3]} {
+    $clock_pin connect [lindex $candidates 0]
+    set tap_buffer [$block findInst [get_full_name [insert_buffer -buffer_cell $sram_tap_buffer \
+      -load_pins [get_pins [$gate getName]/CLK] -buffer_name sram_tap -net_name sram_tap]]]
+    set buffered [try_taps $sram [$tap_buffer findITerm A] $candidates $tap_buffer $sram_buffered_slew \
+      [list $gate_x $gate_y]]
+    if {$buffered ne "" && ($best eq "" || ![lindex $buffered 3] || [lindex $buffered 2] > [lindex $best 2])} {
+      set best $buffered
+      set clock_pin [$tap_buffer findITerm A]
+      set via " through [$tap_buffer getName]"
+    } else {
+      set stub [[$gate findITerm CLK] getNet]
+      odb::dbInst_destroy $tap_buffer
+      odb::dbNet_destroy $stub
     }
-    $clock_pin connect $net
-    estimate_parasitics -placement
-    set slow_lead [lindex [dict get [sram_leads $sram] slow] 2]
-    set fast_lead [lindex [dict get [sram_leads $sram] fast] 2]
-    if {[lindex [net_worst_slew $net] 0] > $sram_tap_slew || $slow_lead < $sram_lead} {
-      incr tried
-      continue
-    }
-    if {$fast_lead >= $sram_lead && ($best eq "" || $slow_lead < [lindex $best 1])} {
-      set best [list $net $slow_lead $fast_lead]
-    }
-    if {$fallback eq "" || $fast_lead > [lindex $fallback 2]} {
-      set fallback [list $net $slow_lead $fast_lead]
-    }
-    if {[incr tried] >= $tap_trials && $best ne ""} {
-      break
-    }
-  }
-  if {$best eq ""} {
-    set best $fallback
   }
   if {$best eq ""} {
     close $sram_report
     error "SRAM $sram: no tree net leaves it $sram_lead ps ahead of its launching registers"
   }
-  $clock_pin disconnect
+  if {[$clock_pin getNet] ne "NULL"} {
+    $clock_pin disconnect
+  }
   $clock_pin connect [lindex $best 0]
-  set short [expr {[lindex $best 2] < $sram_lead ? "short at the fast corner" : ""}]
-  puts $sram_report [format "%s %s %.1f %.1f %s" $sram [[lindex $best 0] getName] {*}[lrange $best 1 2] $short]
-  puts [format "SRAM %s: on %s, clocked %.1f ps (slow) and %.1f ps (fast) ahead of its launching registers %s" \
-    $sram [[lindex $best 0] getName] {*}[lrange $best 1 2] $short]
+  if {$via ne ""} {
+    lassign [[[[lindex $best 0] getFirstOutput] getInst] getLocation] tap_x tap_y
+    $tap_buffer setLocation [expr {($tap_x + $gate_x) / 2}] [expr {($tap_y + $gate_y) / 2}]
+  }
+  set short [expr {[lindex $best 3] ? "short at the fast corner" : ""}]
+  puts $sram_report [format "%s %s%s %.1f %.1f %s" $sram [[lindex $best 0] getName] $via {*}[lrange $best 1 2] $short]
+  puts [format "SRAM %s: on %s%s, clocked %.1f ps (slow) and %.1f ps (fast) ahead of its launching registers %s" \
+    $sram [[lindex $best 0] getName] $via {*}[lrange $best 1 2] $short]
 }
 close $sram_report
 estimate_parasitics -placement
@@ -196,6 +244,16 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold in shift
+# Sign-off times the chains again in shift, with scan_en at 1 and every clock gate open, so hold is
+# repaired once more in that mode before the stage goes back to func.
+set ::SIGNOFF_MODE shift
+read_constraints
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+set ::SIGNOFF_MODE func
+read_constraints
 detailed_placement
 check_placement -verbose
 

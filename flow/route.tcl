@@ -24,7 +24,7 @@ if {$setup < -$route_start_slack || $hold < 0} {
 lassign [split $routing_layers -] bottom_layer top_layer
 detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
-set violations [detailed_route -check_only]
+set violations [route_violations $build_dir/route_drc.rpt]
 puts "detailed route: $violations violations"
 
 # Extraction drops the router's patches, so the stage is saved first
@@ -42,7 +42,7 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < $hold_margin} {
   global_route -end_incremental
   detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
-  set violations [detailed_route -check_only]
+  set violations [route_violations $build_dir/route_drc.rpt]
   puts "detailed route after repair: $violations violations"
   save_stage 10_route
   read_corner_parasitics $build_dir/route.spef

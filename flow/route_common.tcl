@@ -11,6 +11,8 @@ set route_defaults {
   clock_cluster_diameter 25
   sram_clock_buffer BUFx12f_ASAP7_75t_R
   sram_tap_slew 65
+  sram_buffered_slew 75
+  sram_tap_buffer BUFx12f_ASAP7_75t_R
   sram_clock_offset 1.5
   clock_slew_aim 55
   clock_slew_limit 85
@@ -20,11 +22,15 @@ set route_defaults {
   tap_trials 12
   hold_margin 5
   hold_area_limit 10
-  scan_enable_fanout 24
-  scan_enable_levels {{BUFx4_ASAP7_75t_R 12} {BUFx8_ASAP7_75t_R 36} {BUFx12f_ASAP7_75t_R 1000}}
+  scan_enable_fanout 16
+  scan_enable_levels {{BUFx4_ASAP7_75t_R 10} {BUFx8_ASAP7_75t_R 30} {BUFx16f_ASAP7_75t_R 80}
+    {BUFx24_ASAP7_75t_R 1000}}
+  scan_enable_slew 100
+  port_buffer BUFx4_ASAP7_75t_R
   route_adjustments {M2-M5 0.25}
   route_start_slack 20
-  fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+  fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 }
 foreach {name value} $route_defaults {
   if {![info exists $name]} {
@@ -246,12 +252,20 @@ proc build_scan_enable_tree {levels fanout} {
     puts "scan enable tree: [llength $loads] buffers of $cell"
   }
 
-  # Repair would take the tree apart again, since no timing path runs through it
-  foreach input $built {
-    set inst [$input getInst]
+  # Long branches get repeaters from repair, which sees the tree's edges only with the case lifted.
+  # The cells are then held, because setup repair would take the tree apart again, since no timing
+  # path runs through it.
+  detailed_placement
+  unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -placement
+  repair_design
+  read_constraints
+  lassign [scan_enable_sinks] port_net sinks cells
+  foreach inst $cells {
     set_dont_touch [get_cells [$inst getName]]
     set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
   }
+  puts "scan enable tree: [llength $cells] cells held"
 }
 
 # Walks the built tree and stops the stage when a net drives more than max_fanout pins.
@@ -314,4 +328,44 @@ proc corner_slacks {} {
     dict set slacks $corner [list $setup $hold]
   }
   return $slacks
+}
+
+# Violations that the router's report lists
+proc route_violations {report} {
+  set handle [open $report]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# Scan enable edges
+# With scan_en under case analysis the timer sees no edge on the tree, so its transitions are
+# measured with the case lifted, and the stage stops where one is over the limit.
+proc check_scan_enable_slew {limit} {
+  unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set queue [list [[$block findBTerm scan_en] getNet]]
+  set worst 0.0
+  set worst_pin ""
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lassign [net_worst_slew $net] slew pin
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin $pin
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  read_constraints
+  puts [format "scan enable: worst transition %.1f ps at %s" $worst $worst_pin]
+  if {$worst > $limit} {
+    error "the scan enable tree reaches [format %.1f $worst] ps, over $limit ps"
+  }
 }

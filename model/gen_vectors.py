@@ -728,6 +728,8 @@ def run_directed(script):
     script.stop()
     script.reg_read(lm.REG_ERROR)
 
+    run_lane_arithmetic(script)
+
 
 def choose_output_ties(engine, put, state, biases, projection, as_bf16):
     """Pick tiny c_prev pairs in head 2 whose normalized output lands on or next to a BF16 tie."""
@@ -771,6 +773,224 @@ def choose_output_ties(engine, put, state, biases, projection, as_bf16):
             raise lm.ModelError(f"no BF16 tie found for pair {pair}")
         put(2, 2 * pair, c=found, m=state[128][2])
         put(2, 2 * pair + 1, c=found | 0x80000000, m=state[128][2])
+
+
+# Lane arithmetic: totals, their conversion and the bias adder, seen exactly in the state memory
+
+TOTAL_LIMIT = 127 * 63 * 127 + 63
+SHIFTS = list(range(26)) + [28]
+BF16_LARGEST_NEGATIVE = 0xFF7F
+
+
+def bf16_word(values):
+    word = 0
+    for gate, value in enumerate(values):
+        word |= num.fp32_to_bf16(value) << (16 * gate)
+    return word
+
+
+def normalize_shift(a, b):
+    """Leading zeros of the FP32 adder's 28-bit sum of finite nonzero a and b, that is the
+    normalization shift it applies (0 on a carry, 28 for an exact zero)."""
+    exponent_a = (a >> 23) & 0xFF
+    exponent_b = (b >> 23) & 0xFF
+    if (a & 0x7FFFFFFF) >= (b & 0x7FFFFFFF):
+        larger, smaller = a, b
+    else:
+        larger, smaller = b, a
+    difference = ((larger >> 23) & 0xFF) - ((smaller >> 23) & 0xFF)
+    shifted = (((1 << 23) | (smaller & 0x7FFFFF)) << 26) >> min(difference, 31)
+    aligned = ((shifted >> 24) << 1) | int(shifted & 0xFFFFFF != 0)
+    top = (1 << 26) | ((larger & 0x7FFFFF) << 3)
+    total = top - aligned if (a ^ b) >> 31 else top + aligned
+    return 28 - (total & 0xFFFFFFF).bit_length() if exponent_a and exponent_b else None
+
+
+def scaled_total(total, scale):
+    return fp32(total * num.bits_to_float(num.bf16_to_fp32(scale)))
+
+
+def total_library(rng):
+    """Totals, BF16 scales of [1, 2) and BF16 biases, grouped by (shift, top bit, sign) of the
+    bias adder's sum. A shift of 25 needs a scaled total of 24 ones, built from a divisor of
+    2^24 - 1; 26 and 27 cannot occur."""
+    library = {}
+
+    def keep(total, scale, bias):
+        x = scaled_total(total, scale)
+        shift = normalize_shift(x, num.bf16_to_fp32(bias))
+        if shift is not None:
+            key = (shift, abs(total).bit_length() - 1, total < 0)
+            library.setdefault(key, []).append((total, scale, bias))
+
+    for attempt in range(60000):
+        top = rng.randrange(20)
+        total = (1 << top) + rng.randrange(1 << top)
+        total = min(total, TOTAL_LIMIT) * rng.choice((1, -1))
+        scale = 0x3F80 | rng.randrange(128)
+        x = scaled_total(total, scale)
+        nearest = num.fp32_to_bf16(x)
+        flip = rng.randrange(2) << 15
+        spread = rng.choice((2, 40, 400))
+        bias = ((nearest & 0x7FFF) + rng.randrange(-spread, spread + 1)) | ((nearest ^ flip) & 0x8000)
+        keep(total, scale, bias)
+    for mantissa in range(128, 256):
+        for power in range(8, 28):
+            for total in range((1 << power) // mantissa - 2, (1 << power) // mantissa + 3):
+                if 0 < total <= TOTAL_LIMIT:
+                    nearest = num.fp32_to_bf16(scaled_total(total, 0x3F80 | (mantissa - 128)))
+                    for sign in (1, -1):
+                        keep(sign * total, 0x3F80 | (mantissa - 128), nearest ^ (0x8000 if sign > 0 else 0))
+        for power in range(5):
+            ones = ((1 << 24) - 1) << power
+            if ones % mantissa == 0 and ones // mantissa <= TOTAL_LIMIT and (ones // mantissa) % 2:
+                for sign in (1, -1):
+                    total = sign * (ones // mantissa)
+                    x = scaled_total(total, 0x3F80 | (mantissa - 128))
+                    above = num.fp32_to_bf16(((x & 0x7F800000) + 0x00800000) ^ 0x80000000)
+                    keep(total, 0x3F80 | (mantissa - 128), above)
+    return library
+
+
+def lane_rows(rng, library, gate):
+    """Sixty-four (total, scale, bias) rows for one gate of one lane: every top bit of the total
+    with both signs, every adder shift, a zero total and an overflow to infinity."""
+    rows = []
+    for row in range(62):
+        top = row % 20
+        negative = (row // 20) % 2 == 1
+        shift = SHIFTS[(row + 7 * gate) % len(SHIFTS)]
+        choices = library.get((shift, top, negative))
+        if not choices:
+            choices = [entry for key, entries in library.items() if key[0] == shift for entry in entries]
+        total, scale, bias = rng.choice(choices)
+
+        # Scaled total into [0.5, 1), so that tanh still tells the values apart
+        x = scaled_total(total, scale)
+        step = ((x >> 23) & 0xFF) - 126
+        scale -= step << 7
+        bias = bias - (step << 7) if bias & 0x7FFF else bias
+        if normalize_shift(scaled_total(total, scale), num.bf16_to_fp32(bias)) != shift or not bias & 0x7F80:
+            raise lm.ModelError(f"row {row} of gate {gate} lost its adder shift when scaled")
+        rows.append((total, scale, bias))
+    rows.append((0, 0x3F80 | rng.randrange(128), bf16(rng.uniform(-1, 1))))
+
+    # f would give n = 0 and h = 0 * Inf, so it keeps a finite row
+    rows.append((3, 0x7E80, 0x7F40) if gate != 1 else (rng.randrange(1, 64), 0x3F00, 0x3F00))
+    return rows
+
+
+def lane_weights(rng, totals, hidden):
+    """Weight words whose row products with `hidden` (1 in column 0, 127 elsewhere) give `totals`."""
+    words = []
+    for total in totals:
+        share = round(total / 127)
+        row = [0] * 64
+        row[0] = total - 127 * share
+        for column in range(1, 64):
+            row[column] = share // 63 + (1 if column <= share % 63 else 0)
+        for swap in range(40):
+            left, right = rng.sample(range(1, 64), 2)
+            amount = rng.randrange(0, 64)
+            if row[left] + amount <= 127 and row[right] - amount >= -128:
+                row[left] += amount
+                row[right] -= amount
+        if sum(w * h for w, h in zip(row, hidden)) != total:
+            raise lm.ModelError(f"weights miss the total {total}")
+        for part in range(4):
+            word = 0
+            for byte in range(16):
+                word |= (row[16 * part + byte] & 0xFF) << (8 * byte)
+            words.append(word)
+    return words
+
+
+def load_state(script, values):
+    """values(stream, head, row) -> (c, n, m) for every state word."""
+    for bank in range(2):
+        words = []
+        for stream in range(2):
+            for head_bit in range(2):
+                for row in range(64):
+                    words.append(state_word(*values(stream, 2 * bank + head_bit, row)))
+        script.mem_load(gate_target(bank), 0, words)
+
+
+def run_lane_arithmetic(script):
+    """Three steps. The first sets the hidden vectors through c_prev (zero scales, a - i = 200). The
+    second runs designed totals: stream 0 has p_f at the most negative BF16 so that m = pre_i and
+    c = tanh(pre_z), stream 1 has the hidden vector negated and p_i there, so that m = pre_f and
+    h = o. The third is a first step (totals zero) over NaN, infinite and zero scales and biases."""
+    rng = script.random
+    engine = script.engine
+    one = fp32(1.0)
+    hidden = [1] + [127] * 63
+
+    # Hidden vectors of both streams
+    keep = bf16_word([fp32(-100.0), fp32(100.0), 0, fp32(100.0)])
+    for lane in range(4):
+        script.mem_load(lane_target(lane, 4), 0, [0, keep] * 64)
+    load_state(script, lambda stream, head, row: (fp32((1 - 2 * stream) * hidden[row] / 127), one, 0))
+    for stream in range(2):
+        script.projection(stream, 0, [0] * 256)
+    script.run()
+    script.wait_outputs()
+    script.stop()
+    for stream in range(2):
+        for lane in range(4):
+            if list(engine.hidden[stream][lane]) != [(1 - 2 * stream) * value for value in hidden]:
+                raise lm.ModelError("the hidden vectors did not come out as set")
+
+    # Designed totals, scales and biases
+    library = total_library(rng)
+    for lane in range(4):
+        rows = [lane_rows(rng, library, gate) for gate in range(4)]
+        for gate in range(4):
+            script.mem_load(lane_target(lane, gate), 0, lane_weights(rng, [row[0] for row in rows[gate]], hidden))
+        words = []
+        for row in range(64):
+            scales = biases = 0
+            for gate in range(4):
+                scales |= rows[gate][row][1] << (16 * gate)
+                biases |= rows[gate][row][2] << (16 * gate)
+            words += [scales, biases]
+        script.mem_load(lane_target(lane, 4), 0, words)
+    load_state(script, lambda stream, head, row: (0, 0, 0) if stream == 0 else (one, one, 0))
+    script.projection(0, 0, [BF16_LARGEST_NEGATIVE << 16] * 256)
+    script.projection(1, 0, [BF16_LARGEST_NEGATIVE] * 256)
+    script.run()
+    script.wait_outputs()
+    script.stop()
+    script.read_state()
+    for stream in range(2):
+        if any(num.is_nan(h) for head in engine.hidden_values[stream][-1] for h in head):
+            raise lm.ModelError("a designed total gave h = NaN, which hides its head's outputs")
+
+    # Special scales and biases on a first step, seen through p = -0
+    nan = num.CANONICAL_NAN
+    specials = [
+        ([0, 0, 0, 0], [nan, 0, 0x7F812345, 0]),
+        ([0, 0, 0, 0], [num.NEGATIVE_INFINITY, num.POSITIVE_INFINITY, num.POSITIVE_INFINITY, num.NEGATIVE_INFINITY]),
+        ([num.POSITIVE_INFINITY, 0, nan, 0], [one, 0, one, 0]),
+        ([nan, num.POSITIVE_INFINITY, num.NEGATIVE_INFINITY, 0], [0, 0, 0, 0]),
+        ([0xFF7F0000, 0xFF7F0000, 0xFF7F0000, 0xFF7F0000], [0x80000000] * 4),
+        ([one, one, one, one], [0xFFC10000, nan, num.NEGATIVE_INFINITY, nan]),
+    ]
+    for lane in range(4):
+        words = []
+        for row in range(64):
+            if row % 8 < len(specials):
+                scales, biases = specials[(row + row // 8 + lane) % len(specials)]
+            else:
+                scales = [fp32(rng.uniform(-2, 2)) for gate in range(4)]
+                biases = [fp32(rng.uniform(-2, 2)) for gate in range(4)]
+            words += [bf16_word(scales), bf16_word(biases)]
+        script.mem_load(lane_target(lane, 4), 0, words)
+    script.projection(0, 1, [0x8000800080008000] * 256)
+    script.run()
+    script.wait_outputs()
+    script.stop()
+    script.read_state()
 
 
 RUNS = {

@@ -25,7 +25,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include scripts/checks.mk
 
-.PHONY: synth ci slvt-ci signoff $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) early-$(level) check-$(level) signoff-$(level))
+.PHONY: synth ci vectors-ci slvt-ci signoff $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) early-$(level) check-$(level) signoff-$(level))
 
 # Synthesis
 synth: $(foreach level,$(LEVELS),synth-$(level))
@@ -54,18 +54,24 @@ $(LEVELS:%=signoff-%): signoff-%: $(BUILD)/%/final.def $(BUILD)/%/final.gds
 	signoff run signoff/$*.toml -D build=$(BUILD) -j $(SIGNOFF_CPUS) --out $(BUILD)/signoff/$*
 
 # Continuous integration
-# The three levels' testbench and mutant runs go side by side. The lane then runs through global
-# placement, whose stages stop on an unconstrained endpoint, a constraint that matches nothing, an
-# illegal macro or an unconnected supply. Its placed netlist is then proved equal to the RTL, and
-# every level's constraints and SLVT share are judged. Every step runs, also after a failure, so
-# that one run shows all that is wrong.
-CI_STEPS := "-j 3 --output-sync=target $(LEVELS:%=check-%)" lane-gpl \
+# The bench vectors are checked against the model, and the three levels' testbench and mutant runs
+# go side by side. The lane then runs through global placement, whose stages stop on an
+# unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
+# supply. Its placed netlist is proved equal to the RTL, and every level's constraints and SLVT
+# share are judged. Every step runs, also after a failure, so that one run shows all that is wrong.
+CI_STEPS := vectors-ci "-j 3 --output-sync=target $(LEVELS:%=check-%)" lane-gpl \
   "equiv-lane NETLIST=$(BUILD)/lane/placed.v" "early-lane EARLY_INPUT=$(BUILD)/lane/placed.def" \
   early-gate early-engine lane-check-floorplan slvt-ci
 
 ci:
 	@failed=; for step in $(CI_STEPS); do $(MAKE) $$step || failed="$$failed [$$step]"; done; \
 	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; echo "CI passed"
+
+# The committed bench vectors must be what the model writes now
+vectors-ci:
+	rm -rf $(BUILD)/vectors
+	python3 model/gen_vectors.py --out $(BUILD)/vectors > /dev/null
+	diff -r -q $(BUILD)/vectors tests/cases/bench
 
 slvt-ci:
 	scripts/check_vt.sh $(BUILD)/lane/placed.v

@@ -19,6 +19,6 @@ foreach view [glob -nocomplain $build_dir/../*/abstract/*.lef] {
 read_def $build_dir/final.def
 
 # Macros and the upper signal layers, without fill, rails and straps
-save_image -width 500 -display_option {Layers/M1 false} -display_option {Layers/V1 false} \
+save_image -width 180 -display_option {Layers/M1 false} -display_option {Layers/V1 false} \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {{Instances/Physical/Fill cell} false} $build_dir/routed.png

@@ -42,22 +42,32 @@ went away, and the limit moved to the foot of tree B's column::
     but at these settings the router counts 648 tracks across it, so the route can't finish.
 
 Tree B's logic was placed partly in the strip and partly in its 18.6 um column, with about 900
-nets between the two parts.
+nets between the two parts. That outline does not fit the top's die, so it was not pursued.
 
-====================================  ==============  ==============  ==================
-figure                                first           scale SRAM      and 8.6 um taller
-                                      floorplan       at west end     strip
-====================================  ==============  ==============  ==================
-core (um)                             104.1 x 108.0   104.1 x 108.0   104.1 x 116.6
-placed WNS at SS, ideal clocks (ps)   +62.7           -136.4          +73.1
-WNS at SS after the tree (ps)         +27.7           +2.0            +24.4
-share of the core over capacity       41%             17%             18%
-worst gcell                           1169%           165%            159%
-where                                 strip centre    strip centre    foot of tree B
-====================================  ==============  ==============  ==================
+A third trial took the lane RTL in which the configuration read data of the i, f and scale SRAMs
+is selected in the west half, so one 128-bit word crosses instead of 320 bits, with the scale SRAM
+at the west end and routability-driven placement as in the first trial::
+
+    [WARNING GRT-1285] 830 nets must cross the edge of the area from (0.0, 0.0) to (65.0, 110.2) um,
+    but at these settings the router counts 637 tracks across it, so the route can't finish.
+
+The crossing fell by 44 nets only. The overflow now sits at the feet of both tree columns
+(y 21 to 27 um) and along the strip.
+
+====================================  ==============  ==============  ==============  ==============
+figure                                first           scale SRAM      and 8.6 um      split read
+                                      floorplan       at west end     taller strip    select (RTL)
+====================================  ==============  ==============  ==============  ==============
+core (um)                             104.1 x 108.0   104.1 x 108.0   104.1 x 116.6   104.1 x 108.0
+placed WNS at SS, ideal clocks (ps)   +62.7           -136.4          +73.1           +48.5
+WNS at SS after the tree (ps)         +27.7           +2.0            +24.4           +30.6
+nets across the middle / tracks       753 / 76        874 / 674       889 / 648       830 / 637
+share of the core over capacity       41%             17%             18%             18%
+worst gcell                           1169%           165%            159%            144%
+where                                 strip centre    strip centre    foot of tree B  tree feet
+====================================  ==============  ==============  ==============  ==============
 
 The floorplan and placement belong to the placement stages, so the fix was handed to them with
-these figures. Our reading is that the lane needs wider tree columns, or regions that keep each
-tree's adders inside its column, and fewer nets across the middle (the configuration read data
-of the i and f SRAMs crosses to the read mux at the pin corner). Detailed routing, fill, GDS and
-the lane's views were not run.
+these figures. What still crosses the middle is not yet known net by net. A likely share is the
+hidden buffer, whose 2,048 flops are spread over the whole strip while its byte select gathers
+them in one place. Detailed routing, fill, GDS and the lane's views were not run.

@@ -20,3 +20,6 @@ lane-clock-tree,lane,lane RTL,8_cts,27.7,0.0,7.5 (FF),,,3583,51.5 at floorplan,l
 lane-grt-first,lane,lane RTL,9_grt (failed),27.7 (8_cts),,7.5 (FF),41% of core (max 1169%),,3583,51.5 at floorplan,lane-congestion.rst
 lane-grt-scale-west,lane,lane RTL,9_grt (failed),2.0 (8_cts),,6.6 (FF),17% of core (max 165%),,3568,51.5 at floorplan,lane-congestion.rst
 lane-grt-tall-strip,lane,lane RTL,9_grt (failed),24.4 (8_cts),,6.6 (FF),18% of core (max 159%),,3598,47.7 at floorplan,lane-congestion.rst
+lane-grt-split-select,lane,lane RTL a329901,9_grt (failed),30.6 (8_cts),,6.0 (FF),18% of core (max 144%),,,51.5 at floorplan,lane-congestion.rst
+gate-route-first,gate,gate RTL,11_final (route stopped on 4 markers),16.1,0.0,10.4 (FF),0,4,6518,51.7 at floorplan,gate-route.rst
+gate-route-second,gate,gate RTL,11_final (route stopped on 4 markers),48.9,0.0,10.5 (FF),0,4,6568,51.7 at floorplan,gate-route.rst

@@ -1,0 +1,65 @@
+Gate partition routed
+=====================
+
+The gate partition was taken from its placed database (7_detail, 36,487 cells, 69.1 x 235.4 um)
+through the clock tree, global and detailed routing, fill and extraction. Global routing had no
+overflow at the platform's adjustment of 0.25 on M2 to M5. The congestion map shows only a few
+crowded gcells at the ends of the logic column, next to the state and projection SRAMs, so the
+adjustment was left as it is.
+
+First routed run
+----------------
+
+The first run routed and timed well, and sign-off (slack, electrical, clocks) passed slack but
+failed electrical::
+
+    fail slew/func/SS: 829 pins over; worst u_state0.u_clock_gate.u_icg/SE 0.2104 ns (at most 0.12)
+    fail port_buffers: 685 ports meet logic with no buffer or pad between: cfg_address[0], ...
+
+scan_en is held constant in both modes, so the flow's own timer saw no edge on its tree, and the
+tree's top levels drove long wires along the 235 um column unbuffered. The stage now measures the
+tree's edges with the case lifted, lets repair put repeaters on its long branches and stops over
+100 ps. The ports had no buffers because no stage before routing put them in, so the clock-tree
+stage now starts with buffer_ports.
+
+Two SRAM clocks needed more than the search over nearby tree nets. The state SRAMs sit at the
+north end of the column, where only late leaf nets are near, and the early nets were too far
+to hang a gate on within the transition limit. Those gates now get a buffer of their own halfway
+to the tap, which splits the long wire. Both state SRAMs ended up on the root net that way.
+
+Figures
+-------
+
+===========================================  ===============  ===============
+figure                                       first routed     second routed
+===========================================  ===============  ===============
+setup WNS at SS, extracted (ps)              +16.1            +48.9
+hold WNS at FF, extracted (ps)               +10.4            +10.5
+hold WNS at SS, extracted (ps)               +32.7            +34.1
+hold cells, share of cell area               922, 1.18%       507, 0.58%
+worst clock transition at SS (ps)            73.3 (grt)       58.0 (tree)
+SRAM lead at FF, least of eight (ps)         21.1             21.0
+SRAM lead at SS, largest of eight (ps)       92.4             117.7
+SRAM-input hold slack at FF (ps)             24.9 to 59.9     40.7 to 71.8
+insertion delay SS / FF, extracted (ps)      289.1 / 155.6    287.5 / 156.9
+router markers left                          4                4
+sign-off slack                               PASS             see below
+sign-off electrical                          FAIL (above)     see below
+===========================================  ===============  ===============
+
+Open
+----
+
+Four M4 spacing markers are left at the joints of the stacked SRAMs, at x 16.70 and 52.38 um,
+y 42.0 and 84.0 um::
+
+    violation type: Metal Spacing
+        srcs: net:_06302_ inst:u_proj1.u_macro
+        bbox = (16.6960, 42.0000) - (16.7200, 42.0480) on Layer M4
+
+The top pin of the lower macro is entered right at its top edge, against the upper macro's
+obstruction, and the router cannot clear it. The stacked SRAMs need a small gap in the
+floorplan. The route stage stops on these markers, so the fill, files and sign-off of both runs
+were made from the saved 10_route by hand. The SRAM figures rest on their typical Liberty with a
+10% derate and are estimates. The state SRAMs are clocked up to 118 ps early at SS, which
+costs their setup as much; setup still passed.

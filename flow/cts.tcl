@@ -21,7 +21,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # Scan enable tree
-build_scan_enable_tree $scan_enable_levels $scan_enable_fanout
+build_scan_enable_tree $scan_enable_levels $scan_enable_fanout $scan_enable_slew
 check_scan_enable_slew $scan_enable_slew
 
 # SRAM clock gates off the tree

@@ -25,7 +25,7 @@ set route_defaults {
   scan_enable_fanout 16
   scan_enable_levels {{BUFx4_ASAP7_75t_R 10} {BUFx8_ASAP7_75t_R 30} {BUFx16f_ASAP7_75t_R 80}
     {BUFx24_ASAP7_75t_R 1000}}
-  scan_enable_slew 100
+  scan_enable_slew 80
   port_buffer BUFx4_ASAP7_75t_R
   route_adjustments {M2-M5 0.25}
   route_start_slack 20
@@ -223,7 +223,7 @@ proc buffer_scan_enable_level {loads cell tile fanout} {
   return [lmap inst $inputs {$inst findITerm A}]
 }
 
-proc build_scan_enable_tree {levels fanout} {
+proc build_scan_enable_tree {levels fanout aim} {
   lassign [scan_enable_sinks] port_net sinks cells
   foreach inst $cells {
     foreach iterm [$inst getITerms] {
@@ -253,13 +253,44 @@ proc build_scan_enable_tree {levels fanout} {
   }
 
   # Long branches get repeaters from repair, which sees the tree's edges only with the case lifted.
-  # The cells are then held, because setup repair would take the tree apart again, since no timing
-  # path runs through it.
+  # Repair stops at the SDC's limit, and extraction reads these wires about a third slower than the
+  # estimate, so a net still over the aim is split in two by place, up to three times.
   detailed_placement
   unset_case_analysis [get_ports scan_en]
   estimate_parasitics -placement
   repair_design
+  for {set round 0} {$round < 3} {incr round} {
+    set split 0
+    lassign [scan_enable_sinks] port_net sinks cells
+    foreach inst $cells {
+      set net [[$inst findITerm Y] getNet]
+      if {[lindex [net_worst_slew $net] 0] <= $aim} {
+        continue
+      }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
+        }
+      }
+      if {[llength $loads] < 2} {
+        continue
+      }
+      set half [lrange [lsort -integer -index 1 $loads] [expr {[llength $loads] / 2}] end]
+      buffer_scan_enable_level [lmap load $half {lindex $load 0}] [[$inst getMaster] getName] 1000 1000
+      incr split
+    }
+    if {$split == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts "scan enable tree: $split nets split"
+  }
   read_constraints
+
+  # The cells are held, because setup repair would take the tree apart again, since no timing
+  # path runs through it.
   lassign [scan_enable_sinks] port_net sinks cells
   foreach inst $cells {
     set_dont_touch [get_cells [$inst getName]]

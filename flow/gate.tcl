@@ -21,15 +21,18 @@ set height_rule {
 # State SRAMs at the north end and projection SRAMs at the south end, each pair facing the logic between
 # them. The normalization buffers sit on the projection stacks at the edge of the middle band, where the
 # update pipeline writes them and the normalization unit reads them on its way to the east pins.
+# Stacked SRAMs stand sram_gap apart, because the router cannot enter a top pin that sits right at
+# the next macro's obstruction (M4 spacing at every joint when they abut).
+set sram_gap 0.48
 set macros {
   {u_state0 fakeram_256x128 MY {0} {$core_height - 84.0}}
   {u_state1 fakeram_256x128 R0 {$core_width - 16.72} {$core_height - 84.0}}
-  {u_proj0 fakeram_256x64 MY {0} {42.0}}
+  {u_proj0 fakeram_256x64 MY {0} {42.0 + $sram_gap}}
   {u_proj1 fakeram_256x64 MY {0} {0}}
-  {u_proj2 fakeram_256x64 R0 {$core_width - 16.72} {42.0}}
+  {u_proj2 fakeram_256x64 R0 {$core_width - 16.72} {42.0 + $sram_gap}}
   {u_proj3 fakeram_256x64 R0 {$core_width - 16.72} {0}}
-  {u_norm0 fakeram7_128x64 MY {0} {84.0}}
-  {u_norm1 fakeram7_128x64 R0 {$core_width - 16.72} {84.0}}
+  {u_norm0 fakeram7_128x64 MY {0} {84.0 + 2 * $sram_gap}}
+  {u_norm1 fakeram7_128x64 R0 {$core_width - 16.72} {84.0 + 2 * $sram_gap}}
 }
 
 # Pins
@@ -39,9 +42,9 @@ set macros {
 set pin_groups {
   {left {($core_height + 21.6) / 2} {$core_height - 84.0 - $macro_halo - 0.5}
     {pre0_* hid0_* step_* core_clk core_rst_n cfg_valid cfg_write cfg_mem* cfg_address* cfg_norm_eps*}}
-  {left {105.6 + $macro_halo + 0.5} {($core_height + 21.6) / 2} {pre1_* hid1_* proj_* cfg_write_data* scan_*}}
+  {left {105.6 + 2 * $sram_gap + $macro_halo + 0.5} {($core_height + 21.6) / 2} {pre1_* hid1_* proj_* cfg_write_data* scan_*}}
   {right {($core_height + 21.6) / 2} {$core_height - 84.0 - $macro_halo - 0.5} {pre2_* hid2_* norm_* status_*}}
-  {right {105.6 + $macro_halo + 0.5} {($core_height + 21.6) / 2} {pre3_* hid3_* cfg_read_*}}
+  {right {105.6 + 2 * $sram_gap + $macro_halo + 0.5} {($core_height + 21.6) / 2} {pre3_* hid3_* cfg_read_*}}
 }
 
 # Power grid

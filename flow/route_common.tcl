@@ -77,11 +77,16 @@ proc load_stage_by_corner {name} {
 }
 
 # Clock network by netlist
-# Nets from the clock port through buffers, inverters and clock gates, so the SRAM gates that are
-# off the tree for a while are still found once they hang on it again.
+# Nets from the clock ports (core_clk unless a level sets clock_ports) through buffers, inverters
+# and clock gates, so the SRAM gates that are off the tree for a while are still found once they
+# hang on it again.
 proc clock_nets {} {
   set block [ord::get_db_block]
-  set queue [list [[$block findBTerm core_clk] getNet]]
+  set ports core_clk
+  if {[info exists ::clock_ports]} {
+    set ports $::clock_ports
+  }
+  set queue [lmap port $ports {[$block findBTerm $port] getNet}]
   set found {}
   while {[llength $queue]} {
     set net [lindex $queue 0]
@@ -197,7 +202,7 @@ proc buffer_scan_enable_level {loads cell tile fanout} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set tiles {}
   foreach load $loads {
-    lassign [[$load getInst] getLocation] x y
+    lassign [$load getAvgXY] found x y
     dict lappend tiles "[expr {$x / round($tile * $dbu)}] [expr {$y / round($tile * $dbu)}]" [list $load $x $y]
   }
   set inputs {}

@@ -16,6 +16,9 @@ foreach vt {RVT LVT SLVT} {
 foreach master $sram_masters {
   read_liberty $platform_dir/lib/NLDM/$master.lib
 }
+foreach partition $partitions {
+  read_liberty $build_dir/../$partition/abstract/$partition.$view_corner.lib
+}
 read_db $build_dir/11_final.odb
 set ::clock_tree_built 1
 set ::NO_DRIVING_CELL 1

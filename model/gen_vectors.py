@@ -917,25 +917,53 @@ def load_state(script, values):
 
 
 def run_lane_arithmetic(script):
-    """Three steps. The first sets the hidden vectors through c_prev (zero scales, a - i = 200). The
-    second runs designed totals: stream 0 has p_f at the most negative BF16 so that m = pre_i and
-    c = tanh(pre_z), stream 1 has the hidden vector negated and p_i there, so that m = pre_f and
-    h = o. The third is a first step (totals zero) over NaN, infinite and zero scales and biases."""
+    """Steps where h follows c_prev (biases -100, 100, 0, 100, so a - i is about 200 and o = 1),
+    and pre_f = 100 + total_f / 2^16 shows the hidden vector each step reads through m. The first
+    such step sets h to +-Inf, to values whose squares overflow, and to 0 through o = sigmoid(-100),
+    the second sets the hidden vectors for the designed totals. Then stream 0 runs those totals with
+    p_f at the most negative BF16, so that m = pre_i and c = tanh(pre_z), and stream 1 with the
+    hidden vector negated and p_i there, so that m = pre_f and h = o. Last comes a first step (totals
+    zero) over NaN, infinite and zero scales and biases."""
     rng = script.random
     engine = script.engine
     one = fp32(1.0)
     hidden = [1] + [127] * 63
 
-    # Hidden vectors of both streams
+    def hidden_state(stream, head, row):
+        return fp32((1 - 2 * stream) * hidden[row] / 127), one, 0
+
     keep = bf16_word([fp32(-100.0), fp32(100.0), 0, fp32(100.0)])
+    totals_f = bf16_word([0, fp32(2.0 ** -16), 0, 0])
     for lane in range(4):
-        script.mem_load(lane_target(lane, 4), 0, [0, keep] * 64)
-    load_state(script, lambda stream, head, row: (fp32((1 - 2 * stream) * hidden[row] / 127), one, 0))
+        script.mem_load(lane_target(lane, 4), 0, [totals_f, keep] * 64)
+
+    # Running sums through Inf - Inf and past the largest float, and o = 0
+    def sums_state(stream, head, row):
+        if stream == 1:
+            return hidden_state(stream, head, row)
+        if head == 0 and row < 2:
+            return fp32(0.5 - row), 0, 0
+        if head == 1:
+            return fp32(rng.choice((1, -1)) * rng.uniform(0.5, 2.0) * 1e19), one, 0
+        return fp32(rng.uniform(-1, 1)), one, 0
+
+    load_state(script, sums_state)
+    words = [0] * 256
+    for row in range(0, 64, 2):
+        words[3 * 64 + row] = bf16(-200.0) << 48
+    script.projection(0, 0, words)
+    script.run()
+    script.wait_outputs()
+    script.stop()
+
+    # Hidden vectors of both streams
+    load_state(script, hidden_state)
     for stream in range(2):
         script.projection(stream, 0, [0] * 256)
     script.run()
     script.wait_outputs()
     script.stop()
+    script.read_state()
     for stream in range(2):
         for lane in range(4):
             if list(engine.hidden[stream][lane]) != [(1 - 2 * stream) * value for value in hidden]:

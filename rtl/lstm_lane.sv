@@ -99,9 +99,11 @@ module lstm_lane #(
   logic cfg_write_q;
   logic [2:0] cfg_mem_q;
   logic [7:0] cfg_address_q;
-  logic [127:0] cfg_write_data_q;
+  logic [127:0] write_data_west_q;
+  logic [127:0] write_data_east_q;
   logic cfg_clk;
-  logic cfg_data_clk;
+  logic west_data_clk;
+  logic east_data_clk;
 
   always_ff @(posedge clk) begin
     cfg_valid_q <= rst ? 1'b0 : cfg_valid;
@@ -120,15 +122,36 @@ module lstm_lane #(
     cfg_address_q <= rst ? '0 : cfg_address;
   end
 
-  lstm_clock_gate u_cfg_data_gate (
+  // Write data, one copy beside each SRAM pair
+  // The i, f and scale SRAMs sit west of the strip's middle and z, o east of it, and a
+  // single bank fanning out to both halves crossed the strip twice for many bits.
+  logic write_west;
+  logic write_east;
+
+  assign write_west = cfg_valid & cfg_write
+                    & (cfg_mem == LANE_MEM_WI | cfg_mem == LANE_MEM_WF | cfg_mem == LANE_MEM_SCALE);
+  assign write_east = cfg_valid & cfg_write & (cfg_mem == LANE_MEM_WZ | cfg_mem == LANE_MEM_WO);
+
+  lstm_clock_gate u_west_data_gate (
     .clk(clk),
-    .enable(rst | (cfg_valid & cfg_write)),
+    .enable(rst | write_west),
     .test_enable(scan_en),
-    .gated_clk(cfg_data_clk)
+    .gated_clk(west_data_clk)
   );
 
-  always_ff @(posedge cfg_data_clk) begin
-    cfg_write_data_q <= rst ? '0 : cfg_write_data;
+  always_ff @(posedge west_data_clk) begin
+    write_data_west_q <= rst ? '0 : cfg_write_data;
+  end
+
+  lstm_clock_gate u_east_data_gate (
+    .clk(clk),
+    .enable(rst | write_east),
+    .test_enable(scan_en),
+    .gated_clk(east_data_clk)
+  );
+
+  always_ff @(posedge east_data_clk) begin
+    write_data_east_q <= rst ? '0 : cfg_write_data;
   end
 
   // Sequencer
@@ -225,7 +248,7 @@ module lstm_lane #(
     .chip_enable(weight_enable[0]),
     .write_enable(memory_write),
     .address(weight_address),
-    .write_data(cfg_write_data_q),
+    .write_data(write_data_west_q),
     .read_data(weight_word[0])
   );
 
@@ -236,7 +259,7 @@ module lstm_lane #(
     .chip_enable(weight_enable[1]),
     .write_enable(memory_write),
     .address(weight_address),
-    .write_data(cfg_write_data_q),
+    .write_data(write_data_west_q),
     .read_data(weight_word[1])
   );
 
@@ -247,7 +270,7 @@ module lstm_lane #(
     .chip_enable(weight_enable[2]),
     .write_enable(memory_write),
     .address(weight_address),
-    .write_data(cfg_write_data_q),
+    .write_data(write_data_east_q),
     .read_data(weight_word[2])
   );
 
@@ -258,7 +281,7 @@ module lstm_lane #(
     .chip_enable(weight_enable[3]),
     .write_enable(memory_write),
     .address(weight_address),
-    .write_data(cfg_write_data_q),
+    .write_data(write_data_east_q),
     .read_data(weight_word[3])
   );
 
@@ -272,7 +295,7 @@ module lstm_lane #(
     .chip_enable(scale_read | (cfg_valid_q & (cfg_mem_q == LANE_MEM_SCALE))),
     .write_enable(memory_write),
     .address(cfg_valid_q ? cfg_address_q[6:0] : scale_address),
-    .write_data(cfg_write_data_q[63:0]),
+    .write_data(write_data_west_q[63:0]),
     .read_data(scale_word)
   );
 

@@ -13,15 +13,21 @@ set pin_room 1.62
 # joins the straps over the west and east halves.
 set least_height {84.0 + 21.6 + 2 * $macro_halo + 1.08}
 
+# The top's floorplan is built on this outline, so it is fixed here rather than rounded up from
+# each synthesis (104.5 x 110.2 um and 49.6% for a netlist 1% larger).
+set outline {104.112 108.0}
+
 # Weight SRAMs stand along the north edge in pairs facing the two tree columns, with f and z back to back.
-# The scale SRAM sits in the south strip under f and z and faces east, towards the FP32 stage and the
-# pin corner. Under i it would cut the west column's straps off from every rail.
+# Over them no layer runs east and west (M4 is blocked, M5 runs north), so the south strip is the
+# lane's only passage between its halves. The scale SRAM therefore sits at the strip's west end under
+# i, facing east, and leaves the strip's middle to the crossing. The row lane above it keeps the west
+# column's straps on the strip's rails.
 set macros {
   {u_weight_i fakeram_256x128 MY {0} {$core_height - 84.0}}
   {u_weight_f fakeram_256x128 R0 {16.72 + ($core_width - 4 * 16.72) / 2} {$core_height - 84.0}}
   {u_weight_z fakeram_256x128 MY {2 * 16.72 + ($core_width - 4 * 16.72) / 2} {$core_height - 84.0}}
   {u_weight_o fakeram_256x128 R0 {$core_width - 16.72} {$core_height - 84.0}}
-  {u_scale fakeram7_128x64 MY {($core_width - 16.72) / 2} {0}}
+  {u_scale fakeram7_128x64 MY {0} {0}}
 }
 
 # Pins

@@ -95,8 +95,8 @@ foreach domain $scan_domains {
 }
 close $chain_file
 
-# Timing-driven placement
-global_placement -timing_driven -density $place_density
+# Timed placement that also spreads cells out of crowded gcells
+global_placement -timing_driven -routability_driven -density $place_density
 
 check_macros
 check_supplies

@@ -71,3 +71,36 @@ set routing_layers M2-M7
 
 # Reset pins, bounded by set_max_delay alone ahead of their synchronizers
 set asynchronous_inputs {core_rst_n net_rst_n}
+
+# Clock trees
+# The trees cross the partitions, which fill M1 to M5 over most of the die, so they are routed and
+# priced on M6 and M7 alone, and come down to the registers in the channels. Each partition's own
+# tree gives the offset that its pin must be clocked ahead of the top's registers.
+set clock_ports {core_clk net_clk}
+set clock_layers M6-M7
+set clock_wire_layers {M6 M7}
+set partition_offset_aim 15
+set partition_offset_limit 40
+set partition_delay_buffer BUFx4_ASAP7_75t_R
+set clock_gate_cell ICGx4_ASAP7_75t_R
+
+# Leaf clusters are smaller than a partition's, since the channels pack the registers of a bank
+# tightly along one row and twenty of them left a leaf net at 91 ps.
+set clock_cluster_size 14
+set clock_cluster_diameter 15
+
+# Scan enable tree
+# Its loads spread over the whole die, so the tree gets a level more than a partition's, and the
+# nets above the leaves' drivers are held to M6 and M7, where a 100 um branch stays sharp. The
+# leaves are BUFx6f, because each partition's scan_en pin alone is 11 fF. The root's branches still
+# span the die, so the tree is held to the specification's 120 ps rather than the partitions' 80.
+set scan_enable_levels {{BUFx6f_ASAP7_75t_R 10} {BUFx8_ASAP7_75t_R 30} {BUFx12f_ASAP7_75t_R 60}
+  {BUFx16f_ASAP7_75t_R 120} {BUFx16f_ASAP7_75t_R 1000}}
+set scan_enable_upper_layers M6-M7
+set scan_enable_slew 120
+set scan_path_layers M6-M7
+set scan_enable_port_buffer BUFx16f_ASAP7_75t_R
+
+# Routing
+set bus_layers M6-M7
+set route_adjustments {M2-M5 0.25}

@@ -90,3 +90,4 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
 # Clock tree, routing and the hand-off views
 -include flow/route.mk
+-include flow/engine_route.mk

@@ -23,3 +23,8 @@ lane-grt-tall-strip,lane,lane RTL,9_grt (failed),24.4 (8_cts),,6.6 (FF),18% of c
 lane-grt-split-select,lane,lane RTL a329901,9_grt (failed),30.6 (8_cts),,6.0 (FF),18% of core (max 144%),,,51.5 at floorplan,lane-congestion.rst
 gate-route-first,gate,gate RTL,11_final (route stopped on 4 markers),16.1,0.0,10.4 (FF),0,4,6518,51.7 at floorplan,gate-route.rst
 gate-route-second,gate,gate RTL,11_final (route stopped on 4 markers),48.9,0.0,10.5 (FF),0,4,6568,51.7 at floorplan,gate-route.rst
+engine-cts-scan-enable,engine,top with partition boxes,8_cts (failed),,,,,,,,engine-clock-tree.rst
+engine-cts-gates-moved,engine,top with partition boxes,8_cts,32.1,0.0,5.7 (FF),,,,,engine-clock-tree.rst
+engine-cts-pins-delayed,engine,top with partition boxes,8_cts,36.9,0.0,7.3 (FF),,,,,engine-clock-tree.rst
+engine-grt-first,engine,top with partition boxes,9_grt (failed),21.8 (8_cts),0.0,7.1 (FF),14% of die (max 306% placed),,,,engine-clock-tree.rst
+engine-cts-head,engine,top with partition boxes,8_cts,-258.5,-9261.2,7.8 (FF),,,,,engine-clock-tree.rst

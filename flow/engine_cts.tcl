@@ -1,0 +1,345 @@
+# Engine clock trees over the partitions, scan enable, and timing repair on the built trees
+
+source [file dirname [info script]]/common.tcl
+source $flow_dir/checks.tcl
+source $flow_dir/route_common.tcl
+read_physical
+load_stage_by_corner 7_detail
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock wires
+set_wire_rc -clock -layers $clock_wire_layers
+estimate_parasitics -placement
+
+# Port buffers
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Scan paths across the die
+# Every test pin is on the west edge, so the chains of the east lanes cross the die to reach them.
+# Their nets, buffers included, are held to the upper layers, where 290 um of wire costs about a
+# third of what the estimate gives it lower down. Otherwise repair_design splits them into chains
+# of small buffers, and a lane's scan output missed its budget by 139 ps.
+proc buffered_nets {net forward} {
+  set found [list [$net getName]]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {$forward && [$iterm isInputSignal]} {
+      lappend found {*}[buffered_nets [[$inst findITerm Y] getNet] 1]
+    } elseif {!$forward && [$iterm isOutputSignal]} {
+      lappend found {*}[buffered_nets [[$inst findITerm A] getNet] 0]
+    }
+  }
+  return $found
+}
+set scan_nets {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[} [$bterm getName] -> direction] && [$bterm getNet] ne "NULL"} {
+    lappend scan_nets {*}[buffered_nets [$bterm getNet] [expr {$direction eq "in"}]]
+  }
+}
+set_net_routing -layers $scan_path_layers [get_nets [lsort -unique $scan_nets]]
+puts "scan paths: [llength [lsort -unique $scan_nets]] nets on $scan_path_layers"
+
+# Scan enable tree
+# The pin is on the west edge and the root near the die's centre, so a buffer at the pin drives the
+# root. That buffer joins ingress's region, which is the only room near the pin. Every net above the leaf buffers' inputs is held to the upper layers, since the estimate
+# prices any other net at 32 ohm/um, and a die-wide branch there is several hundred ps.
+build_scan_enable_tree $scan_enable_levels $scan_enable_fanout $scan_enable_slew
+set port_net [[$block findBTerm scan_en] getNet]
+set root [[lindex [$port_net getITerms] 0] getInst]
+lassign [[$block findBTerm scan_en] getFirstPinLocation] found port_x port_y
+unset_dont_touch [get_cells [$root getName]]
+set port_buffer_cell [insert_buffer -buffer_cell $scan_enable_port_buffer -load_pins [get_pins [$root getName]/A] \
+  -location [list [expr {double($port_x) / $dbu + 2.0}] [expr {double($port_y) / $dbu}]] \
+  -buffer_name scan_enable -net_name scan_enable]
+set_dont_touch [list $port_buffer_cell [get_cells [$root getName]]]
+set root [$block findInst [get_full_name $port_buffer_cell]]
+[$block findGroup u_ingress_group] addInst $root
+set upper_nets [list [$port_net getName]]
+set queue [list [[$root findITerm Y] getNet]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      if {[lindex $upper_nets end] ne [$net getName]} {
+        lappend upper_nets [$net getName]
+      }
+      lappend queue [[$inst findITerm Y] getNet]
+    }
+  }
+}
+set_net_routing -layers $scan_enable_upper_layers [get_nets $upper_nets]
+puts "scan enable: [llength $upper_nets] nets above the leaves on $scan_enable_upper_layers"
+detailed_placement
+check_scan_enable_slew $scan_enable_slew
+
+# Clock buffers into the regions of their loads
+# The regions of the bus stages, ingress and egress keep out every cell that is not in their group,
+# and the tree's new buffers join no group, so they were left outside, up to 20 um from their loads
+# (egress leaf nets reached 94 ps). A clock buffer whose loads all lie in one group joins it and
+# moves to their centre, from the leaves up.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach net [clock_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend drivers [$driver getInst]
+    }
+  }
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst $drivers {
+      if {[$inst getGroup] ne "NULL"} {
+        continue
+      }
+      set groups {}
+      set sum_x 0
+      set sum_y 0
+      set loads 0
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set group [[$iterm getInst] getGroup]
+          dict set groups [expr {$group eq "NULL" ? "none" : [$group getName]}] $group
+          lassign [$iterm getAvgXY] found x y
+          incr sum_x $x
+          incr sum_y $y
+          incr loads
+        }
+      }
+      if {[dict size $groups] == 1 && ![dict exists $groups none]} {
+        [lindex [dict values $groups] 0] addInst $inst
+        $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+        incr joined
+        set changed 1
+      }
+    }
+  }
+  puts "regions: $joined clock buffers joined the group of their loads"
+}
+
+# Clock gates at their registers
+# The placer leaves each clock gate by its enable logic. A bus stage's gate clocks 513 registers
+# along a whole edge strip, and from there its own weak drive reached the tree's first buffer 76 um
+# away in 124 ps. So every gate is moved to the centre of its registers before the tree is built,
+# and a gate with more registers than a cluster drives the first buffer of a subtree as a
+# clock_gate_cell.
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[llength [[[$inst findITerm GCLK] getNet] getITerms]] > $clock_cluster_size + 1} {
+    $inst swapMaster [$db findMaster $clock_gate_cell]
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count > 0} {
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  }
+}
+detailed_placement
+
+# Trees
+# A partition's clock pin is a sink whose view gives its own tree as max_clock_tree_path, so the
+# builder clocks the pin that much ahead of the top's registers.
+foreach clock $clock_ports {
+  set_max_transition -clock_path $clock_slew_aim [get_clocks $clock]
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  {*}[tree_limits $clock_slew_aim $clock_skew_limit]
+set_propagated_clock [all_clocks]
+join_regions
+detailed_placement
+
+# Gated trunks
+# The tree builder may leave a clock gate driving its subtree's first branches directly. Along a bus
+# stage's 294 um strip the ICGx4 then reached a branch 119 um away in 97 ps, so a gate whose output
+# is over the aim gets a strong buffer of its own right beside it.
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {[lindex [net_worst_slew $net] 0] <= $clock_slew_aim} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  lassign [$inst getLocation] x y
+  set trunk [insert_buffer -buffer_cell $clock_root_buffer -load_pins $loads \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name gated_trunk -net_name gated_trunk]
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group addInst [$block findInst [get_full_name $trunk]]
+  }
+  puts "clock gate [$inst getName]: trunk buffer for [llength $loads] loads"
+}
+detailed_placement
+
+# Constraints on the built tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Partitions against the top's registers
+# Each partition's flops are clocked at its pin's arrival plus its own mean insertion delay, from
+# its records. That sum must land within partition_offset_limit of the mean arrival at the top's
+# own flops, at both corners.
+proc pin_arrival {pin corner} {
+  with_output_to_variable text {
+    report_arrival -scene $corner -digits 3 $pin
+  }
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising core_clk arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc partition_insertion {partition corner} {
+  foreach name {final_figures.txt insertion.txt} {
+    set path $::build_dir/../$partition/$name
+    if {![file exists $path]} {
+      continue
+    }
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    if {[regexp -line "^(insertion_)?${corner}(_ps)? (\[-0-9.\]+)" $text -> prefix suffix value]} {
+      return $value
+    }
+  }
+  error "partition $partition: no insertion delay at the $corner corner in its records"
+}
+
+# Returns {pin_ps insertion_ps offset_ps} of one partition instance at one corner
+proc partition_offset {inst corner} {
+  set partition [dict get {lstm_lane lane lstm_gate gate} [[$inst getMaster] getName]]
+  set pin [pin_arrival [get_pins [$inst getName]/core_clk] $corner]
+  set insertion [partition_insertion $partition $corner]
+  return [list $pin $insertion [expr {$pin + $insertion - [mean_clock_arrival core_clk $corner]}]]
+}
+
+set partition_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partition_insts $inst
+  }
+}
+
+# Partition clock pins
+# The builder aims a partition's pin at the view's latest register (max_clock_tree_path), which
+# left the partitions' registers 30 to 40 ps ahead of the top's on average. Buffers in front of the
+# pin take up that lead, one at a time, while the slow corner's offset is beyond partition_offset_aim.
+foreach inst $partition_insts {
+  set added 0
+  while {[lindex [partition_offset $inst slow] 2] < -$partition_offset_aim && $added < 4} {
+    lassign [[$inst findITerm core_clk] getAvgXY] found pin_x pin_y
+    insert_buffer -buffer_cell $partition_delay_buffer -load_pins [get_pins [$inst getName]/core_clk] \
+      -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+      -buffer_name partition_clock -net_name partition_clock
+    detailed_placement
+    estimate_parasitics -placement
+    incr added
+  }
+  puts "[$inst getName]: $added delay buffers ahead of its clock pin"
+}
+
+set offsets [open $build_dir/partition_clocks.rpt w]
+puts $offsets "# instance corner pin_ps insertion_ps flops_ps top_mean_ps offset_ps"
+set worst_offset 0.0
+set top_arrivals [::clock_arrival::sinks core_clk]
+foreach corner {slow fast} {
+  set top_mean [mean_clock_arrival core_clk $corner]
+  set times [lsort -real [dict values [dict get $top_arrivals $corner]]]
+  puts [format "top registers at the %s corner: %.1f to %.1f ps, mean %.1f ps" $corner \
+    [lindex $times 0] [lindex $times end] $top_mean]
+  foreach inst $partition_insts {
+    lassign [partition_offset $inst $corner] pin_arrival insertion offset
+    set flops [expr {$pin_arrival + $insertion}]
+    puts $offsets [format "%s %s %.1f %.1f %.1f %.1f %.1f" [$inst getName] $corner $pin_arrival $insertion \
+      $flops $top_mean $offset]
+    puts [format "%s at the %s corner: pin %.1f ps + insertion %.1f ps = %.1f ps, top registers %.1f ps, offset %.1f ps" \
+      [$inst getName] $corner $pin_arrival $insertion $flops $top_mean $offset]
+    set worst_offset [expr {max($worst_offset, abs($offset))}]
+  }
+}
+close $offsets
+if {$worst_offset > $partition_offset_limit} {
+  error "a partition's flops are clocked [format %.1f $worst_offset] ps off the top's registers"
+}
+
+check_clock_slew $clock_slew_limit $build_dir/clock_slew.rpt
+
+# Limits, setup, then hold at both corners
+repair_design
+repair_timing -setup -skip_pin_swap
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin $hold_margin
+
+# Hold in shift
+set ::SIGNOFF_MODE shift
+read_constraints
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+set ::SIGNOFF_MODE func
+read_constraints
+detailed_placement
+check_placement -verbose
+
+# Hold cells
+set hold_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend hold_cells [$inst getName]
+  }
+}
+set handle [open $build_dir/hold_cells.list w]
+puts $handle [join $hold_cells \n]
+close $handle
+puts "hold repair: [llength $hold_cells] cells"
+
+# Checks and reports
+check_scan_enable_tree $scan_enable_fanout $build_dir/scan_enable.rpt
+check_macros
+check_supplies
+estimate_parasitics -placement
+check_clock_slew $clock_slew_limit $build_dir/clock_slew.rpt
+set report $build_dir/cts_timing.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded > $report
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded >> $report
+corner_slacks
+report_tns
+report_clock_skew
+report_design_area
+report_cts -out_file $build_dir/cts.rpt
+
+save_stage 8_cts

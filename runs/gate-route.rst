@@ -30,36 +30,48 @@ to the tap, which splits the long wire. Both state SRAMs ended up on the root ne
 Figures
 -------
 
-===========================================  ===============  ===============
-figure                                       first routed     second routed
-===========================================  ===============  ===============
-setup WNS at SS, extracted (ps)              +16.1            +48.9
-hold WNS at FF, extracted (ps)               +10.4            +10.5
-hold WNS at SS, extracted (ps)               +32.7            +34.1
-hold cells, share of cell area               922, 1.18%       507, 0.58%
-worst clock transition at SS (ps)            73.3 (grt)       58.0 (tree)
-SRAM lead at FF, least of eight (ps)         21.1             21.0
-SRAM lead at SS, largest of eight (ps)       92.4             117.7
-SRAM-input hold slack at FF (ps)             24.9 to 59.9     40.7 to 71.8
-insertion delay SS / FF, extracted (ps)      289.1 / 155.6    287.5 / 156.9
-router markers left                          4                4
-sign-off slack                               PASS             see below
-sign-off electrical                          FAIL (above)     see below
-===========================================  ===============  ===============
+===========================================  ===============  ===============  ===============
+figure                                       first routed     second routed    third, SRAMs
+                                                                               0.48 um apart
+===========================================  ===============  ===============  ===============
+setup WNS at SS, extracted (ps)              +16.1            +48.9            +28.5
+hold WNS at FF, extracted (ps)               +10.4            +10.5            +8.1
+hold WNS at SS, extracted (ps)               +32.7            +34.1            +25.1
+hold cells, share of cell area               922, 1.18%       507, 0.58%       574, 0.68%
+worst clock transition at SS (ps)            73.3 (grt)       58.0 (tree)      57.4 (extracted)
+SRAM lead at FF, least of eight (ps)         21.1             21.0             23.7
+SRAM lead at SS, largest of eight (ps)       92.4             117.7            95.7
+SRAM-input hold slack at FF (ps)             24.9 to 59.9     40.7 to 71.8     34.3 to 65.1
+insertion delay SS / FF, extracted (ps)      289.1 / 155.6    287.5 / 156.9    278.1 / 147.9
+router markers left                          4                4                0
+sign-off slack                               PASS             PASS             see below
+sign-off electrical                          FAIL, 829 pins   FAIL, 18 pins    see below
+                                             and 685 ports    at 121-123 ps
+===========================================  ===============  ===============  ===============
 
-Open
-----
+After the second run the scan-enable tree also splits any net that is still over 80 ps after
+repair (33 nets in the third run), because extraction read the tree about a third slower than
+the estimate.
 
-Four M4 spacing markers are left at the joints of the stacked SRAMs, at x 16.70 and 52.38 um,
-y 42.0 and 84.0 um::
+Router markers
+--------------
+
+The first two runs left four M4 spacing markers at the joints of the stacked SRAMs, at x 16.70
+and 52.38 um, y 42.0 and 84.0 um::
 
     violation type: Metal Spacing
         srcs: net:_06302_ inst:u_proj1.u_macro
         bbox = (16.6960, 42.0000) - (16.7200, 42.0480) on Layer M4
 
 The top pin of the lower macro is entered right at its top edge, against the upper macro's
-obstruction, and the router cannot clear it. The stacked SRAMs need a small gap in the
-floorplan. The route stage stops on these markers, so the fill, files and sign-off of both runs
-were made from the saved 10_route by hand. The SRAM figures rest on their typical Liberty with a
-10% derate and are estimates. The state SRAMs are clocked up to 118 ps early at SS, which
-costs their setup as much; setup still passed.
+obstruction, and the router cannot clear it. The route stage stops on such markers, so the fill,
+files and sign-off of those runs were made from the saved 10_route by hand. The floorplan now
+keeps the stacked SRAMs 0.48 um apart (ten M4 tracks), and the third run, rebuilt from the
+floorplan on, routed with no marker and passed the floorplan check.
+
+Open
+----
+
+The SRAM figures rest on their typical Liberty with a 10% derate and are estimates. Some SRAMs
+are clocked up to 118 ps early at SS, which costs their setup as much; setup still passed.
+DRC, LVS, IR drop and the rest of sign-off were not run here.

@@ -54,6 +54,17 @@ at the west end and routability-driven placement as in the first trial::
 The crossing fell by 44 nets only. The overflow now sits at the feet of both tree columns
 (y 21 to 27 um) and along the strip.
 
+The scale SRAM's place and the routability-driven placement were then committed, with the
+outline held at the top's 104.112 x 108 um (rounding had made it 104.5 x 110.2 um and 49.6% for
+the larger netlist). Built from the floorplan on with the split read select, the lane passes the
+floorplan check and its tree (setup +3.5 ps SS, hold +7.7 ps FF), and global routing fails as
+in the trials::
+
+    [WARNING GRT-1285] 919 nets must cross the edge of the area from (0.0, 0.0) to (64.4, 108.0) um,
+    but at these settings the router counts 708 tracks across it, so the route can't finish.
+
+The overflow, 21% of the core and up to 176%, lies along the strip between x 20 and 65 um.
+
 ====================================  ==============  ==============  ==============  ==============
 figure                                first           scale SRAM      and 8.6 um      split read
                                       floorplan       at west end     taller strip    select (RTL)

@@ -18,15 +18,17 @@ fan-out alone, before any repair.
 ======  ======  =====  ===========  ===============  =====  =====  ==========  ========
 level   cells   flops  clock gates  cells less both  LVT    SLVT   estimate    ideal
 ======  ======  =====  ===========  ===============  =====  =====  ==========  ========
-lane    17,728  4,087  311          13,330           15.4%  5.9%   +1 ps       -9 ps
+lane    17,637  4,093  311          13,233           20.6%  8.8%   +6 ps       +7 ps
 gate    36,479  6,301  201          29,977           25.6%  11.6%  +6 ps       -35 ps
-top     9,123   3,231  32           5,860            6.5%   0.5%   +2 ps       +53 ps
+top     9,125   3,231  32           5,862            6.6%   0.4%   +10 ps      +43 ps
 ======  ======  =====  ===========  ===============  =====  =====  ==========  ========
 
-The counts include the SRAM macros (five in a lane, eight in the gate). The whole engine is then
-4 x 17,728 + 36,479 + 9,123 = 116,514 cells before scan and repair, against the planned 117,000.
-The lane's placed netlist after the scan swap and global placement (with the previous netlist of
-17,581 cells) held 25,241 cells, all 4,087 flops as ``SDFH``, and 6.8% SLVT.
+The counts leave out the SRAM macros (five in a lane, eight in the gate). The whole engine is then
+4 x 17,637 + 36,479 + 9,125 = 116,152 cells and 28 SRAMs before scan and repair, against the
+planned 117,000. The lane's figures are from its RTL with the configuration read split by SRAM
+pair, the SLVT comparison below from the one before it.
+In CI's run at 207a453 the lane's placed netlist, after the scan swap, repair and global
+placement, held 25,381 cells (taps left out), all 4,093 flops as ``SDFH``, and 9.4% SLVT.
 
 SLVT price
 ----------

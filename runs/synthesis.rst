@@ -52,7 +52,9 @@ Equivalence and constraints
 ---------------------------
 
 Every synthesized netlist was proved equal to its RTL (lane 13 s, gate 26 s, top 6 s), as was the
-lane's placed netlist (10 s), with ``scan_en`` held at 0 and the scan outputs taken off. The lane's
+lane's placed netlist (10 s), with ``scan_en`` held at 0 and the scan outputs taken off. The
+placed netlists of the gate (36 s) and of the top with its partitions as boxes (5 s), from the
+layout roles' own builds, were proved equal to today's RTL as well. The lane's
 reference holds an x (a read past the end of a weight word in the tree), so it was compared with
 the x free to take any value.
 

@@ -16,7 +16,6 @@ CLOCKS_lane := core_clk
 CLOCKS_gate := core_clk
 CLOCKS_engine := core_clk net_clk
 BOXES_engine := lstm_lane lstm_gate
-RTL := $(wildcard rtl/*.sv)
 
 .SECONDEXPANSION:
 .DEFAULT_GOAL := synth

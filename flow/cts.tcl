@@ -20,10 +20,6 @@ estimate_parasitics -placement
 # left out here, since their trees end in a buffer at the port.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
-# Scan enable tree
-build_scan_enable_tree $scan_enable_levels $scan_enable_fanout $scan_enable_slew
-check_scan_enable_slew $scan_enable_slew
-
 # SRAM clock gates off the tree
 # The tree builder would balance each SRAM's gate like any register. Its clock pin is taken off
 # and hung on the built tree further up, so the SRAM is clocked ahead of its launching registers.
@@ -60,6 +56,11 @@ dict for {sram gate} $sram_gates {
     -buffer_name sram_clock -net_name sram_clock
 }
 detailed_placement
+
+# Scan enable tree
+# Built once the SRAM gates stand at their pins, which can be 100 um from where the placer left them.
+build_scan_enable_tree $scan_enable_levels $scan_enable_fanout $scan_enable_slew
+check_scan_enable_slew $scan_enable_slew
 
 # Tree
 set_max_transition -clock_path $clock_slew_aim [get_clocks core_clk]
@@ -291,6 +292,7 @@ if {$hold_share >= $hold_area_limit} {
 }
 
 # Checks and reports
+split_scan_enable_nets $scan_enable_slew
 check_scan_enable_tree $scan_enable_fanout $build_dir/scan_enable.rpt
 check_macros
 check_supplies

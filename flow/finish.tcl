@@ -33,6 +33,7 @@ report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -for
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final_electrical.rpt
 check_clock_slew $clock_slew_limit $build_dir/clock_slew_final.rpt
+check_scan_enable_slew $scan_enable_limit
 
 # SRAM inputs at the fast corner
 # Hold into the SRAMs is met mostly by their early clocks, so its slack is kept apart from the rest.

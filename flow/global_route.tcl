@@ -27,6 +27,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+split_scan_enable_nets $scan_enable_slew
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing

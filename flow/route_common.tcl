@@ -25,7 +25,8 @@ set route_defaults {
   scan_enable_fanout 16
   scan_enable_levels {{BUFx4_ASAP7_75t_R 10} {BUFx8_ASAP7_75t_R 30} {BUFx16f_ASAP7_75t_R 80}
     {BUFx24_ASAP7_75t_R 1000}}
-  scan_enable_slew 80
+  scan_enable_slew 60
+  scan_enable_limit 120
   port_buffer BUFx4_ASAP7_75t_R
   route_adjustments {M2-M5 0.25}
   route_start_slack 20
@@ -257,13 +258,28 @@ proc build_scan_enable_tree {levels fanout aim} {
     puts "scan enable tree: [llength $loads] buffers of $cell"
   }
 
-  # Long branches get repeaters from repair, which sees the tree's edges only with the case lifted.
-  # Repair stops at the SDC's limit, and extraction reads these wires about a third slower than the
-  # estimate, so a net still over the aim is split in two by place, up to three times.
+  # Long branches get repeaters from repair, which sees the tree's edges only with the case lifted
   detailed_placement
   unset_case_analysis [get_ports scan_en]
   estimate_parasitics -placement
   repair_design
+  read_constraints
+  split_scan_enable_nets $aim
+}
+
+# Repair stops at the SDC's limit, and extraction reads these wires up to twice as slow as the
+# estimate, so a net still over the aim is split in two along its longer side, up to three times.
+# Later repair moves cells on the tree's nets, so the stages after the tree call this again. The
+# cells are held, because setup repair would take the tree apart, since no timing path runs
+# through it.
+proc split_scan_enable_nets {aim} {
+  lassign [scan_enable_sinks] port_net sinks cells
+  foreach inst $cells {
+    unset_dont_touch [get_cells [$inst getName]]
+    unset_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+  }
+  unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -placement
   for {set round 0} {$round < 3} {incr round} {
     set split 0
     lassign [scan_enable_sinks] port_net sinks cells
@@ -281,7 +297,11 @@ proc build_scan_enable_tree {levels fanout aim} {
       if {[llength $loads] < 2} {
         continue
       }
-      set half [lrange [lsort -integer -index 1 $loads] [expr {[llength $loads] / 2}] end]
+      set xs [lmap load $loads {lindex $load 1}]
+      set ys [lmap load $loads {lindex $load 2}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set half [lrange [lsort -integer -index $axis $loads] [expr {[llength $loads] / 2}] end]
       buffer_scan_enable_level [lmap load $half {lindex $load 0}] [[$inst getMaster] getName] 1000 1000
       incr split
     }
@@ -293,9 +313,6 @@ proc build_scan_enable_tree {levels fanout aim} {
     puts "scan enable tree: $split nets split"
   }
   read_constraints
-
-  # The cells are held, because setup repair would take the tree apart again, since no timing
-  # path runs through it.
   lassign [scan_enable_sinks] port_net sinks cells
   foreach inst $cells {
     set_dont_touch [get_cells [$inst getName]]
@@ -352,6 +369,7 @@ proc read_corner_parasitics {spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+  set ::extracted 1
 }
 
 # Worst setup and hold slack of each corner, printed and returned as a dict
@@ -379,7 +397,9 @@ proc route_violations {report} {
 # measured with the case lifted, and the stage stops where one is over the limit.
 proc check_scan_enable_slew {limit} {
   unset_case_analysis [get_ports scan_en]
-  estimate_parasitics -placement
+  if {![info exists ::extracted]} {
+    estimate_parasitics -placement
+  }
   set block [ord::get_db_block]
   set queue [list [[$block findBTerm scan_en] getNet]]
   set worst 0.0

@@ -20,6 +20,8 @@ lane, first tree, no buffer     placement      634          104.1              1
 lane, 70 ps aim, SRAM buffers   placement      639          62.3               55.5 (u_scale)
 lane, trial, 55 ps aim          placement      621          59.1               40.6
 gate, second routed run         extracted      871          51.5               40.6
+gate, SRAMs apart, clean route  extracted      776          57.4               40.3
+gate, final                     extracted      763          61.4               40.4
 ==============================  =============  ===========  =================  =================
 
 No clock net passes 85 ps in any run since the SRAM buffers went in, and none passes 60 ps on

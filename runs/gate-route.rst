@@ -30,28 +30,34 @@ to the tap, which splits the long wire. Both state SRAMs ended up on the root ne
 Figures
 -------
 
-===========================================  ===============  ===============  ===============
-figure                                       first routed     second routed    third, SRAMs
-                                                                               0.48 um apart
-===========================================  ===============  ===============  ===============
-setup WNS at SS, extracted (ps)              +16.1            +48.9            +28.5
-hold WNS at FF, extracted (ps)               +10.4            +10.5            +8.1
-hold WNS at SS, extracted (ps)               +32.7            +34.1            +25.1
-hold cells, share of cell area               922, 1.18%       507, 0.58%       574, 0.68%
-worst clock transition at SS (ps)            73.3 (grt)       58.0 (tree)      57.4 (extracted)
-SRAM lead at FF, least of eight (ps)         21.1             21.0             23.7
-SRAM lead at SS, largest of eight (ps)       92.4             117.7            95.7
-SRAM-input hold slack at FF (ps)             24.9 to 59.9     40.7 to 71.8     34.3 to 65.1
-insertion delay SS / FF, extracted (ps)      289.1 / 155.6    287.5 / 156.9    278.1 / 147.9
-router markers left                          4                4                0
-sign-off slack                               PASS             PASS             see below
-sign-off electrical                          FAIL, 829 pins   FAIL, 18 pins    see below
-                                             and 685 ports    at 121-123 ps
-===========================================  ===============  ===============  ===============
+==================================  ============  ============  ============  ============
+figure                              first         second        SRAMs apart   final
+==================================  ============  ============  ============  ============
+setup WNS at SS, extracted (ps)     +16.1         +48.9         +28.5         +12.2
+hold WNS at FF, extracted (ps)      +10.4         +10.5         +8.1          +8.7
+hold WNS at SS, extracted (ps)      +32.7         +34.1         +25.1         +28.5
+hold cells, share of cell area      922, 1.18%    507, 0.58%    574, 0.68%    699, 0.82%
+worst clock transition, SS (ps)     73.3 (grt)    58.0 (tree)   57.4          61.4
+SRAM lead at FF, least (ps)         21.1          21.0          23.7          20.6
+SRAM lead at SS, largest (ps)       92.4          117.7         95.7          70.3
+SRAM-input hold at FF (ps)          24.9-59.9     40.7-71.8     34.3-65.1     27.6-65.0
+worst scan_en edge, SS (ps)         210 (s/o)     123 (s/o)     183           68.2
+insertion SS / FF (ps)              289.1/155.6   287.5/156.9   278.1/147.9   276.8/149.6
+router markers left                 4             4             0             0
+==================================  ============  ============  ============  ============
 
-After the second run the scan-enable tree also splits any net that is still over 80 ps after
-repair (33 nets in the third run), because extraction read the tree about a third slower than
-the estimate.
+Figures are from the flow's own extraction, and "s/o" marks those read by sign-off. Sign-off's
+slack check passed on every run (on the third, setup +35.9 ps and hold +8.1 ps), and its clocks
+check passed 10 of 10 on the third.
+
+After the second run sign-off still found 18 SE pins at 121 to 123 ps, and after the third 51
+pins up to 183 ps. Two causes showed in the extracted nets. Extraction reads these long, thin
+wires up to twice as slow as the placement estimate, and the SRAM gates, which the stage moves to
+their pins, had been moved after the tree was built, 100 um away in the state SRAMs' case.
+Repair also moved other gates on the tree later (one ICG 66 um from its leaf buffer). The tree is
+now built after the SRAM gates move, every net still over 60 ps is split along its longer side,
+again after each repair that moves cells, and the final stage checks the tree on extracted wires
+against the 120 ps limit.
 
 Router markers
 --------------

@@ -21,6 +21,8 @@ lane, first floorplan         placement     21.0              20.6 to 81.5      
 lane, trial from a329901      placement     21.4              not measured       232, 0.48%
 gate, first routed run        extracted     21.1              24.9 to 59.9       922, 1.18%
 gate, second routed run       extracted     21.0              40.7 to 71.8       507, 0.58%
+gate, SRAMs apart, clean      extracted     23.7              34.3 to 65.1       574, 0.68%
+gate, final                   extracted     20.6              27.6 to 65.0       699, 0.82%
 ============================  ============  ================  =================  ===============
 
 Less its own lead, the lane's weight SRAM o would have sat at about 0 ps of hold slack at FF,

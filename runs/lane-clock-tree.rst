@@ -49,10 +49,12 @@ Scan enable
 
 scan_en is held at a constant in both modes, so repair had buffered it as it found it: 379 cells
 in chains up to 14 deep. The stage takes those out and builds a tree by place, BUFx4 leaves over
-12 um tiles, BUFx8 branches over 36 um tiles and one BUFx12f root, at most 24 loads a net. The
-cells are marked dont_touch, since setup repair otherwise took the tree apart again (it went from
-3 levels back to 7, with 94 loads on one net). With the root, the port drives one pin, which
-clears the 17 slew misses that the flat timing check found on the 13 first-level buffers.
+10 um tiles, then BUFx8, BUFx16f and one BUFx24 root, at most 16 loads a net. The cells are
+marked dont_touch, since setup repair otherwise took the tree apart again (it went from 3 levels
+back to 7, with 94 loads on one net). With the root, the port drives one pin, which cleared the
+17 slew misses that the flat timing check found on the first-level buffers. The tree's edges
+are measured with the case lifted. Later fixes, made on the gate, where sign-off read the edges
+on extracted wires, are in the gate's record.
 
 Timing after the tree
 ---------------------

@@ -74,8 +74,9 @@ estimate_parasitics -placement
 # Each gate is tried on the nearest tree nets that arrive early enough, and kept on the one that
 # leaves the macro at least sram_lead ahead of the earliest register that launches into it at both
 # corners, with the least lead at the slow corner, while the net's transition stays within
-# sram_tap_slew. The lead shrinks at the fast corner with every other
-# delay, so it binds there.
+# sram_tap_slew. The lead shrinks at the fast corner with every other delay, so it binds there.
+# Where no net meets it, the gate takes the net with the most lead at the fast corner, and the
+# report marks the SRAM short.
 proc rise_arrival {pin corner} {
   with_output_to_variable text {
     report_arrival -scene $corner -digits 3 $pin

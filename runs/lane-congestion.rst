@@ -2,8 +2,8 @@ Lane global routing
 ===================
 
 Global routing of the placed lane, after its clock tree, stopped with overflow on the first
-floorplan and on two trial floorplans. No layer adjustment was tried, because the congestion map
-shows that each time a whole passage lacks tracks, which no adjustment makes up.
+floorplan, on three trial floorplans and on the committed one. The congestion map shows each
+time that a whole passage lacks tracks, which a layer adjustment does not make up.
 
 First floorplan
 ---------------
@@ -64,6 +64,9 @@ in the trials::
     but at these settings the router counts 708 tracks across it, so the route can't finish.
 
 The overflow, 21% of the core and up to 176%, lies along the strip between x 20 and 65 um.
+Since it is all on the east-west layers, one try at global route gave M2 and M4 an adjustment of
+0.1 in place of 0.25. It moved the limit to the foot of tree A's column ("844 nets must cross
+... the router counts 641 tracks") with 20% of the core still over, so the stock 0.25 stays.
 
 ====================================  ==============  ==============  ==============  ==============
 figure                                first           scale SRAM      and 8.6 um      split read

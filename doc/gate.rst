@@ -153,8 +153,8 @@ Checks in the RTL
      - ``lstm_gate``
    * - no final sums overwritten while a step's statistics are pending
      - ``lstm_gate``
-   * - at most one lane's row per cycle, on the schedule of its reads, with the lane,
-       row and stream that were read for it
+   * - at most one lane's row per cycle, on the schedule of its reads, from the lane
+       whose state was read for it
      - ``lstm_gate_update``
    * - no output queue overflow, no step done on a busy buffer, no two operations on a
        shared unit in one cycle

@@ -461,11 +461,8 @@ Both partitions take ``core_clk``, ``core_rst_n`` (already synchronous to ``core
    * - ``pre_valid``
      - out
      - 1
-     - one row of pre-activations
-   * - ``pre_row``, ``pre_stream``
-     - out
-     - 6, 1
-     - its row and stream
+     - one row of pre-activations, on the schedule below, so it carries no row or
+       stream
    * - ``pre_data``
      - out
      - 128

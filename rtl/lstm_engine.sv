@@ -118,12 +118,8 @@ module lstm_engine
 
   // Loop stage wires
   logic lane_pre_valid [HEADS];
-  logic [5:0] lane_pre_row [HEADS];
-  logic lane_pre_stream [HEADS];
   logic [127:0] lane_pre_data [HEADS];
   logic gate_pre_valid [HEADS];
-  logic [5:0] gate_pre_row [HEADS];
-  logic gate_pre_stream [HEADS];
   logic [127:0] gate_pre_data [HEADS];
   logic gate_hid_valid [HEADS];
   logic [5:0] gate_hid_row [HEADS];
@@ -274,12 +270,8 @@ module lstm_engine
     .rst(core_rst),
     .scan_en(scan_en),
     .in_valid(lane_pre_valid[0]),
-    .in_row(lane_pre_row[0]),
-    .in_stream(lane_pre_stream[0]),
     .in_data(lane_pre_data[0]),
     .out_valid(gate_pre_valid[0]),
-    .out_row(gate_pre_row[0]),
-    .out_stream(gate_pre_stream[0]),
     .out_data(gate_pre_data[0])
   );
 
@@ -301,12 +293,8 @@ module lstm_engine
     .rst(core_rst),
     .scan_en(scan_en),
     .in_valid(lane_pre_valid[1]),
-    .in_row(lane_pre_row[1]),
-    .in_stream(lane_pre_stream[1]),
     .in_data(lane_pre_data[1]),
     .out_valid(gate_pre_valid[1]),
-    .out_row(gate_pre_row[1]),
-    .out_stream(gate_pre_stream[1]),
     .out_data(gate_pre_data[1])
   );
 
@@ -328,12 +316,8 @@ module lstm_engine
     .rst(core_rst),
     .scan_en(scan_en),
     .in_valid(lane_pre_valid[2]),
-    .in_row(lane_pre_row[2]),
-    .in_stream(lane_pre_stream[2]),
     .in_data(lane_pre_data[2]),
     .out_valid(gate_pre_valid[2]),
-    .out_row(gate_pre_row[2]),
-    .out_stream(gate_pre_stream[2]),
     .out_data(gate_pre_data[2])
   );
 
@@ -355,12 +339,8 @@ module lstm_engine
     .rst(core_rst),
     .scan_en(scan_en),
     .in_valid(lane_pre_valid[3]),
-    .in_row(lane_pre_row[3]),
-    .in_stream(lane_pre_stream[3]),
     .in_data(lane_pre_data[3]),
     .out_valid(gate_pre_valid[3]),
-    .out_row(gate_pre_row[3]),
-    .out_stream(gate_pre_stream[3]),
     .out_data(gate_pre_data[3])
   );
 
@@ -396,8 +376,6 @@ module lstm_engine
     .cfg_read_valid(cfg_read_valid[0]),
     .cfg_read_data(cfg_read_data[0]),
     .pre_valid(lane_pre_valid[0]),
-    .pre_row(lane_pre_row[0]),
-    .pre_stream(lane_pre_stream[0]),
     .pre_data(lane_pre_data[0]),
     .hid_valid(lane_hid_valid[0]),
     .hid_row(lane_hid_row[0]),
@@ -421,8 +399,6 @@ module lstm_engine
     .cfg_read_valid(cfg_read_valid[1]),
     .cfg_read_data(cfg_read_data[1]),
     .pre_valid(lane_pre_valid[1]),
-    .pre_row(lane_pre_row[1]),
-    .pre_stream(lane_pre_stream[1]),
     .pre_data(lane_pre_data[1]),
     .hid_valid(lane_hid_valid[1]),
     .hid_row(lane_hid_row[1]),
@@ -446,8 +422,6 @@ module lstm_engine
     .cfg_read_valid(cfg_read_valid[2]),
     .cfg_read_data(cfg_read_data[2]),
     .pre_valid(lane_pre_valid[2]),
-    .pre_row(lane_pre_row[2]),
-    .pre_stream(lane_pre_stream[2]),
     .pre_data(lane_pre_data[2]),
     .hid_valid(lane_hid_valid[2]),
     .hid_row(lane_hid_row[2]),
@@ -471,8 +445,6 @@ module lstm_engine
     .cfg_read_valid(cfg_read_valid[3]),
     .cfg_read_data(cfg_read_data[3]),
     .pre_valid(lane_pre_valid[3]),
-    .pre_row(lane_pre_row[3]),
-    .pre_stream(lane_pre_stream[3]),
     .pre_data(lane_pre_data[3]),
     .hid_valid(lane_hid_valid[3]),
     .hid_row(lane_hid_row[3]),
@@ -505,20 +477,12 @@ module lstm_engine
     .proj_address(proj_address),
     .proj_data(proj_data),
     .pre0_valid(gate_pre_valid[0]),
-    .pre0_row(gate_pre_row[0]),
-    .pre0_stream(gate_pre_stream[0]),
     .pre0_data(gate_pre_data[0]),
     .pre1_valid(gate_pre_valid[1]),
-    .pre1_row(gate_pre_row[1]),
-    .pre1_stream(gate_pre_stream[1]),
     .pre1_data(gate_pre_data[1]),
     .pre2_valid(gate_pre_valid[2]),
-    .pre2_row(gate_pre_row[2]),
-    .pre2_stream(gate_pre_stream[2]),
     .pre2_data(gate_pre_data[2]),
     .pre3_valid(gate_pre_valid[3]),
-    .pre3_row(gate_pre_row[3]),
-    .pre3_stream(gate_pre_stream[3]),
     .pre3_data(gate_pre_data[3]),
     .hid0_valid(gate_hid_valid[0]),
     .hid0_row(gate_hid_row[0]),

@@ -5,13 +5,9 @@ module lstm_forward_stage (
   input  logic scan_en,
 
   input  logic in_valid,
-  input  logic [5:0] in_row,
-  input  logic in_stream,
   input  logic [127:0] in_data,
 
   output logic out_valid,
-  output logic [5:0] out_row,
-  output logic out_stream,
   output logic [127:0] out_data
 );
 
@@ -20,14 +16,14 @@ module lstm_forward_stage (
   end
 
   lstm_register_bank #(
-    .WIDTH(135)
+    .WIDTH(128)
   ) u_row (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
     .load(in_valid),
-    .d({in_row, in_stream, in_data}),
-    .q({out_row, out_stream, out_data})
+    .d(in_data),
+    .q(out_data)
   );
 
 endmodule

@@ -35,20 +35,12 @@ module lstm_gate
   input  logic [63:0] proj_data,
 
   input  logic pre0_valid,
-  input  logic [5:0] pre0_row,
-  input  logic pre0_stream,
   input  logic [127:0] pre0_data,
   input  logic pre1_valid,
-  input  logic [5:0] pre1_row,
-  input  logic pre1_stream,
   input  logic [127:0] pre1_data,
   input  logic pre2_valid,
-  input  logic [5:0] pre2_row,
-  input  logic pre2_stream,
   input  logic [127:0] pre2_data,
   input  logic pre3_valid,
-  input  logic [5:0] pre3_row,
-  input  logic pre3_stream,
   input  logic [127:0] pre3_data,
 
   output logic hid0_valid,
@@ -344,8 +336,6 @@ module lstm_gate
 
   // Row update
   logic [HEADS-1:0] pre_valid;
-  logic [HEADS-1:0][5:0] pre_row;
-  logic [HEADS-1:0] pre_stream;
   logic [HEADS-1:0][127:0] pre_data;
   logic [HEADS-1:0] hid_valid;
   logic [HEADS-1:0][5:0] hid_row;
@@ -365,8 +355,6 @@ module lstm_gate
   logic update_busy;
 
   assign pre_valid = {pre3_valid, pre2_valid, pre1_valid, pre0_valid};
-  assign pre_row = {pre3_row, pre2_row, pre1_row, pre0_row};
-  assign pre_stream = {pre3_stream, pre2_stream, pre1_stream, pre0_stream};
   assign pre_data = {pre3_data, pre2_data, pre1_data, pre0_data};
 
   lstm_gate_update u_update (
@@ -386,8 +374,6 @@ module lstm_gate
     .reread_row(reread_row),
     .reread_stream(reread_stream),
     .pre_valid(pre_valid),
-    .pre_row(pre_row),
-    .pre_stream(pre_stream),
     .pre_data(pre_data),
     .write_valid(write_valid),
     .write_bank(write_bank),

@@ -25,8 +25,6 @@ module lstm_gate_update
   output logic reread_stream,
 
   input  logic [HEADS-1:0] pre_valid,
-  input  logic [HEADS-1:0][5:0] pre_row,
-  input  logic [HEADS-1:0] pre_stream,
   input  logic [HEADS-1:0][127:0] pre_data,
 
   output logic write_valid,
@@ -137,12 +135,8 @@ module lstm_gate_update
   // Arrival register
   logic [127:0] pre_selected;
   logic [1:0] pre_lane;
-  logic [5:0] pre_row_selected;
-  logic pre_stream_selected;
   logic [127:0] pre_word;
   logic [1:0] pre_lane_q;
-  logic [5:0] pre_row_q;
-  logic pre_stream_q;
   row_tag_t tag_arrival;
   logic [15:0] projection_input;
   logic [15:0] projection_cell;
@@ -152,25 +146,21 @@ module lstm_gate_update
   always_comb begin
     pre_selected = '0;
     pre_lane = '0;
-    pre_row_selected = '0;
-    pre_stream_selected = 1'b0;
     for (int k = 0; k < HEADS; k++) begin
       if (pre_valid[k]) begin
         pre_selected = pre_selected | pre_data[k];
         pre_lane = pre_lane | 2'(k);
-        pre_row_selected = pre_row_selected | pre_row[k];
-        pre_stream_selected = pre_stream_selected | pre_stream[k];
       end
     end
   end
 
-  lstm_gate_register #(.WIDTH(128 + 9)) u_arrival_pre (
+  lstm_gate_register #(.WIDTH(128 + 2)) u_arrival_pre (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
     .load(pre_any),
-    .d({pre_selected, pre_lane, pre_row_selected, pre_stream_selected}),
-    .q({pre_word, pre_lane_q, pre_row_q, pre_stream_q})
+    .d({pre_selected, pre_lane}),
+    .q({pre_word, pre_lane_q})
   );
 
   lstm_gate_register #(.WIDTH(TAG_WIDTH + 48 + 32)) u_arrival_fetch (
@@ -711,7 +701,7 @@ module lstm_gate_update
       assert ($onehot0(pre_valid));
       assert (!pre_any || ahead_valid[0]);
       if (valid[1]) begin
-        assert (pre_lane_q == tag_arrival.lane && pre_row_q == tag_arrival.row && pre_stream_q == tag_arrival.stream);
+        assert (pre_lane_q == tag_arrival.lane);
       end
     end
   end

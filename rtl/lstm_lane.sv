@@ -25,8 +25,6 @@ module lstm_lane #(
   output logic [127:0] cfg_read_data,
 
   output logic pre_valid,
-  output logic [5:0] pre_row,
-  output logic pre_stream,
   output logic [127:0] pre_data,
 
   input  logic hid_valid,
@@ -182,8 +180,6 @@ module lstm_lane #(
   logic bias_phase;
   logic biased_valid;
   logic biased_phase;
-  logic biased_stream;
-  logic [5:0] biased_row;
   logic in_flight;
 
   lstm_lane_sequencer #(
@@ -222,8 +218,6 @@ module lstm_lane #(
     .bias_phase(bias_phase),
     .biased_valid(biased_valid),
     .biased_phase(biased_phase),
-    .biased_stream(biased_stream),
-    .biased_row(biased_row),
     .in_flight(in_flight)
   );
 
@@ -365,8 +359,6 @@ module lstm_lane #(
   // Output banks
   // Gates i and z finish half a row before f and o and wait in the first bank.
   logic pre_valid_q;
-  logic [5:0] pre_row_q;
-  logic pre_stream_q;
   logic [31:0] pre_i_q;
   logic [31:0] pre_f_q;
   logic [31:0] pre_z_q;
@@ -396,8 +388,6 @@ module lstm_lane #(
   always_ff @(posedge second_bank_clk) begin
     pre_f_q <= rst ? '0 : result[0];
     pre_o_q <= rst ? '0 : result[1];
-    pre_row_q <= rst ? '0 : biased_row;
-    pre_stream_q <= rst ? 1'b0 : biased_stream;
   end
 
   always_ff @(posedge clk) begin
@@ -405,8 +395,6 @@ module lstm_lane #(
   end
 
   assign pre_valid = pre_valid_q;
-  assign pre_row = pre_row_q;
-  assign pre_stream = pre_stream_q;
   assign pre_data = {pre_o_q, pre_z_q, pre_f_q, pre_i_q};
 
   // Configuration read return

@@ -44,8 +44,6 @@ module lstm_lane_sequencer #(
 
   output logic biased_valid,
   output logic biased_phase,
-  output logic biased_stream,
-  output logic [5:0] biased_row,
 
   output logic in_flight
 );
@@ -205,8 +203,6 @@ module lstm_lane_sequencer #(
   // Output banks
   assign biased_valid = valid[10];
   assign biased_phase = tag[10].phase;
-  assign biased_stream = tag[10].stream;
-  assign biased_row = tag[10].row;
 
   assign in_flight = read_valid | (|valid[STAGES - 1:1]);
 

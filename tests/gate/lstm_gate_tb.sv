@@ -84,8 +84,6 @@ module lstm_gate_tb
   logic [7:0] proj_address;
   logic [63:0] proj_data;
   logic [HEADS-1:0] pre_valid;
-  logic [HEADS-1:0][5:0] pre_row;
-  logic [HEADS-1:0] pre_stream;
   logic [HEADS-1:0][127:0] pre_data;
   logic [HEADS-1:0] hid_valid;
   logic [HEADS-1:0][5:0] hid_row;
@@ -123,20 +121,12 @@ module lstm_gate_tb
     .proj_address(proj_address),
     .proj_data(proj_data),
     .pre0_valid(pre_valid[0]),
-    .pre0_row(pre_row[0]),
-    .pre0_stream(pre_stream[0]),
     .pre0_data(pre_data[0]),
     .pre1_valid(pre_valid[1]),
-    .pre1_row(pre_row[1]),
-    .pre1_stream(pre_stream[1]),
     .pre1_data(pre_data[1]),
     .pre2_valid(pre_valid[2]),
-    .pre2_row(pre_row[2]),
-    .pre2_stream(pre_stream[2]),
     .pre2_data(pre_data[2]),
     .pre3_valid(pre_valid[3]),
-    .pre3_row(pre_row[3]),
-    .pre3_stream(pre_stream[3]),
     .pre3_data(pre_data[3]),
     .hid0_valid(hid_valid[0]),
     .hid0_row(hid_row[0]),
@@ -226,8 +216,6 @@ module lstm_gate_tb
     proj_address <= '0;
     proj_data <= '0;
     pre_valid <= '0;
-    pre_row <= '0;
-    pre_stream <= '0;
     pre_data <= '0;
     lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
     ready = rst_n && (lfsr[2:0] != 3'd0) && (lfsr[7:4] != 4'd5) && (cycle < STALL_START || cycle >= STALL_END);
@@ -289,8 +277,6 @@ module lstm_gate_tb
           offset = now - step_cycle(step) - row_arrival() - 2 * lane;
           if (offset >= 0 && offset % CYCLES_PER_ROW == 0 && offset / CYCLES_PER_ROW < ROWS) begin
             pre_valid[lane] <= 1'b1;
-            pre_row[lane] <= 6'(offset / CYCLES_PER_ROW);
-            pre_stream[lane] <= STEP_STREAM[step];
             pre_data[lane] <= preactivation[step * 256 + lane * 64 + offset / CYCLES_PER_ROW];
           end
         end

@@ -41,8 +41,6 @@ module lstm_lane_tb;
   logic cfg_read_valid;
   logic [127:0] cfg_read_data;
   logic pre_valid;
-  logic [5:0] pre_row;
-  logic pre_stream;
   logic [127:0] pre_data;
   logic hid_valid = 1'b0;
   logic [5:0] hid_row = '0;
@@ -193,17 +191,13 @@ module lstm_lane_tb;
         if (cycle != due) begin
           fail($sformatf("step %0d row %0d in cycle %0d, expected %0d", step, row, cycle, due));
         end
-        if (pre_row != 6'(row) || pre_stream != 1'(STEP_STREAM[step])) begin
-          fail($sformatf("step %0d: row %0d stream %0d, expected row %0d stream %0d",
-                         step, pre_row, pre_stream, row, STEP_STREAM[step]));
-        end
         if (pre_data !== expected[step * ROWS + row]) begin
           fail($sformatf("step %0d row %0d: pre_data %h, expected %h",
                          step, row, pre_data, expected[step * ROWS + row]));
         end
         if (!(fault == "missing" && step == 0 && row == 5)) begin
           returns.push_back('{cycle + RETURN_DELAY + (fault == "late" && step == 1 && row == 9 ? LATE : 0),
-                              pre_row, pre_stream, hidden_from_pre(pre_data)});
+                              6'(row), 1'(STEP_STREAM[step]), hidden_from_pre(pre_data)});
         end
       end
     end

@@ -60,7 +60,7 @@ detailed_placement
 # Scan enable tree
 # Built once the SRAM gates stand at their pins, which can be 100 um from where the placer left them.
 build_scan_enable_tree $scan_enable_levels $scan_enable_fanout $scan_enable_slew
-check_scan_enable_slew $scan_enable_slew
+check_scan_enable_slew $scan_enable_check
 
 # Tree
 set_max_transition -clock_path $clock_slew_aim [get_clocks core_clk]

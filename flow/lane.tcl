@@ -13,10 +13,6 @@ set pin_room 1.62
 # joins the straps over the west and east halves.
 set least_height {84.0 + 21.6 + 2 * $macro_halo + 1.08}
 
-# The top's floorplan is built on this outline, so it is fixed here rather than rounded up from
-# each synthesis (104.5 x 110.2 um and 49.6% for a netlist 1% larger).
-set outline {104.112 108.0}
-
 # Weight SRAMs stand along the north edge in pairs facing the two tree columns, with f and z back to back.
 # Over them no layer runs east and west (M4 is blocked, M5 runs north), so the south strip is the
 # lane's only passage between its halves. The scale SRAM therefore sits at the strip's west end under

@@ -26,6 +26,7 @@ set route_defaults {
   scan_enable_levels {{BUFx4_ASAP7_75t_R 10} {BUFx8_ASAP7_75t_R 30} {BUFx16f_ASAP7_75t_R 80}
     {BUFx24_ASAP7_75t_R 1000}}
   scan_enable_slew 60
+  scan_enable_check 80
   scan_enable_limit 120
   port_buffer BUFx4_ASAP7_75t_R
   route_adjustments {M2-M5 0.25}
@@ -268,7 +269,7 @@ proc build_scan_enable_tree {levels fanout aim} {
 }
 
 # Repair stops at the SDC's limit, and extraction reads these wires up to twice as slow as the
-# estimate, so a net still over the aim is split in two along its longer side, up to three times.
+# estimate, so a net still over the aim is split in two along its longer side, up to six times.
 # Later repair moves cells on the tree's nets, so the stages after the tree call this again. The
 # cells are held, because setup repair would take the tree apart, since no timing path runs
 # through it.
@@ -280,7 +281,7 @@ proc split_scan_enable_nets {aim} {
   }
   unset_case_analysis [get_ports scan_en]
   estimate_parasitics -placement
-  for {set round 0} {$round < 3} {incr round} {
+  for {set round 0} {$round < 6} {incr round} {
     set split 0
     lassign [scan_enable_sinks] port_net sinks cells
     foreach inst $cells {

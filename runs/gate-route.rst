@@ -48,8 +48,8 @@ router markers left                 4             4             0             0
 
 Figures are from the flow's own extraction, and "s/o" marks those read by sign-off. Sign-off's
 slack check passed on every run (on the third, setup +35.9 ps and hold +8.1 ps), and its clocks
-check passed 10 of 10 on the third. On the final run slack passed 36 of 36 and electrical 13 of
-13.
+check passed 10 of 10 on the third. On the final run slack (setup +25.4 ps, hold +8.9 ps),
+electrical and clocks all passed.
 
 After the second run sign-off still found 18 SE pins at 121 to 123 ps, and after the third 51
 pins up to 183 ps. Two causes showed in the extracted nets. Extraction reads these long, thin

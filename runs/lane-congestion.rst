@@ -64,6 +64,10 @@ in the trials::
     but at these settings the router counts 708 tracks across it, so the route can't finish.
 
 The overflow, 21% of the core and up to 176%, lies along the strip between x 20 and 65 um.
+Since it is all on the east-west layers, one try at global route gave M2 and M4 an adjustment of
+0.1 in place of 0.25. It moved the limit to the foot of tree A's column ("844 nets must cross
+... the router counts 641 tracks") with 20% of the core still over, so the stock 0.25 stays.
+
 With the configuration write data also split into a west and an east copy (26e6e9c, 18,002 cells)
 and the outline following the measured area (105.4 x 108.0 um, 51.7%), the tree passes (setup
 +36.4 ps SS, hold +6.8 ps FF) and global routing fails worse, 31% of the core over, up to 222%::
@@ -74,10 +78,6 @@ and the outline following the measured area (105.4 x 108.0 um, 51.7%), the tree 
 The overflow again lies along the strip's middle. A region that keeps the hidden buffer in one
 half of the strip was not tried, because by our estimate its cells (about 970 um2) do not fit
 the 770 um2 of a half strip even when full.
-
-Since it is all on the east-west layers, one try at global route gave M2 and M4 an adjustment of
-0.1 in place of 0.25. It moved the limit to the foot of tree A's column ("844 nets must cross
-... the router counts 641 tracks") with 20% of the core still over, so the stock 0.25 stays.
 
 ====================================  ==============  ==============  ==============  ==============
 figure                                first           scale SRAM      and 8.6 um      split read

@@ -60,6 +60,11 @@ now built after the SRAM gates move, every net still over 60 ps is split along i
 again after each repair that moves cells, and the final stage checks the tree on extracted wires
 against the 120 ps limit.
 
+The whole gate was then built by make alone from an empty build folder (synthesis of the current
+RTL through GDS and the routed views, about five minutes): outline 69.6 x 235.4 um, no router
+marker, extracted setup +15.0 ps at SS and hold +9.5 ps at FF, hold cells 0.78%, clock nets at
+most 59.6 ps and scan_en at most 82 ps. Sign-off was not run on that build.
+
 Router markers
 --------------
 

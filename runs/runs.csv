@@ -32,3 +32,4 @@ gate-route-gap,gate,gate RTL,11_final,28.5,0.0,8.1 (FF),0,0,6608,51.7 at floorpl
 lane-grt-committed,lane,lane RTL a329901,9_grt (failed),3.5 (8_cts),,7.7 (FF),21% of core (max 176%),,,52.2 at floorplan,lane-congestion.rst
 gate-route-final,gate,gate RTL,11_final,12.2,0.0,8.7 (FF),0,0,6623,51.7 at floorplan,gate-route.rst
 lane-grt-write-split,lane,lane RTL 26e6e9c,9_grt (failed),36.4 (8_cts),,6.8 (FF),31% of core (max 222%),,,51.7 at floorplan,lane-congestion.rst
+gate-make-clean,gate,gate RTL (HEAD),11_final + GDS + views (make),15.0,0.0,9.5 (FF),0,0,6638,51.7 at floorplan,gate-route.rst

@@ -76,7 +76,7 @@ set_output_delay {*}$core_outside -max $outside $cfg_outputs
 set_output_delay {*}$core_outside -min 0 $cfg_outputs
 
 # Pre-activations out
-set pre_outputs [get_ports {pre_valid pre_row* pre_stream pre_data*}]
+set pre_outputs [get_ports {pre_valid pre_data*}]
 set_output_delay {*}$core_outside -max $outside $pre_outputs
 set_output_delay {*}$core_outside -min 0 $pre_outputs
 

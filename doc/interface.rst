@@ -570,11 +570,11 @@ in the same cycle as the gate's step notice (cycle S).
    * - ``hid_valid`` of row r at the lane
      - S + 21 + 8r + ``GATE_DELAY``
    * - first product of the next step that may use it
-     - three cycles after ``hid_valid``
+     - four cycles after ``hid_valid``
 
 Rows therefore reach the gate every 2 cycles in the order lane 0, 1, 2, 3, all on one
 cycle parity. ``GATE_DELAY`` is 22 (at most 26), so the time from a lane's last product of a
-step to that row's hidden value in its buffer is 35 cycles (at most 39), within the 40-cycle
-loop. In general a row takes ``ROW_CYCLES`` = 256 / ``LANE_MULTIPLIERS`` cycles, and
+step until that row's hidden value can be used again is 36 cycles (at most 40), within the
+40-cycle loop. In general a row takes ``ROW_CYCLES`` = 256 / ``LANE_MULTIPLIERS`` cycles, and
 row r reaches the gate in S + 12 + ``ROW_CYCLES`` x (r + 1) + 2k, which is S + 28 + 16r +
 2k with 16 multipliers.

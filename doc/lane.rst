@@ -24,7 +24,7 @@ Structure
      - the four hidden buffers (two per stream) and their read selection, loop and
        written-before-read assertions
    * - ``lstm_lane_tree``
-     - multipliers, two adder stages and the accumulator of one tree
+     - operand register, multipliers, two adder stages and the accumulator of one tree
    * - ``lstm_lane_affine``
      - integer to FP32, scale and bias of one tree, shared by its two gates
 
@@ -49,9 +49,9 @@ cycle t.
    * - Cycle
      - Valid in that cycle
    * - t
-     - address and chip enable at the SRAM
+     - address and chip enable at the SRAM, hidden bytes selected from the buffer
    * - t + 1
-     - weight word on the SRAM output, hidden bytes read from the buffer
+     - weight word on the SRAM output, hidden bytes in each tree's operand register
    * - t + 2
      - product register (the last product register of the schedule)
    * - t + 3
@@ -88,18 +88,27 @@ two trade roles. In the cycle of ``step_start`` itself the roles have not traded
 the first read uses the buffer that is still marked for writing.
 
 A returning value is in the input register one cycle after ``hid_valid`` and in the
-buffer one cycle later. The buffer and the word are chosen in the read cycle, and the
-bytes go from the buffer to the multipliers in the next cycle, beside the SRAM word. A
-product can therefore use a hidden value three cycles after its ``hid_valid``, as the
-schedule allows. This read path, a 16 to 1 byte selection and an 8 x 8 multiply, is the
-lane's longest stage. A first step reads zeros, whatever the buffer holds.
+buffer one cycle later. The 16 bytes of a word are selected in the read cycle, beside the
+SRAM address, and each tree registers them at the foot of its own column. In the next
+cycle they meet the SRAM word in the multipliers. A product can therefore use a hidden
+value four cycles after its ``hid_valid``, as the schedule allows. A first step selects
+zeros, whatever the buffer holds.
+
+The operand registers are there for the layout. The selected bytes must reach both tree
+columns through the strip under the f and z SRAMs, which is the lane's only west-east
+passage. Without a register, the byte selection and both trees' multipliers formed one
+stage, and the placer drew the multipliers out of their columns towards the buffer, so
+that far more than 128 nets crossed the strip.
 
 Configuration access
 --------------------
 
-A request is registered at the port and reaches its SRAM one cycle later. In the next
-cycle the word is selected per SRAM pair and registered, the i, f and scale words in the
-west half of the lane and the z and o words in the east half. The output register then
+A request is registered at the port and reaches its SRAM one cycle later. The write word
+is registered beside each SRAM pair. The west copy (i, f and scale) takes it from the
+operand bus, which carries the configuration word while no step reads, so the same 128
+wires serve both. For a read, in the cycle after the access the word is selected per SRAM
+pair and registered, the i, f and scale words in the west half of the lane and the z and
+o words in the east half. The output register then
 takes one of the two, so ``cfg_read_valid`` follows the request by exactly four cycles and
 only one read word crosses the lane. Requests can come in consecutive cycles, and a read
 straight behind a write of the same word returns the new word. A read of the scale
@@ -116,9 +125,9 @@ testbench with a fault injected for it (``tests/lane/run.sh``).
 
    * - Rule
      - Fault that breaks it
-   * - a row's hidden value is in the buffer at most 40 cycles after the row's last
-       product register
-     - one value returned 6 cycles late
+   * - a row's hidden value can enter the operand registers at most 40 cycles after the
+       row's last product register
+     - one value returned 5 cycles late
    * - every hidden value a product reads was written during the previous step of its
        stream, unless the step is a first step
      - one value never returned

@@ -97,8 +97,8 @@ Recurrence loop
 ~~~~~~~~~~~~~~~
 
 One stream cannot start its next step before lane 0 holds the whole hidden vector of
-the previous one. The loop from a lane's last product of a step to that row's hidden
-value in the lane's buffer is:
+the previous one. The loop from a lane's last product of a step until that row's hidden
+value can enter the lane's operand registers is:
 
 .. list-table::
    :header-rows: 1
@@ -114,10 +114,10 @@ value in the lane's buffer is:
      - 22
    * - top: return stage
      - 1
-   * - lane: input register and buffer write
-     - 2
+   * - lane: input register, buffer write and operand register
+     - 3
    * - total, against 40
-     - 35
+     - 36
 
 The gate's own chain is serial: input register 1, the two adds 2, a - i and the max 2,
 exp 3, the n update 4, reciprocal 4, o x recip(n) 2, times c 2, INT8 rounding 1 and the
@@ -127,7 +127,7 @@ run beside the stabilizer.
 
 With the loop fixed, the distance between two starts of one stream is
 
-    511 + 9 + 1 + GATE_DELAY + 1 + 3 = 525 + GATE_DELAY
+    511 + 9 + 1 + GATE_DELAY + 1 + 4 = 526 + GATE_DELAY
 
 cycles, rounded up to even (``RESTART_CYCLES`` in ``rtl/lstm_pkg.sv``). With the gate's 22
 cycles this is 548, and at the budget of 26 it would be 552, the required figure for one

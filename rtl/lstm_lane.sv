@@ -122,7 +122,9 @@ module lstm_lane #(
 
   // Write data, one copy beside each SRAM pair
   // The i, f and scale SRAMs sit west of the strip's middle and z, o east of it, and a
-  // single bank fanning out to both halves crossed the strip twice for many bits.
+  // single bank fanning out to both halves crossed the strip twice for many bits. The west
+  // copy takes its word from the operand bus below, which passes it while no step reads.
+  logic [127:0] operand_bus;
   logic write_west;
   logic write_east;
 
@@ -138,7 +140,7 @@ module lstm_lane #(
   );
 
   always_ff @(posedge west_data_clk) begin
-    write_data_west_q <= rst ? '0 : cfg_write_data;
+    write_data_west_q <= rst ? '0 : operand_bus;
   end
 
   lstm_clock_gate u_east_data_gate (
@@ -294,7 +296,7 @@ module lstm_lane #(
   );
 
   // Hidden buffers
-  logic [TREE * 8 - 1:0] operand;
+  logic [TREE * 8 - 1:0] selected;
 
   lstm_lane_hidden #(
     .ROW_CYCLES(CYCLES_PER_ROW),
@@ -313,8 +315,14 @@ module lstm_lane #(
     .read_stream(read_stream),
     .read_first(read_first),
     .read_slice(read_slice),
-    .operand(operand)
+    .selected(selected)
   );
+
+  // Operand bus
+  // The selected hidden bytes go to both tree columns. While no step reads, the same wires carry the
+  // configuration write word to the west copy, so that the strip under f and z holds one 128-bit
+  // bus for both. A write never meets a read, since accesses wait for a stopped engine.
+  assign operand_bus = read_valid ? 128'(selected) : cfg_write_data;
 
   // Trees and FP32 stages, A for gates i and f, B for z and o
   logic [31:0] result [2];
@@ -328,10 +336,11 @@ module lstm_lane #(
       .clk(clk),
       .rst(rst),
       .scan_en(scan_en),
+      .read_valid(read_valid),
+      .selected(operand_bus[TREE * 8 - 1:0]),
       .fetch_valid(fetch_valid),
       .fetch_half(fetch_half),
       .weight_word(fetch_phase ? weight_word[2 * t + 1] : weight_word[2 * t]),
-      .operand(operand),
       .product_valid(product_valid),
       .partial_valid(partial_valid),
       .sum_valid(sum_valid),

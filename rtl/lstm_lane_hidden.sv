@@ -1,7 +1,8 @@
 // Hidden vector buffers of the head lane
 // Each stream has two 64-entry INT8 buffers: the running step reads one while its own hidden values
 // return into the other, and the two trade roles at every step start of that stream. The bytes of the
-// word being multiplied go straight from the buffer to the trees, and a first step reads zeros.
+// word being read are selected in the read cycle, beside the SRAM address, and each tree registers
+// them at its own column. A first step selects zeros.
 module lstm_lane_hidden #(
   parameter int ROW_CYCLES = 8,
   parameter int TREE = 16
@@ -23,12 +24,11 @@ module lstm_lane_hidden #(
   input  logic read_first,
   input  logic [$clog2(ROW_CYCLES / 2) - 1:0] read_slice,
 
-  output logic [TREE * 8 - 1:0] operand
+  output logic [TREE * 8 - 1:0] selected
 );
 
   import lstm_pkg::*;
 
-  localparam int SLICE_BITS = $clog2(ROW_CYCLES / 2);
   localparam int TREE_BITS = $clog2(TREE);
   localparam int LOOP_LIMIT = 40;
   localparam int ELAPSED_BITS = 12;
@@ -97,40 +97,16 @@ module lstm_lane_hidden #(
     end
   end
 
-  // Operand read
-  // The buffer and word are chosen in the read cycle and the bytes are read from the buffer in the
-  // next one, beside the SRAM word, so a value written there is used three cycles after hid_valid.
+  // Operand select
   // In the cycle of step_start the roles have not traded yet, so the step reads the buffer that is
   // still selected for writing.
-  logic fetch_stream_q;
-  logic fetch_select_q;
-  logic fetch_first_q;
-  logic fetch_valid_q;
-  logic [SLICE_BITS - 1:0] fetch_slice_q;
-  logic fetch_clk;
+  logic read_select;
 
-  always_ff @(posedge clk) begin
-    fetch_valid_q <= rst ? 1'b0 : read_valid;
-  end
-
-  lstm_clock_gate u_fetch_gate (
-    .clk(clk),
-    .enable(rst | read_valid),
-    .test_enable(scan_en),
-    .gated_clk(fetch_clk)
-  );
-
-  always_ff @(posedge fetch_clk) begin
-    fetch_stream_q <= rst ? 1'b0 : read_stream;
-    fetch_select_q <= rst ? 1'b0 : write_select_q[read_stream] ^ !step_start;
-    fetch_first_q <= rst ? 1'b0 : read_first;
-    fetch_slice_q <= rst ? '0 : read_slice;
-  end
+  assign read_select = write_select_q[read_stream] ^ !step_start;
 
   always_comb begin
     for (int b = 0; b < TREE; b++) begin
-      operand[b * 8 +: 8] = fetch_first_q ? 8'h00
-                          : buffer[fetch_stream_q][fetch_select_q][{fetch_slice_q, TREE_BITS'(b)}];
+      selected[b * 8 +: 8] = read_first ? 8'h00 : buffer[read_stream][read_select][{read_slice, TREE_BITS'(b)}];
     end
   end
 
@@ -145,18 +121,19 @@ module lstm_lane_hidden #(
 
   // Every hidden value read was written during the previous step of the stream
   always @(posedge clk) begin
-    if (checks_armed && !rst && fetch_valid_q && !fetch_first_q) begin
+    if (checks_armed && !rst && read_valid && !read_first) begin
       for (int b = 0; b < TREE; b++) begin
-        assert (written[fetch_stream_q][fetch_select_q][{fetch_slice_q, TREE_BITS'(b)}])
+        assert (written[read_stream][read_select][{read_slice, TREE_BITS'(b)}])
           else $error("lane: hidden value %0d of stream %0d read before it was written",
-                      {fetch_slice_q, TREE_BITS'(b)}, fetch_stream_q);
+                      {read_slice, TREE_BITS'(b)}, read_stream);
       end
     end
   end
 
   // Recurrence loop bound
   // The row's last product register was valid ROW_CYCLES * (row + 1) + 1 cycles after step_start
-  // reached the input register, and the value is in the buffer one cycle after this one.
+  // reached the input register. The value is in the buffer one cycle after this one, and can reach
+  // the operand registers one cycle later.
   logic [ELAPSED_BITS - 1:0] elapsed_q [STREAMS];
 
   always_ff @(posedge clk) begin
@@ -173,7 +150,7 @@ module lstm_lane_hidden #(
 
   int loop;
 
-  assign loop = int'(elapsed_q[hid_stream]) + 1 - (ROW_CYCLES * (int'(hid_row) + 1) + 1);
+  assign loop = int'(elapsed_q[hid_stream]) + 2 - (ROW_CYCLES * (int'(hid_row) + 1) + 1);
 
   always @(posedge clk) begin
     if (checks_armed && !rst && hid_valid) begin

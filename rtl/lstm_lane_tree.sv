@@ -1,7 +1,8 @@
 // Dot-product tree of the head lane
-// TREE signed INT8 products per cycle are summed in two stages, groups of four and then the groups,
-// and accumulated over the words of one gate row. The accumulator holds the exact row total in the
-// cycle after the gate's last word.
+// The tree registers the selected hidden bytes at the foot of its own column, in the cycle before they
+// meet the SRAM word. TREE signed INT8 products per cycle are then summed in two stages, groups of four
+// and then the groups, and accumulated over the words of one gate row. The accumulator holds the
+// exact row total in the cycle after the gate's last word.
 module lstm_lane_tree #(
   parameter int TREE = 16
 ) (
@@ -9,10 +10,12 @@ module lstm_lane_tree #(
   input  logic rst,
   input  logic scan_en,
 
+  input  logic read_valid,
+  input  logic [TREE * 8 - 1:0] selected,
+
   input  logic fetch_valid,
   input  logic fetch_half,
   input  logic [127:0] weight_word,
-  input  logic [TREE * 8 - 1:0] operand,
 
   input  logic product_valid,
   input  logic partial_valid,
@@ -27,14 +30,28 @@ module lstm_lane_tree #(
   localparam int PARTIAL_BITS = PRODUCT_BITS + 2;
   localparam int SUM_BITS = PARTIAL_BITS + $clog2(GROUPS);
 
+  logic [TREE * 8 - 1:0] operand_q;
   logic signed [PRODUCT_BITS - 1:0] product_q [TREE];
   logic signed [PARTIAL_BITS - 1:0] partial_q [GROUPS];
   logic signed [SUM_BITS - 1:0] sum_q;
   logic signed [21:0] total_q;
+  logic operand_clk;
   logic product_clk;
   logic partial_clk;
   logic sum_clk;
   logic total_clk;
+
+  // Operand register
+  lstm_clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(rst | read_valid),
+    .test_enable(scan_en),
+    .gated_clk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand_q <= rst ? '0 : selected;
+  end
 
   // Multipliers
   lstm_clock_gate u_product_gate (
@@ -53,7 +70,7 @@ module lstm_lane_tree #(
       logic signed [7:0] weight;
       logic signed [7:0] hidden;
       weight = weight_word[(TREE * 8 * int'(fetch_half)) + b * 8 +: 8];
-      hidden = operand[b * 8 +: 8];
+      hidden = operand_q[b * 8 +: 8];
       product[b] = weight * hidden;
     end
   end

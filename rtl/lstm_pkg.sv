@@ -72,7 +72,7 @@ package lstm_pkg;
   localparam int TOP_FORWARD_DELAY = 1;     // lane pre_* -> gate preK_*
   localparam int GATE_DELAY = 22;           // gate preK_valid -> hidK_valid, upper bound 26
   localparam int TOP_RETURN_DELAY = 1;      // gate hidK_* -> lane hid_*
-  localparam int LANE_HIDDEN_DELAY = 3;     // hid_valid at a lane -> first product register that uses it is valid
+  localparam int LANE_HIDDEN_DELAY = 4;     // hid_valid at a lane -> first product register that uses it is valid
   localparam int LANE_STAGGER = 2;          // lane k starts 2k cycles after lane 0
 
 

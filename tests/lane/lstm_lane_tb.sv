@@ -13,7 +13,7 @@ module lstm_lane_tb;
   localparam int RESTART = RESTART_RAW + RESTART_RAW % 2;
   localparam int RETURN_DELAY = lstm_pkg::TOP_FORWARD_DELAY + lstm_pkg::GATE_DELAY + lstm_pkg::TOP_RETURN_DELAY;
   localparam int LOOP_LIMIT = 40;
-  localparam int LATE = LOOP_LIMIT + 1 - (lstm_pkg::LANE_PRE_DELAY + RETURN_DELAY + 2);
+  localparam int LATE = LOOP_LIMIT + 1 - (lstm_pkg::LANE_PRE_DELAY + RETURN_DELAY + 3);
   localparam int STEPS = 6;
 
   // Steps as the case generator models them: stream 0 restarts as early as allowed, then the

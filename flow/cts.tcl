@@ -137,7 +137,8 @@ proc try_taps {sram pin candidates buffer slew_limit {gate_location {}}} {
     if {$buffer ne ""} {
       lassign [[[$net getFirstOutput] getInst] getLocation] tap_x tap_y
       lassign $gate_location gate_x gate_y
-      $buffer setLocation [expr {($tap_x + $gate_x) / 2}] [expr {($tap_y + $gate_y) / 2}]
+      $buffer setLocation [expr {round($tap_x + $::sram_tap_reach * ($gate_x - $tap_x))}] \
+        [expr {round($tap_y + $::sram_tap_reach * ($gate_y - $tap_y))}]
     }
     estimate_parasitics -placement
     set leads [sram_leads $sram]
@@ -184,8 +185,8 @@ dict for {sram gate} $sram_gates {
   set best [try_taps $sram $clock_pin $candidates "" $sram_tap_slew]
   set via ""
 
-  # A far gate gets a buffer of its own halfway to the tap, which splits the long wire between the
-  # tree net and the buffer
+  # A far gate gets a buffer of its own on the way to the tap, which splits the long wire between the
+  # tree net and the buffer. It stands sram_tap_reach of the way from the tap's driver to the gate.
   if {$best eq "" || [lindex $best 3]} {
     $clock_pin connect [lindex $candidates 0]
     set tap_buffer [$block findInst [get_full_name [insert_buffer -buffer_cell $sram_tap_buffer \
@@ -212,7 +213,8 @@ dict for {sram gate} $sram_gates {
   $clock_pin connect [lindex $best 0]
   if {$via ne ""} {
     lassign [[[[lindex $best 0] getFirstOutput] getInst] getLocation] tap_x tap_y
-    $tap_buffer setLocation [expr {($tap_x + $gate_x) / 2}] [expr {($tap_y + $gate_y) / 2}]
+    $tap_buffer setLocation [expr {round($tap_x + $sram_tap_reach * ($gate_x - $tap_x))}] \
+      [expr {round($tap_y + $sram_tap_reach * ($gate_y - $tap_y))}]
   }
   set short [expr {[lindex $best 3] ? "short at the fast corner" : ""}]
   puts $sram_report [format "%s %s%s %.1f %.1f %s" $sram [[lindex $best 0] getName] $via {*}[lrange $best 1 2] $short]

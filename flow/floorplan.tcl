@@ -99,6 +99,83 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Logic regions
+# A level may hold groups of its logic in boxes of the core. A group takes the instances whose names
+# match its regular expressions, and then the cells that feed only the D pins of its registers, since the cells
+# of a datapath have no names of their own after synthesis.
+proc join_register_cones {group} {
+  set queue {}
+  foreach inst [$group getInsts] {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      lappend queue [$inst findITerm D]
+    }
+  }
+  set joined 0
+  while {[llength $queue]} {
+    set iterm [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set inst [[$net getFirstOutput] getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|TIE)} [$master getName]] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set own 1
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal] && [[$load getInst] getGroup] ne $group} {
+          set own 0
+        }
+      }
+      if {[llength [[$output getNet] getBTerms]] > 0} {
+        set own 0
+      }
+    }
+    if {!$own} {
+      continue
+    }
+    $group addInst $inst
+    incr joined
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend queue $input
+      }
+    }
+  }
+  return $joined
+}
+
+if {[info exists placement_regions]} {
+  foreach entry $placement_regions {
+    lassign $entry name patterns x1 y1 x2 y2
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round([expr $x1] * $dbu)}] [expr {round([expr $y1] * $dbu)}] \
+      [expr {round([expr $x2] * $dbu)}] [expr {round([expr $y2] * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+      foreach pattern $patterns {
+        if {[regexp -- $pattern [$inst getName]]} {
+          $group addInst $inst
+          incr members
+          break
+        }
+      }
+    }
+    if {$members == 0} {
+      error "region $name holds no instance"
+    }
+    puts "region $name: $members instances and [join_register_cones $group] cells of their logic"
+  }
+}
+
 # Taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

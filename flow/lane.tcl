@@ -9,6 +9,9 @@ set utilization 0.52
 set aspect [expr {107.0 / 103.0}]
 set macro_halo 0.54
 set pin_room 1.62
+# The top stacks two lanes in the gate column's height, so the lane keeps its 108 um and the width
+# takes up the area. The strip under the SRAMs is then 24 um high.
+set height_rule 108.0
 # A few rows must pass between the scale SRAM and the weight SRAMs, since the strip's rails are all that
 # joins the straps over the west and east halves.
 set least_height {84.0 + 21.6 + 2 * $macro_halo + 1.08}
@@ -26,6 +29,22 @@ set macros {
   {u_scale fakeram7_128x64 MY {0} {0}}
 }
 
+# Placement regions
+# Each tree column holds its tree, its FP32 stage and the write and read copies of its SRAM pair, so
+# that only the selected hidden bytes, the configuration words and the FP32 results cross the strip
+# under f and z. The placer keeps other logic out of a region, so the boxes end at the SRAMs' south
+# edge and leave the whole strip to the hidden buffer and the rest.
+set placement_regions {
+  {tree_west {{^g_tree\\?\[0} {^write_data_west_q} {^return_west_q} {^u_west_data_gate}}
+    {16.72} {$core_height - 84.0} {16.72 + ($core_width - 4 * 16.72) / 2} {$core_height}}
+  {tree_east {{^g_tree\\?\[1} {^write_data_east_q} {^return_east_q} {^u_east_data_gate}}
+    {3 * 16.72 + ($core_width - 4 * 16.72) / 2} {$core_height - 84.0} {$core_width - 16.72} {$core_height}}
+}
+
+# The regions hold through global placement only, and the trees' and repair's buffers then stand
+# where they are needed.
+set release_regions 1
+
 # Pins
 # The loop ports face the gate partition on the east edge, the rest face the centre channel.
 set pin_groups {
@@ -42,6 +61,18 @@ set strap_span 0.312
 # Scan chains by clock: first and last chain number
 set scan_domains {{core_clk 0 5}}
 set sync_first_stage *first_stage*
+
+# Scan enable tree
+# The upper buffers serve one half of the lane each, split at the f and z SRAMs, since a buffer
+# whose loads lay in both tree columns stood in the strip between them and drove both halves.
+set scan_enable_levels {{BUFx4_ASAP7_75t_R 10} {BUFx8_ASAP7_75t_R 30} {BUFx16f_ASAP7_75t_R 53.5}
+  {BUFx24_ASAP7_75t_R 1000}}
+
+# SRAM clocks
+# The i SRAM's clock pin is at the lane's north edge, far from the tree's early nets in the strip.
+# Where it needs a tap buffer, one halfway along left the tree net at 52 ps by the estimate and
+# 107 ps on the global routes, so the buffer stands near the tap and drives the long wire alone.
+set sram_tap_reach 0.2
 
 # Placement
 set place_density 0.62

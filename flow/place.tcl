@@ -98,6 +98,22 @@ close $chain_file
 # Timed placement that also spreads cells out of crowded gcells
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Regions
+# A level may let its regions go once the cells stand. The legalizer keeps every cell that is not a
+# member out of a region's box, so the buffers of repair and of the trees could not join the cells
+# they drive there.
+if {[info exists release_regions] && $release_regions} {
+  foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+}
+
 check_macros
 check_supplies
 check_endpoints

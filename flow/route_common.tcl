@@ -13,6 +13,7 @@ set route_defaults {
   sram_tap_slew 65
   sram_buffered_slew 75
   sram_tap_buffer BUFx12f_ASAP7_75t_R
+  sram_tap_reach 0.5
   sram_clock_offset 1.5
   clock_slew_aim 55
   clock_slew_limit 85
@@ -27,6 +28,7 @@ set route_defaults {
     {BUFx24_ASAP7_75t_R 1000}}
   scan_enable_slew 60
   scan_enable_check 80
+  scan_enable_strong_buffer BUFx12f_ASAP7_75t_R
   scan_enable_limit 120
   port_buffer BUFx4_ASAP7_75t_R
   route_adjustments {M2-M5 0.25}
@@ -295,7 +297,12 @@ proc split_scan_enable_nets {aim} {
           lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
         }
       }
+      # A lone far load gets a stronger driver instead, since repair chains weak buffers there.
       if {[llength $loads] < 2} {
+        if {[[$inst getMaster] getName] ne $::scan_enable_strong_buffer} {
+          replace_cell [get_cells [$inst getName]] [get_lib_cells $::scan_enable_strong_buffer]
+          incr split
+        }
         continue
       }
       set xs [lmap load $loads {lindex $load 1}]

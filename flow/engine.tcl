@@ -9,7 +9,7 @@ set partitions {lane gate}
 # channel towards the gate. The strips take the height that the gate leaves, and the side channels
 # take the width that makes the die 1.25:1.
 set die_aspect 1.25
-set middle_channel 10.8
+set middle_channel 11.88
 set macro_halo 0.54
 
 # Lanes are mirrored so that all four pin corners meet at the centre, beside the gate's middle band.
@@ -23,17 +23,31 @@ set macros {
 }
 
 # Placement of the top's own logic
-# The bus stages keep to their edge strips, and ingress and egress to the outer three quarters of the
-# middle channel at their own edge, so their port paths stay short. The placer keeps every other cell
-# out of these regions, so the inner quarters stay free for the bus repeaters. The decoder, the
-# sequencer and the loop stages are left free, and their nets pull them next to the gate.
+# The bus stages keep to their edge strips. Ingress's input stage stands at the west port, and its
+# configuration, projection and packet count registers, which serve all five partitions, at the
+# east end of the west channel, beside the lanes' configuration pins and the gate. Egress captures
+# the five read words at the west end of the east channel, where the gate's and the east lanes'
+# read pins meet, so that one 128-bit word instead of five travels on to the word buffer and the
+# output stage at the east port. A region also takes the logic that feeds only its registers. The
+# decoder's and the packetizer's control, the sequencer and the loop stages are left free.
 set logic_regions {
   {u_net_stage1 {0} {$die_height - $edge_strip} {$die_width} {$die_height}}
   {u_net_stage2 {0} {0} {$die_width} {$edge_strip}}
-  {u_ingress {0} {$edge_strip + $lane_height} {0.75 * $lane_width} {$die_height - $edge_strip - $lane_height}}
-  {u_egress {$die_width - 0.75 * $lane_width} {$edge_strip + $lane_height} {$die_width}
+  {u_ingress.u_skid {0} {$edge_strip + $lane_height} {0.35 * $lane_width} {$die_height - $edge_strip - $lane_height}}
+  {u_ingress.u_[cp]* {0.6 * $lane_width} {$edge_strip + $lane_height} {$lane_width}
+    {$die_height - $edge_strip - $lane_height}}
+  {u_egress.u_capture {$die_width - $lane_width} {$edge_strip + $lane_height} {$die_width - 0.7 * $lane_width}
+    {$die_height - $edge_strip - $lane_height}}
+  {u_egress.[gu]_[abd-z]* {$die_width - 0.7 * $lane_width} {$edge_strip + $lane_height} {$die_width}
     {$die_height - $edge_strip - $lane_height}}
 }
+
+# Network bus
+# Each bit runs straight from its stage 1 register to its stage 2 register on M7 over a lane, with a
+# driver in stage 1's strip and a repeater in the middle channel, so no bit crosses the gate.
+set bus_repeater_rows 2
+set bus_driver_buffer BUFx4_ASAP7_75t_R
+set bus_repeater_buffer BUFx4_ASAP7_75t_R
 
 # Pins
 # The partitions fill the edges up to M5, so the top's pins are on M6 (east and west) and M7 (north
@@ -42,14 +56,31 @@ set logic_regions {
 set pin_layers {M6 M7}
 set pin_groups {
   {top {$core_width / 2 - 8.0} {$core_width / 2 + 8.0} {core_clk net_clk core_rst_n net_rst_n}}
+  {top {$core_width / 2 + 8.0} {$core_width / 2 + 14.0} {net_in_valid}}
+  {bottom {$core_width / 2 + 8.0} {$core_width / 2 + 14.0} {net_out_valid}}
   {left {$core_height / 2 - 24.0} {$core_height / 2 + 24.0} {ingress_*}}
   {left {4.0} {12.0} {scan_in[6] scan_out[6]}}
   {left {$core_height - 12.0} {$core_height - 4.0} {scan_in[7] scan_out[7]}}
   {left {$core_height / 2 + 30.0} {$core_height / 2 + 90.0} {scan_*}}
   {right {$core_height / 2 - 24.0} {$core_height / 2 + 24.0} {egress_*}}
-  {top {2.0} {$core_width - 2.0} {net_in_*}}
-  {bottom {2.0} {$core_width - 2.0} {net_out_*}}
 }
+
+# The bus pins stand over the lanes in bit order, bits 0 to 255 in the west and the rest in the east.
+# The valid pins are at the centre, beside the clock gate of their stage's 512 registers, which is
+# placed at the registers' centre, because its enable must arrive ahead of the gated tree.
+set west_bits {}
+set east_bits {}
+for {set bit 0} {$bit < 512} {incr bit} {
+  if {$bit < 256} {
+    lappend west_bits net_in_data\[$bit\]
+  } else {
+    lappend east_bits net_in_data\[$bit\]
+  }
+}
+lappend pin_groups [list top 2.0 {$lane_width - 2.0} $west_bits] \
+  [list top {$core_width - $lane_width + 2.0} {$core_width - 2.0} $east_bits] \
+  [list bottom 2.0 {$lane_width - 2.0} [string map {net_in net_out} $west_bits]] \
+  [list bottom {$core_width - $lane_width + 2.0} {$core_width - 2.0} [string map {net_in net_out} $east_bits]]
 
 # Power grid
 # Each mesh period holds a VDD and a VSS strap, 0.288 um wide and 0.096 um apart, the first centred
@@ -93,14 +124,23 @@ set clock_cluster_diameter 15
 # Its loads spread over the whole die, so the tree gets a level more than a partition's, and the
 # nets above the leaves' drivers are held to M6 and M7, where a 100 um branch stays sharp. The
 # leaves are BUFx6f, because each partition's scan_en pin alone is 11 fF. The root's branches still
-# span the die, so the tree is held to the specification's 120 ps rather than the partitions' 80.
+# span the die. Its nets read up to 40% slower once extracted than by the estimate (an aim of 120 ps
+# gave 127 ps), so the tree aims at 70 ps and the stage stops above 100 ps.
 set scan_enable_levels {{BUFx6f_ASAP7_75t_R 10} {BUFx8_ASAP7_75t_R 30} {BUFx12f_ASAP7_75t_R 60}
   {BUFx16f_ASAP7_75t_R 120} {BUFx16f_ASAP7_75t_R 1000}}
 set scan_enable_upper_layers M6-M7
-set scan_enable_slew 120
+set scan_enable_slew 70
+set scan_enable_check 100
 set scan_path_layers M6-M7
 set scan_enable_port_buffer BUFx16f_ASAP7_75t_R
 
+# Repair
+# Limits are met on the placement with this share of the slew limit in hand.
+set repair_slew_margin 25
+
 # Routing
+# Hold is repaired on the global routes with more margin than after the tree, because the same routes
+# read back by the next stage gave the bus inputs up to 18 ps less hold at the fast corner.
+set route_hold_margin 25
 set bus_layers M6-M7
 set route_adjustments {M2-M5 0.25}

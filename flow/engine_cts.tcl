@@ -14,71 +14,38 @@ set_wire_rc -clock -layers $clock_wire_layers
 estimate_parasitics -placement
 
 # Port buffers
+# A port's buffer joins the region of the cells on its other side, or the legalizer would push it
+# out of the bus strip or the ingress and egress channels into the side channels.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-
-# Scan paths across the die
-# Every test pin is on the west edge, so the chains of the east lanes cross the die to reach them.
-# Their nets, buffers included, are held to the upper layers, where 290 um of wire costs about a
-# third of what the estimate gives it lower down. Otherwise repair_design splits them into chains
-# of small buffers, and a lane's scan output missed its budget by 139 ps.
-proc buffered_nets {net forward} {
-  set found [list [$net getName]]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    if {$forward && [$iterm isInputSignal]} {
-      lappend found {*}[buffered_nets [[$inst findITerm Y] getNet] 1]
-    } elseif {!$forward && [$iterm isOutputSignal]} {
-      lappend found {*}[buffered_nets [[$inst findITerm A] getNet] 0]
-    }
-  }
-  return $found
-}
-set scan_nets {}
+set joined 0
 foreach bterm [$block getBTerms] {
-  if {[regexp {^scan_(in|out)\[} [$bterm getName] -> direction] && [$bterm getNet] ne "NULL"} {
-    lappend scan_nets {*}[buffered_nets [$bterm getNet] [expr {$direction eq "in"}]]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
   }
-}
-set_net_routing -layers $scan_path_layers [get_nets [lsort -unique $scan_nets]]
-puts "scan paths: [llength [lsort -unique $scan_nets]] nets on $scan_path_layers"
-
-# Scan enable tree
-# The pin is on the west edge and the root near the die's centre, so a buffer at the pin drives the
-# root. That buffer joins ingress's region, which is the only room near the pin. Every net above the leaf buffers' inputs is held to the upper layers, since the estimate
-# prices any other net at 32 ohm/um, and a die-wide branch there is several hundred ps.
-build_scan_enable_tree $scan_enable_levels $scan_enable_fanout $scan_enable_slew
-set port_net [[$block findBTerm scan_en] getNet]
-set root [[lindex [$port_net getITerms] 0] getInst]
-lassign [[$block findBTerm scan_en] getFirstPinLocation] found port_x port_y
-unset_dont_touch [get_cells [$root getName]]
-set port_buffer_cell [insert_buffer -buffer_cell $scan_enable_port_buffer -load_pins [get_pins [$root getName]/A] \
-  -location [list [expr {double($port_x) / $dbu + 2.0}] [expr {double($port_y) / $dbu}]] \
-  -buffer_name scan_enable -net_name scan_enable]
-set_dont_touch [list $port_buffer_cell [get_cells [$root getName]]]
-set root [$block findInst [get_full_name $port_buffer_cell]]
-[$block findGroup u_ingress_group] addInst $root
-set upper_nets [list [$port_net getName]]
-set queue [list [[$root findITerm Y] getNet]]
-while {[llength $queue]} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      if {[lindex $upper_nets end] ne [$net getName]} {
-        lappend upper_nets [$net getName]
-      }
-      lappend queue [[$inst findITerm Y] getNet]
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {[$buffer getGroup] ne "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set other [[$buffer findITerm [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]] getNet]
+  set groups {}
+  foreach iterm [$other getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      set group [[$iterm getInst] getGroup]
+      dict set groups [expr {$group eq "NULL" ? "none" : [$group getName]}] $group
     }
   }
+  if {[dict size $groups] == 1 && ![dict exists $groups none]} {
+    [lindex [dict values $groups] 0] addInst $buffer
+    incr joined
+  }
 }
-set_net_routing -layers $scan_enable_upper_layers [get_nets $upper_nets]
-puts "scan enable: [llength $upper_nets] nets above the leaves on $scan_enable_upper_layers"
-detailed_placement
-check_scan_enable_slew $scan_enable_slew
+puts "port buffers: $joined joined the region of their logic"
+
+# Bus and scan nets on the upper layers
+# The port buffers made new nets, so the holds are given again before any repair.
+source $flow_dir/engine_nets.tcl
+hold_upper_nets
 
 # Clock buffers into the regions of their loads
 # The regions of the bus stages, ingress and egress keep out every cell that is not in their group,
@@ -157,6 +124,43 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# Scan enable tree
+# The pin is on the west edge and the root near the die's centre, so a buffer at the pin drives the
+# root. That buffer joins the region of ingress's input stage, which is the only room near the pin.
+# Every net above the leaf buffers' inputs is held to the upper layers, where a die-wide branch
+# keeps its edges sharp. The tree is built once the clock gates stand at their registers, since a
+# gate moved afterwards stretched its leaf net to 128 ps once extracted.
+build_scan_enable_tree $scan_enable_levels $scan_enable_fanout $scan_enable_slew
+set port_net [[$block findBTerm scan_en] getNet]
+set root [[lindex [$port_net getITerms] 0] getInst]
+lassign [[$block findBTerm scan_en] getFirstPinLocation] found port_x port_y
+unset_dont_touch [get_cells [$root getName]]
+set port_buffer_cell [insert_buffer -buffer_cell $scan_enable_port_buffer -load_pins [get_pins [$root getName]/A] \
+  -location [list [expr {double($port_x) / $dbu + 2.0}] [expr {double($port_y) / $dbu}]] \
+  -buffer_name scan_enable -net_name scan_enable]
+set_dont_touch [list $port_buffer_cell [get_cells [$root getName]]]
+set root [$block findInst [get_full_name $port_buffer_cell]]
+[$block findGroup u_ingress_u_skid_group] addInst $root
+set upper_nets [list [$port_net getName]]
+set queue [list [[$root findITerm Y] getNet]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      if {[lindex $upper_nets end] ne [$net getName]} {
+        lappend upper_nets [$net getName]
+      }
+      lappend queue [[$inst findITerm Y] getNet]
+    }
+  }
+}
+set_net_routing -layers $scan_enable_upper_layers [get_nets $upper_nets]
+puts "scan enable: [llength $upper_nets] nets above the leaves on $scan_enable_upper_layers"
+detailed_placement
+check_scan_enable_slew $scan_enable_check
 
 # Trees
 # A partition's clock pin is a sink whose view gives its own tree as max_clock_tree_path, so the
@@ -297,7 +301,9 @@ if {$worst_offset > $partition_offset_limit} {
 check_clock_slew $clock_slew_limit $build_dir/clock_slew.rpt
 
 # Limits, setup, then hold at both corners
-repair_design
+# Limits are repaired here with a margin, since the routed estimate reads the long strip and channel
+# nets up to half as slow again, and the top does not repair limits on its global routes.
+repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -skip_pin_swap
 set before {}
 foreach inst [$block getInsts] {

@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_width [expr {double([[$block getDieArea] dx]) / $dbu}]
 set core_height [expr {double([[$block getDieArea] dy]) / $dbu}]
+set lane_width [expr {double([[[ord::get_db] findMaster lstm_lane] getWidth]) / $dbu}]
 
 # The pin placer closes every edge slot where a partition touches the die, on all layers, though the
 # partitions stop at M5. So the pins are spread by hand over the M6 and M7 tracks of their stretch,
@@ -78,5 +79,75 @@ foreach bterm [$block getBTerms] {
 if {$unplaced > 0} {
   error "$unplaced ports have no pin"
 }
+
+# Bus repeaters under their bits
+# Each repeater stands in the repeater rows right under its bit's pins, so both halves of the bit
+# run straight on M7. The placer left them up to 90 um off their bits in rows this full, so they
+# are placed here, nearest first to the pin's column, and fixed.
+set occupied {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+proc free_at {row x1 x2} {
+  if {![dict exists $::occupied $row]} {
+    return 1
+  }
+  foreach span [dict get $::occupied $row] {
+    lassign $span left right
+    if {$x1 < $right && $left < $x2} {
+      return 0
+    }
+  }
+  return 1
+}
+set placed_repeaters 0
+foreach inst [$block getInsts] {
+  if {![string match bus_repeater* [$inst getName]]} {
+    continue
+  }
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  set flop [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  if {![regexp {\[([0-9]+)\\?\]} [[$flop getInst] getName] -> bit]} {
+    error "bus repeater [$inst getName] is not behind a stage 1 register"
+  }
+  lassign [[$block findBTerm "net_in_data\[$bit\]"] getFirstPinLocation] found pin_x pin_y
+  set box [lindex [[[$inst getGroup] getRegion] getBoundaries] 0]
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    if {$row_y < [$box yMin] || $row_y >= [$box yMax]} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set start [expr {$row_x + (($pin_x - $width / 2 - $row_x) / $site) * $site}]
+    for {set step 0} {$step < 200} {incr step} {
+      set x [expr {$start + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site}]
+      if {$x >= [$box xMin] && $x + $width <= [$box xMax] && [free_at $row_y $x [expr {$x + $width}]]} {
+        set distance [expr {abs($x + $width / 2 - $pin_x)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $x $row_y [$row getOrient]]
+        }
+        break
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no room for [$inst getName] in its repeater rows"
+  }
+  lassign $best distance x row orient
+  $inst setOrient $orient
+  $inst setLocation $x $row
+  $inst setPlacementStatus FIRM
+  dict lappend occupied $row [list $x [expr {$x + $width}]]
+  incr placed_repeaters
+}
+puts "bus repeaters: $placed_repeaters placed under their bits"
 
 save_stage 3_pins

@@ -123,6 +123,18 @@ foreach net [clock_nets] {
   lappend taps [list $net [rise_arrival $pin slow] [[$driver getInst] getLocation]]
 }
 
+# A tap buffer stands halfway between the tap's driver and the gate. A level whose SRAM pins lie
+# along a column can set sram_tap_corner. The buffer then stands below or above the gate at the
+# tap's height, and the gate moves halfway up to the pin, so that the buffer and the gate each drive
+# half of the straight run along the column. Both wires are held to the clock layers, since the
+# global router otherwise laid them on M2 and M3.
+proc tap_buffer_place {tap_x tap_y gate_x gate_y} {
+  if {$::sram_tap_corner} {
+    return [list $gate_x $tap_y]
+  }
+  return [list [expr {($tap_x + $gate_x) / 2}] [expr {($tap_y + $gate_y) / 2}]]
+}
+
 # One pass over the candidate nets for a gate's clock pin, or for the input of a tap buffer that
 # drives it. Returns {net slow_lead fast_lead short}, or nothing where no net passes.
 proc try_taps {sram pin candidates buffer slew_limit {gate_location {}}} {
@@ -137,8 +149,7 @@ proc try_taps {sram pin candidates buffer slew_limit {gate_location {}}} {
     if {$buffer ne ""} {
       lassign [[[$net getFirstOutput] getInst] getLocation] tap_x tap_y
       lassign $gate_location gate_x gate_y
-      $buffer setLocation [expr {round($tap_x + $::sram_tap_reach * ($gate_x - $tap_x))}] \
-        [expr {round($tap_y + $::sram_tap_reach * ($gate_y - $tap_y))}]
+      $buffer setLocation {*}[tap_buffer_place $tap_x $tap_y $gate_x $gate_y]
     }
     estimate_parasitics -placement
     set leads [sram_leads $sram]
@@ -185,8 +196,8 @@ dict for {sram gate} $sram_gates {
   set best [try_taps $sram $clock_pin $candidates "" $sram_tap_slew]
   set via ""
 
-  # A far gate gets a buffer of its own on the way to the tap, which splits the long wire between the
-  # tree net and the buffer. It stands sram_tap_reach of the way from the tap's driver to the gate.
+  # A far gate gets a buffer of its own halfway to the tap, which splits the long wire between the
+  # tree net and the buffer
   if {$best eq "" || [lindex $best 3]} {
     $clock_pin connect [lindex $candidates 0]
     set tap_buffer [$block findInst [get_full_name [insert_buffer -buffer_cell $sram_tap_buffer \
@@ -213,8 +224,17 @@ dict for {sram gate} $sram_gates {
   $clock_pin connect [lindex $best 0]
   if {$via ne ""} {
     lassign [[[[lindex $best 0] getFirstOutput] getInst] getLocation] tap_x tap_y
-    $tap_buffer setLocation [expr {round($tap_x + $sram_tap_reach * ($gate_x - $tap_x))}] \
-      [expr {round($tap_y + $sram_tap_reach * ($gate_y - $tap_y))}]
+    $tap_buffer setLocation {*}[tap_buffer_place $tap_x $tap_y $gate_x $gate_y]
+    set_net_routing -layers $clock_layers [get_nets [[[$tap_buffer findITerm Y] getNet] getName]]
+    if {$sram_tap_corner} {
+      $gate setLocation $gate_x [expr {($tap_y + $gate_y) / 2}]
+      set_net_routing -layers $clock_layers [get_nets [[[$gate findITerm GCLK] getNet] getName]]
+      estimate_parasitics -placement
+      set leads [sram_leads $sram]
+      set slow_lead [lindex [dict get $leads slow] 2]
+      set fast_lead [lindex [dict get $leads fast] 2]
+      set best [list [lindex $best 0] $slow_lead $fast_lead [expr {$fast_lead < $sram_lead}]]
+    }
   }
   set short [expr {[lindex $best 3] ? "short at the fast corner" : ""}]
   puts $sram_report [format "%s %s%s %.1f %.1f %s" $sram [[lindex $best 0] getName] $via {*}[lrange $best 1 2] $short]

@@ -16,6 +16,10 @@ set height_rule 108.0
 # joins the straps over the west and east halves.
 set least_height {84.0 + 21.6 + 2 * $macro_halo + 1.08}
 
+# The f and z SRAMs stand four sites apart, because their M4 obstructions 0.02 um apart broke the
+# spacing rule once the width was snapped to sites.
+set pair_gap 0.216
+
 # Weight SRAMs stand along the north edge in pairs facing the two tree columns, with f and z back to back.
 # Over them no layer runs east and west (M4 is blocked, M5 runs north), so the south strip is the
 # lane's only passage between its halves. The scale SRAM therefore sits at the strip's west end under
@@ -24,7 +28,7 @@ set least_height {84.0 + 21.6 + 2 * $macro_halo + 1.08}
 set macros {
   {u_weight_i fakeram_256x128 MY {0} {$core_height - 84.0}}
   {u_weight_f fakeram_256x128 R0 {16.72 + ($core_width - 4 * 16.72) / 2} {$core_height - 84.0}}
-  {u_weight_z fakeram_256x128 MY {2 * 16.72 + ($core_width - 4 * 16.72) / 2} {$core_height - 84.0}}
+  {u_weight_z fakeram_256x128 MY {2 * 16.72 + ($core_width - 4 * 16.72) / 2 + $pair_gap} {$core_height - 84.0}}
   {u_weight_o fakeram_256x128 R0 {$core_width - 16.72} {$core_height - 84.0}}
   {u_scale fakeram7_128x64 MY {0} {0}}
 }
@@ -38,7 +42,7 @@ set placement_regions {
   {tree_west {{^g_tree\\?\[0} {^write_data_west_q} {^return_west_q} {^u_west_data_gate}}
     {16.72} {$core_height - 84.0} {16.72 + ($core_width - 4 * 16.72) / 2} {$core_height}}
   {tree_east {{^g_tree\\?\[1} {^write_data_east_q} {^return_east_q} {^u_east_data_gate}}
-    {3 * 16.72 + ($core_width - 4 * 16.72) / 2} {$core_height - 84.0} {$core_width - 16.72} {$core_height}}
+    {3 * 16.72 + ($core_width - 4 * 16.72) / 2 + $pair_gap} {$core_height - 84.0} {$core_width - 16.72} {$core_height}}
 }
 
 # The regions hold through global placement only, and the trees' and repair's buffers then stand
@@ -69,10 +73,10 @@ set scan_enable_levels {{BUFx4_ASAP7_75t_R 10} {BUFx8_ASAP7_75t_R 30} {BUFx16f_A
   {BUFx24_ASAP7_75t_R 1000}}
 
 # SRAM clocks
-# The i SRAM's clock pin is at the lane's north edge, far from the tree's early nets in the strip.
-# Where it needs a tap buffer, one halfway along left the tree net at 52 ps by the estimate and
-# 107 ps on the global routes, so the buffer stands near the tap and drives the long wire alone.
-set sram_tap_reach 0.2
+# The SRAMs' clock pins are at the lane's north edge, about 85 um up the columns from the tree's
+# early nets in the strip. A tap buffer halfway along read 52 to 67 ps by the estimate and 105 to
+# 218 ps on the global routes, so the buffer and the gate share the straight run up the column.
+set sram_tap_corner 1
 
 # Placement
 set place_density 0.62

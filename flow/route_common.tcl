@@ -13,7 +13,7 @@ set route_defaults {
   sram_tap_slew 65
   sram_buffered_slew 75
   sram_tap_buffer BUFx12f_ASAP7_75t_R
-  sram_tap_reach 0.5
+  sram_tap_corner 0
   sram_clock_offset 1.5
   clock_slew_aim 55
   clock_slew_limit 85

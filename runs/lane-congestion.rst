@@ -2,7 +2,8 @@ Lane global routing
 ===================
 
 Global routing of the placed lane, after its clock tree, stopped with overflow on the first
-floorplan, on three trial floorplans and on the committed one. The congestion map shows each
+floorplan, on three trial floorplans and on the committed one, until the changes at the end of
+this record. The congestion map shows each
 time that a whole passage lacks tracks, which a layer adjustment does not make up.
 
 First floorplan
@@ -93,6 +94,18 @@ where                                 strip centre    strip centre    foot of tr
 ====================================  ==============  ==============  ==============  ==============
 
 The floorplan and placement belong to the placement stages, so the fix was handed to them with
-these figures. What still crosses the middle is not yet known net by net. A likely share is the
-hidden buffer, whose 2,048 flops are spread over the whole strip while its byte select gathers
-them in one place. Detailed routing, fill, GDS and the lane's views were not run.
+these figures.
+
+What crossed, net by net
+------------------------
+
+A count of the nets across vertical cut lines, each traced back through buffers to its logic,
+showed 660 to 690 nets at every cut from x = 38 to 67 um on the last of these runs. The hidden
+buffer's own wiring was a small share. The largest groups were the weight words of each tree
+reaching multipliers on the far side of the middle (111 nets at x = 52.7 um), the hidden bytes
+(about 60 there), and the write and read words (about 150). The multipliers had left their
+columns, because the byte select and the multiply formed one stage and the timing-driven placer
+drew both trees towards the buffer. An operand register per tree, regions that hold each tree in
+its column through global placement, and the west write word carried on the operand bus brought
+the cuts down to 370 to 450 nets, and the lane then routed clean. The lane routing record has
+the runs and figures.

@@ -33,3 +33,6 @@ lane-grt-committed,lane,lane RTL a329901,9_grt (failed),3.5 (8_cts),,7.7 (FF),21
 gate-route-final,gate,gate RTL,11_final,12.2,0.0,8.7 (FF),0,0,6623,51.7 at floorplan,gate-route.rst
 lane-grt-write-split,lane,lane RTL 26e6e9c,9_grt (failed),36.4 (8_cts),,6.8 (FF),31% of core (max 222%),,,51.7 at floorplan,lane-congestion.rst
 gate-make-clean,gate,gate RTL (HEAD),11_final + GDS + views (make),15.0,0.0,9.5 (FF),0,0,6638,51.7 at floorplan,gate-route.rst
+lane-grt-operand-registers,lane,lane RTL (operand registers),9_grt (failed),34.4 (8_cts),,6.3 (FF),14% of core (max 132%),,,51.7 at floorplan,lane-route.rst
+lane-grt-write-bus,lane,lane RTL 4f05f9b,10_route (1 marker),18.2,,5.8 (FF),0,1,,51.7 at floorplan,lane-route.rst
+lane-route-final,lane,lane RTL 4f05f9b,11_final + GDS + views,48.1,0.0,10.3 (FF),0,0,3810,51.7 at floorplan,lane-route.rst

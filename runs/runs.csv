@@ -36,3 +36,4 @@ gate-make-clean,gate,gate RTL (HEAD),11_final + GDS + views (make),15.0,0.0,9.5 
 lane-grt-operand-registers,lane,lane RTL (operand registers),9_grt (failed),34.4 (8_cts),,6.3 (FF),14% of core (max 132%),,,51.7 at floorplan,lane-route.rst
 lane-grt-write-bus,lane,lane RTL 4f05f9b,10_route (1 marker),18.2,,5.8 (FF),0,1,,51.7 at floorplan,lane-route.rst
 lane-route-final,lane,lane RTL 4f05f9b,11_final + GDS + views,48.1,0.0,10.3 (FF),0,0,3810,51.7 at floorplan,lane-route.rst
+gate-signoff,gate,4bf1eee RTL (36975 cells),signoff PASS,22.9,0.0,9.4,0,0,6740,80.3 with fill and macros,gate-signoff.rst

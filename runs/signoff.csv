@@ -1,0 +1,15 @@
+name,figure,value
+gate,bench_single_step_cycles,548
+gate,bench_step_cycles,512
+gate,cell_area_um2,6740.39
+gate,core_area_um2,16375.3
+gate,die_area_um2,16375.3
+gate,excepted_endpoints,0
+gate,exceptions,1
+gate,hold_slack_ns,0.009418
+gate,period_ns,1.176
+gate,power_mw,28.9565
+gate,setup_slack_ns,0.022881
+gate,synth_cells,36975
+gate,timed_endpoints,27566
+gate,wire_length_um,283669

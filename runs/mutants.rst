@@ -149,10 +149,11 @@ gate       synthesis and routed final, RTL of   14 of 14 items pass
            8315309
 gate       synthesis and routed final, RTL      14 of 14 items pass
            before 4bf1eee
-lane       synthesis, RTL of 26e6e9c            7 of 7 runs pass from every start; the final
-                                                netlist does not exist yet
-engine     none                                 not run: no final netlist, and the synthesized
-                                                top at hand predates 4bf1eee
+lane       synthesis and routed final, RTL of   14 of 14 items pass
+           c382334
+lane       synthesis, RTL of 26e6e9c            7 of 7 runs pass from every start
+engine     synthesis and routed final of        not finished when this record was written
+           3544f6e
 =========  ===================================  ===============================================
 
 Open

@@ -152,8 +152,8 @@ gate       synthesis and routed final, RTL      14 of 14 items pass
 lane       synthesis and routed final, RTL of   14 of 14 items pass
            c382334
 lane       synthesis, RTL of 26e6e9c            7 of 7 runs pass from every start
-engine     synthesis and routed final of        not finished when this record was written
-           3544f6e
+engine     synthesis and routed final of        14 of 14 items pass (partitions simulated
+           3544f6e                              from their RTL)
 =========  ===================================  ===============================================
 
 Open

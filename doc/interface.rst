@@ -380,7 +380,9 @@ through both resets.
 
 Core reset alone
     Every ``core_clk`` register is cleared: CONTROL.run = 0, ERROR = 0, step counts 0,
-    both streams' buffers free, no step in flight, egress empty. ``ingress_ready`` and
+    both streams' buffers free, no step in flight, egress empty. The lanes' hidden vectors
+    are cleared too, so a step that is not a first step, started right after a core reset,
+    uses hq = 0 with the state memory as it stands. ``ingress_ready`` and
     ``egress_valid`` are 0 from the second edge after ``core_rst_n`` falls until at
     least the second edge after it rises. The network stages keep running.
 

@@ -562,6 +562,13 @@ def run_resets(script):
     script.reg_read(lm.REG_NORM_EPS)
     script.reg_read(lm.REG_STEPS1)
 
+    # Later steps straight after it read hidden vectors that the reset cleared
+    for stream in range(2):
+        script.projection(stream, 0, script.random_projection())
+    script.run()
+    script.wait_outputs()
+    script.stop()
+
 
 def state_word(c, n, m):
     return c | (n << 32) | (m << 64)

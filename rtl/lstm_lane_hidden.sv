@@ -90,7 +90,7 @@ module lstm_lane_hidden #(
       );
 
       always_ff @(posedge flags_clk) begin
-        written_q <= (rst | clearing) ? '0 : written_q | (ROWS'(1) << hid_row);
+        written_q <= rst ? '1 : clearing ? '0 : written_q | (ROWS'(1) << hid_row);
       end
 
       assign written[s][k] = written_q;

@@ -139,8 +139,12 @@ set scan_enable_port_buffer BUFx16f_ASAP7_75t_R
 set repair_slew_margin 25
 
 # Routing
-# Hold is repaired on the global routes with more margin than after the tree, because the same routes
-# read back by the next stage gave the bus inputs up to 18 ps less hold at the fast corner.
+# Hold is repaired on the global routes with a wide margin, 25 ps, which left sign-off's hold at
+# +19.7 ps after detailed routing. It costs about 4,000 hold buffers on the bus and port paths.
 set route_hold_margin 25
+# Signal nets over this edge on the global routes get a stronger driver. A 120 ps limit met on the
+# placement let repeaters of setup repair drive 90 um at 155 ps once extracted.
+set signal_slew_aim 95
+set strong_repeater BUFx12f_ASAP7_75t_R
 set bus_layers M6-M7
 set route_adjustments {M2-M5 0.25}

@@ -28,33 +28,109 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Clock nets over the limit on their routes
-# A clock net that the routes make slower than its estimate gets a larger driver, one size a round.
-proc sharpen_clock_nets {limit} {
-  set sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
-    BUFx24_ASAP7_75t_R}
-  set db [ord::get_db]
-  for {set round 0} {$round < 4} {incr round} {
-    set sharpened 0
-    foreach net [clock_nets] {
-      if {[lindex [net_worst_slew $net] 0] <= $limit} {
-        continue
-      }
-      set inst [[$net getFirstOutput] getInst]
-      set index [lsearch $sizes [[$inst getMaster] getName]]
-      if {$index >= 0 && $index < [llength $sizes] - 1} {
-        $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
-        incr sharpened
+# Drivers too weak for their routes
+# A net that the routes make slower than the aim gets its driver one drive larger a round, among
+# the cells of the same function and threshold, and a net that the largest one leaves slow is split.
+# Clock nets are held to their own aim.
+proc stronger_master {master} {
+  if {![regexp {^(.+x)([0-9]+)(p[0-9]+)?(f?)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> base drive fraction fast suffix]} {
+    return ""
+  }
+  set best ""
+  set best_drive 1000
+  foreach library [[ord::get_db] getLibs] {
+    foreach candidate [$library getMasters] {
+      if {[regexp "^[string map {. \\.} $base](\[0-9\]+)f?[string map {. \\.} $suffix]\$" [$candidate getName] -> other]
+          && $other > $drive && $other < $best_drive && [llength [$candidate getMTerms]] == [llength [$master getMTerms]]} {
+        set best $candidate
+        set best_drive $other
       }
     }
-    puts "clock nets: $sharpened drivers made larger"
-    if {$sharpened == 0} {
+  }
+  return $best
+}
+
+proc strengthen_drivers {nets limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set strengthened 0
+  foreach net $nets {
+    if {[lindex [net_worst_slew $net] 0] <= $limit} {
+      continue
+    }
+    # The bus repeaters are fixed in their rows, where a larger cell would overlap its neighbours
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]
+        || [[$driver getInst] getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
+    set inst [$driver getInst]
+    # Held cells (the bus and scan-enable buffers) are held against repair, not against a size
+    set stronger [stronger_master [$inst getMaster]]
+    if {$stronger ne ""} {
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster $stronger
+      $inst setDoNotTouch $held
+      incr strengthened
+      continue
+    }
+    if {[$net isDoNotTouch]} {
+      continue
+    }
+
+    # The largest driver left it slow, so the farther half of the loads gets a repeater of its own
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+      }
+    }
+    if {[llength $loads] < 2} {
+      continue
+    }
+    set far [lrange [lsort -integer -index 1 $loads] [expr {[llength $loads] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+      incr sum_x [lindex $load 2]
+      incr sum_y [lindex $load 3]
+    }
+    insert_buffer -buffer_cell $::strong_repeater -load_pins [lmap load $far \
+      {get_pins "[[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]"}] \
+      -location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]] \
+      -buffer_name route_repeater -net_name route_repeater
+    incr strengthened
+  }
+  return $strengthened
+}
+
+proc sharpen_nets {clock_limit signal_limit} {
+  set clocks [clock_nets]
+  set clock_names {}
+  foreach net $clocks {
+    dict set clock_names [$net getName] 1
+  }
+  set signals {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![dict exists $clock_names [$net getName]]} {
+      lappend signals $net
+    }
+  }
+
+  for {set round 0} {$round < 4} {incr round} {
+    set clock_count [strengthen_drivers $clocks $clock_limit]
+    set signal_count [strengthen_drivers $signals $signal_limit]
+    puts "drivers made larger: $clock_count on clock nets, $signal_count on signal nets"
+    if {$clock_count + $signal_count == 0} {
       break
     }
     estimate_parasitics -global_routing
   }
 
-  # The port budgets count from the mean clock arrival, which the new drivers moved
+  # The port budgets count from the mean clock arrival, which new clock drivers move
   if {$round > 0} {
     read_constraints
     estimate_parasitics -global_routing
@@ -64,11 +140,12 @@ proc sharpen_clock_nets {limit} {
 # Repair on the routes
 # Limits are not repaired here. On global routes the repair also buffers every net over a partition
 # against crosstalk, which no limit asks for: it added 5,000 buffers, lost 260 ps and overflowed the
-# side channels. The clock drivers are sized first, since a larger one moves the clock gates' edges
-# that the enables from the ports must meet, and timing is then repaired where it misses.
+# side channels. Weak drivers are sized up first, clock drivers among them, since a larger one moves
+# the clock gates' edges that the enables from the ports must meet, and timing is then repaired
+# where it misses.
 for {set round 0} {$round < 2} {incr round} {
   global_route -start_incremental
-  sharpen_clock_nets [expr {$clock_slew_limit - 5}]
+  sharpen_nets [expr {$clock_slew_limit - 5}] $signal_slew_aim
   if {[worst_slack -max] < 0} {
     repair_timing -setup -skip_pin_swap
   }

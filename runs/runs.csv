@@ -37,3 +37,9 @@ lane-grt-operand-registers,lane,lane RTL (operand registers),9_grt (failed),34.4
 lane-grt-write-bus,lane,lane RTL 4f05f9b,10_route (1 marker),18.2,,5.8 (FF),0,1,,51.7 at floorplan,lane-route.rst
 lane-route-final,lane,lane RTL 4f05f9b,11_final + GDS + views,48.1,0.0,10.3 (FF),0,0,3810,51.7 at floorplan,lane-route.rst
 gate-signoff,gate,4bf1eee RTL (36975 cells),signoff PASS,22.9,0.0,9.4,0,0,6740,80.3 with fill and macros,gate-signoff.rst
+engine-grt-before,engine,top HEAD (partition boxes),5_gpl + global-route probe (failed),,,,18% of die (max 322%),,,,engine-route.rst
+engine-net-holds,engine,top HEAD (partition boxes),5_gpl + global-route probe (failed),,,,18% of die (unchanged),,,,engine-route.rst
+engine-regions-bus,engine,top HEAD (partition boxes),5_gpl + global-route probe,85.1 (7_detail),0.0,,0,,2464,,engine-route.rst
+engine-grt-limit-repair,engine,top HEAD (partition boxes),9_grt (failed),-264 (repair),,,7% of die (max 174%),,,,engine-route.rst
+engine-route-lane-obs,engine,top 4bf1eee (partition boxes),10_route (markers),37.1 (9_grt),,,0,10047,,,engine-route.rst
+engine-route-signoff,engine,top 4bf1eee (partition boxes),11_final + views (stand-in lane),102.1 (sign-off),0.0,19.7 (FF sign-off),0,0,3060,,engine-route.rst

@@ -13,3 +13,17 @@ gate,setup_slack_ns,0.022881
 gate,synth_cells,36975
 gate,timed_endpoints,27566
 gate,wire_length_um,283669
+lane,bench_single_step_cycles,548
+lane,bench_step_cycles,512
+lane,cell_area_um2,3927.15
+lane,core_area_um2,11524
+lane,die_area_um2,11524
+lane,excepted_endpoints,0
+lane,exceptions,1
+lane,hold_slack_ns,0.010156
+lane,period_ns,1.176
+lane,power_mw,21.9351
+lane,setup_slack_ns,0.0545
+lane,synth_cells,18730
+lane,timed_endpoints,20068
+lane,wire_length_um,176938

@@ -1,6 +1,7 @@
 # Top's clock trees and global routing, on its own scripts; detailed routing and the finish are shared
 
-$(BUILD)/engine/1_floorplan.odb $(BUILD)/engine/3_pins.odb: flow/engine_nets.tcl
+$(BUILD)/engine/1_floorplan.odb: flow/engine_nets.tcl
+$(BUILD)/engine/3_pins.odb: flow/engine.tcl
 
 $(BUILD)/engine/8_cts.odb: $(BUILD)/engine/7_detail.odb flow/engine_cts.tcl flow/engine_nets.tcl flow/engine.tcl \
     $(ROUTE_COMMON)

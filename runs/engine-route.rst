@@ -147,6 +147,9 @@ Not done or not checked
 * Hold on the global routes is repaired with 25 ps of margin, which took about 4,000 buffers on
   the bus and port paths. A run with 10 ps and the scan-enable tree's drivers also sized missed
   setup in its second round of repair and left two clock nets at 99 to 106 ps, so it was dropped.
+* The one slew miss is on the scan-enable tree, which the stage builds to 92 ps by the estimate
+  whatever its aim (60 or 70 ps). A repeater between the pin's buffer and the root did not touch
+  that net, and its run ended with 33 slew misses elsewhere (159 ps), so it was dropped.
 * The GDS stream stops on the lane, which has no layout (``cells without a layout: lstm_lane``).
   The gate's GDS and the cells merge. The top's own views (LEF and one timing view a corner) were
   written from the routed top.

@@ -9,4 +9,5 @@ file mkdir $build_dir/abstract
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/abstract/$level.$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/abstract/$level.lef
+  trim_obstructions $build_dir/abstract/$level.lef
 }

@@ -110,3 +110,33 @@ proc save_stage {name} {
   write_db $::build_dir/$name.odb
   write_def $::build_dir/$name.def
 }
+
+# Obstructions of an abstract trimmed to its outline
+# The abstract writer bloats the M5 obstruction 0.023 um past the north and south edges, over the
+# pins there. The top could then reach those pins only by a via from M6, and the vias of pins
+# 0.1 um apart collided (10,047 router markers at the lanes' edges).
+proc trim_obstructions {lef} {
+  set handle [open $lef]
+  set text [read $handle]
+  close $handle
+  if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text -> width height]} {
+    error "$lef has no SIZE"
+  }
+  set lines {}
+  set in_obstruction 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+    } elseif {$in_obstruction && [regexp {^(\s*RECT\s+)([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)(.*)$} $line \
+        -> head x1 y1 x2 y2 tail]} {
+      set line [format "%s%g %g %g %g%s" $head [expr {max($x1, 0)}] [expr {max($y1, 0)}] \
+        [expr {min($x2, $width)}] [expr {min($y2, $height)}] $tail]
+    }
+    lappend lines $line
+  }
+  set handle [open $lef w]
+  puts -nonewline $handle [join $lines \n]
+  close $handle
+}

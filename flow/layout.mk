@@ -47,7 +47,7 @@ $(BUILD)/%/abstract/done: $(BUILD)/%/7_detail.odb flow/abstract.tcl
 	touch $@
 
 # The top places the partitions' abstracts, and its grid lands on their supply pins
-$(BUILD)/engine/1_floorplan.odb: $(BUILD)/engine/synth.v $(BUILD)/lane/abstract/done $(BUILD)/gate/abstract/done \
+$(BUILD)/engine/1_floorplan.odb: $(BUILD)/engine/synth.v $(BUILD)/lane/abstract/routed $(BUILD)/gate/abstract/routed \
     flow/engine_floorplan.tcl flow/engine.tcl constraints/engine.sdc $(LAYOUT_COMMON)
 	$(call layout_stage,engine,engine_floorplan)
 

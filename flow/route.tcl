@@ -12,6 +12,10 @@ set_wire_rc -clock -layers $clock_wire_layers
 # Start only on timing near closure
 # A setup miss at global route of more than route_start_slack would only be paid for again after
 # a long detailed route, so the stage stops instead.
+# The port budgets count from the mean clock arrival, which the constraints take from the
+# parasitics present when they are read
+estimate_parasitics -global_routing
+read_constraints
 estimate_parasitics -global_routing
 set setup [worst_slack -max]
 set hold [worst_slack -min]

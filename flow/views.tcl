@@ -29,6 +29,7 @@ file mkdir $build_dir/abstract
 write_timing_model -library_name ${design}_$view_corner -cell_name $design $build_dir/abstract/$level.$view_corner.lib
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/abstract/$level.lef
+  trim_obstructions $build_dir/abstract/$level.lef
 }
 puts [format "views: %s at the %s corner, setup %.1f ps, hold %.1f ps" $design $view_corner \
   [worst_slack -max] [worst_slack -min]]

@@ -22,12 +22,14 @@ sdc = ["constraints/engine.sdc"]
 name = "lstm_lane"
 lef = "$build/lane/abstract/lane.lef"
 gds = "$build/lane/final.gds"
+report = "$build/signoff/lane/report.json"
 lib = { slow = "$build/lane/abstract/lane.slow.lib", fast = "$build/lane/abstract/lane.fast.lib", typical = "$build/lane/abstract/lane.typical.lib" }
 
 [[macro]]
 name = "lstm_gate"
 lef = "$build/gate/abstract/gate.lef"
 gds = "$build/gate/final.gds"
+report = "$build/signoff/gate/report.json"
 lib = { slow = "$build/gate/abstract/gate.slow.lib", fast = "$build/gate/abstract/gate.fast.lib", typical = "$build/gate/abstract/gate.typical.lib" }
 
 # SRAMs inside the partitions

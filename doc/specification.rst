@@ -255,7 +255,7 @@ and routed on M7 over the lanes.
 
 Utilization is standard-cell area over core area less macro area, 52% at the floorplan.
 
-.. list-table:: Sizes at 52%, planned and from the first synthesis (run ``synthesis``)
+.. list-table:: Sizes at 52%, planned and from synthesis (runs ``synthesis``, ``lane-route``)
    :header-rows: 1
 
    * - Level
@@ -267,11 +267,11 @@ Utilization is standard-cell area over core area less macro area, 52% at the flo
      - Outline (um)
    * - lane
      - 21,000
-     - 17,728
-     - 2,575
+     - 18,735
+     - 2,735
      - 5,979
-     - 10,931
-     - 104.1 x 108.0
+     - 11,239
+     - 106.7 x 108.0
    * - gate
      - 22,000
      - 36,479
@@ -294,7 +294,10 @@ Utilization is standard-cell area over core area less macro area, 52% at the flo
      - 69,290
      - 294.3 x 235.4 (1.25 : 1)
 
-The lane came out near its estimate. The gate partition is 1.7 times its estimate, because
+The lane came out near its estimate. Its outline is held at 108 um high, the height of two
+lanes plus the middle channel and edge strips being the gate column's, and its width follows
+from its area. Its synthesized count grew from 17,728 to 18,735 cells when the strip's
+congestion was cured (run ``lane-route``). The gate partition is 1.7 times its estimate, because
 its FP32 adders, multipliers and table units alone take about 27,000 cells even with every
 adder and multiplier shared between an even-cycle and an odd-cycle operation. The total
 still matches the plan's 117,000. We kept the planned die shape rather than the gate's

@@ -274,21 +274,21 @@ Utilization is standard-cell area over core area less macro area, 52% at the flo
      - 106.7 x 108.0
    * - gate
      - 22,000
-     - 36,479
-     - 5,133
+     - 36,983
+     - 5,035
      - 6,340
-     - 16,211
-     - 69.1 x 235.4
+     - 16,023
+     - 69.6 x 235.4
    * - top
      - 11,000
-     - 9,123
-     - 1,433
+     - 9,116
+     - 1,425
      - 0
      - channels
      -
    * - die
      - 117,000
-     - 116,514
+     - 121,039
      -
      - 30,256
      - 69,290
@@ -300,7 +300,7 @@ from its area. Its synthesized count grew from 17,728 to 18,735 cells when the s
 congestion was cured (run ``lane-route``). The gate partition is 1.7 times its estimate, because
 its FP32 adders, multipliers and table units alone take about 27,000 cells even with every
 adder and multiplier shared between an even-cycle and an odd-cycle operation. The total
-still matches the plan's 117,000. We kept the planned die shape rather than the gate's
+is within 4% of the plan's 117,000. We kept the planned die shape rather than the gate's
 planned 52 x 222 um: the gate column spans the die from north to south, so its height is
 two lane heights, a middle channel and two edge strips, and its width follows from its
 area at 52%. The outline joins the limits at RTL freeze.

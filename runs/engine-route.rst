@@ -98,7 +98,7 @@ The routed lane came out 106.704 um wide, 2.6 um more than the stand-in, so the 
 shrink from 8.26 to 5.67 um on the 1.25:1 die. The top was run once more on that lane's views,
 trimmed to their outline like the views scripts now write them. It placed with +98.8 ps, met the
 tree stage at setup +33.0 ps SS and hold +5.3 ps FF, and global routing had no overflow (setup
-+43.5 ps, hold +25.0 ps). Detailed routing had not closed 15 minutes in: the markers fell from
++43.5 ps, hold +25.0 ps). Detailed routing had not closed after 12 minutes, when it was stopped: the markers fell from
 3,439 to between 28 and 80 and then went up and down, all in the east side channel at x 180 to 190
 um and y 100 to 130 um, where the gate's east pins, the east lanes' loop pins and the egress capture
 meet. The figures below are from the stand-in lane.

@@ -52,6 +52,25 @@ signoff-engine: signoff-lane signoff-gate
 $(LEVELS:%=signoff-%): signoff-%: $(BUILD)/%/final.def $(BUILD)/%/final.gds
 	signoff run signoff/$*.toml -D build=$(BUILD) -j $(SIGNOFF_CPUS) --out $(BUILD)/signoff/$*
 
+# Hand-off views of every level: GDS, LEF, Liberty per corner, netlist, parasitics and constraints
+HANDOFF := $(BUILD)/handoff
+define handoff_level
+	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(TOP_$(1)).gds
+	cp $(BUILD)/$(1)/final.v $(HANDOFF)/$(TOP_$(1)).v
+	cp $(BUILD)/$(1)/final.spef $(HANDOFF)/$(TOP_$(1)).spef
+	cp $(BUILD)/$(1)/abstract/$(1).lef $(HANDOFF)/$(TOP_$(1)).lef
+	cp $(BUILD)/$(1)/abstract/$(1).slow.lib $(HANDOFF)/$(TOP_$(1)).slow.lib
+	cp $(BUILD)/$(1)/abstract/$(1).fast.lib $(HANDOFF)/$(TOP_$(1)).fast.lib
+	cp $(BUILD)/$(1)/abstract/$(1).typical.lib $(HANDOFF)/$(TOP_$(1)).typical.lib
+	cp constraints/$(1).sdc $(HANDOFF)/$(TOP_$(1)).sdc
+
+endef
+
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/abstract/routed)
+	@mkdir -p $(HANDOFF)
+	$(foreach level,$(LEVELS),$(call handoff_level,$(level)))
+
 # Continuous integration
 # The bench vectors are checked against the model, and the three levels' testbench and mutant runs
 # go side by side. The lane then runs through global placement, whose stages stop on an

@@ -9,7 +9,8 @@ what its neighbours must do. Port functions, packet formats and registers are in
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff/``.
+``make handoff`` copies every level's views into ``build/handoff/``, named after the level's
+module (``lstm_engine``, ``lstm_lane``, ``lstm_gate``).
 
 .. list-table::
    :header-rows: 1
@@ -18,23 +19,23 @@ Hand-off views
      - Files
      - Notes
    * - layout
-     - ``lstm_engine.gds``
-     - partitions merged, fill included
+     - ``MODULE.gds``
+     - the top's holds the partitions' layouts, fill included
    * - abstract
-     - ``lstm_engine.lef``
-     - pins on M7 and below, supply pins on M7
+     - ``MODULE.lef``
+     - obstructions trimmed to the outline; the top's pins on M6 and M7, supply pins on M7
    * - timing
-     - ``lstm_engine_{ss,tt,ff}.lib``
+     - ``MODULE.{slow,fast,typical}.lib``
      - one session per corner, from the SDC without the input driving cells
    * - netlist
-     - ``lstm_engine.v``
-     - hierarchical, with ``lstm_lane`` and ``lstm_gate`` netlists
+     - ``MODULE.v``
+     - the routed netlist of the level
    * - parasitics
-     - ``*.spef``
-     - per level and corner
+     - ``MODULE.spef``
+     - one extraction serves both corners (ASAP7 has one rule set)
    * - constraints
-     - ``constraints/engine.sdc``
-     - modes ``func`` and ``shift``
+     - ``MODULE.sdc``
+     - modes ``func`` and ``shift``, chosen by ``SIGNOFF_MODE``
 
 Figures that rest on the SRAMs' typical-only Liberty are estimates, and the views carry
 the 10% derate of the SRAMs in their arcs.

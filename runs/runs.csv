@@ -43,4 +43,4 @@ engine-regions-bus,engine,top HEAD (partition boxes),5_gpl + global-route probe,
 engine-grt-limit-repair,engine,top HEAD (partition boxes),9_grt (failed),-264 (repair),,,7% of die (max 174%),,,,engine-route.rst
 engine-route-lane-obs,engine,top 4bf1eee (partition boxes),10_route (markers),37.1 (9_grt),,,0,10047,,,engine-route.rst
 engine-route-signoff,engine,top 4bf1eee (partition boxes),11_final + views (stand-in lane),102.1 (sign-off),0.0,19.7 (FF sign-off),0,0,3060,,engine-route.rst
-lane-signoff,lane,4f05f9b RTL (18730 cells),signoff PASS,54.5,0.0,10.2,0,0,3927,51.7 at floorplan,lane-signoff.rst
+lane-signoff,lane,dcaf48a RTL (18730 cells),signoff PASS,53.4,0.0,10.6,0,0,3927,51.7 at floorplan,lane-signoff.rst

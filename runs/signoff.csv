@@ -20,10 +20,10 @@ lane,core_area_um2,11524
 lane,die_area_um2,11524
 lane,excepted_endpoints,0
 lane,exceptions,1
-lane,hold_slack_ns,0.010156
+lane,hold_slack_ns,0.010649
 lane,period_ns,1.176
-lane,power_mw,21.9351
-lane,setup_slack_ns,0.0545
+lane,power_mw,21.9394
+lane,setup_slack_ns,0.053376
 lane,synth_cells,18730
 lane,timed_endpoints,20068
-lane,wire_length_um,176938
+lane,wire_length_um,176841

@@ -1,7 +1,7 @@
 Lane partition sign-off
 =======================
 
-The lane was built by make from an empty build folder (``make lane-final lane-gds lane-views``,
+The lane was rebuilt by make from synthesis (``make lane-final lane-gds lane-views``,
 about 3 minutes on four threads) at commit afdbfa1, with the RTL of dcaf48a, and the whole
 sign-off command was then run on it with ``--record``. It passed every check that applies::
 

@@ -57,11 +57,3 @@ scheme = "synchroniser"
 from = ["core_rst_n", "net_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each caught by a two-flop synchronizer in its own clock domain"
-
-# In shift the scan muxes select the chain, so the reset pins reach the synchronizers only through
-# the unselected data arm
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "net_rst_n"]
-modes = ["shift"]
-reason = "scan shift: the synchronizers' data arm is not selected, and the reset pins are held by the tester"

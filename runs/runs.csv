@@ -44,3 +44,5 @@ engine-grt-limit-repair,engine,top HEAD (partition boxes),9_grt (failed),-264 (r
 engine-route-lane-obs,engine,top 4bf1eee (partition boxes),10_route (markers),37.1 (9_grt),,,0,10047,,,engine-route.rst
 engine-route-signoff,engine,top 4bf1eee (partition boxes),11_final + views (stand-in lane),102.1 (sign-off),0.0,19.7 (FF sign-off),0,0,3060,,engine-route.rst
 lane-signoff,lane,dcaf48a RTL (18730 cells),signoff PASS,53.4,0.0,10.6,0,0,3927,51.7 at floorplan,lane-signoff.rst
+engine-signoff,engine,dcaf48a RTL (9111 cells; 22882 placed),signoff FAIL (5 checks; 3 after configuration fixes),73.0,0.0,16.7,0,0,3156,channels,engine-signoff.rst
+checks-release,all,dcaf48a RTL,project checks (5 fail),,,,,,,,checks-release.rst

@@ -1,4 +1,19 @@
 name,figure,value
+engine,bench_single_step_cycles,548
+engine,bench_step_cycles,512
+engine,cell_area_um2,3156.07
+engine,core_area_um2,69290
+engine,die_area_um2,69290
+engine,excepted_endpoints,8
+engine,exceptions,3
+engine,hold_slack_ns,0.016719
+engine,max_delays_ns,0.5
+engine,period_ns,1.176
+engine,power_mw,125.259
+engine,setup_slack_ns,0.072951
+engine,synth_cells,9111
+engine,timed_endpoints,17008
+engine,wire_length_um,469099
 gate,bench_single_step_cycles,548
 gate,bench_step_cycles,512
 gate,cell_area_um2,6740.39

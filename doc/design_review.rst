@@ -43,8 +43,8 @@ by their ``+test`` plusarg in ``tb/lstm_engine_tb.sv``.
      - high
      - SRAM clocks are driven by ICGx5 in their wrappers, and every clock net is built to
        at most 85 ps at the slow corner.
-     - Clock-transition report at SS on every clock net of each routed level, in the
-       run table
+     - Clock-transition report at SS on every clock net of each routed level (run
+       ``clock-transition``): lane 54.9 ps, gate 59.6 ps, top 58.8 ps at most
    * - 5
      - If one stream's next step waits for all four heads' hidden vectors, lane 3's
        write-back sets the restart and one stream takes at least 556 cycles.
@@ -80,7 +80,8 @@ by their ``+test`` plusarg in ``tb/lstm_engine_tb.sv``.
      - medium
      - Outlines derived at 52% from the synthesized area, with the gate's update logic
        also between its state SRAMs.
-     - Floorplan check (utilization, outline and channels) in CI and the run table
+     - Floorplan check (utilization, outline and channels) in CI: lane and gate 51.7% at
+       the floorplan, die 294.3 x 235.4 um
    * - 10
      - The gate's serial chain with a 9-stage reciprocal and 5-stage exp is 25 cycles
        against the 22 planned.
@@ -94,7 +95,9 @@ by their ``+test`` plusarg in ``tb/lstm_engine_tb.sv``.
      - medium
      - SRAM clocks arrive at least 20 ps ahead of their launching registers, and hold is
        repaired with 5 ps of margin at both corners.
-     - SRAM-input hold slack at FF and hold-buffer area per partition, in the run table
+     - SRAM-input hold slack at FF and hold-buffer area per partition (run ``sram-hold``):
+       the gate's SRAMs lead by 20.6 ps or more, the lane's by only 11 to 18 ps, which is
+       listed as open; hold buffers 0.95% and 0.89% of cell area
    * - R1
      - Weight words read ahead for the next step and held would go stale across a stop and
        a load or read.
@@ -108,7 +111,9 @@ by their ``+test`` plusarg in ``tb/lstm_engine_tb.sv``.
      - medium
      - At the top, each partition draws the power of its own sign-off run, which is the
        sign-off default for a hardened block, so no lower figure is configured.
-     - Top-level IR drop in the full sign-off run
+     - Top-level IR drop in the full sign-off run (run ``engine-signoff``): with the
+       partitions' own power the top's mesh drops 1.91%, over its 1.5%, which is listed
+       as open
    * - R3
      - A load right behind a stop either corrupts the running step or is dropped,
        depending on what "stopped" means.

@@ -22,9 +22,12 @@ lane, trial, 55 ps aim          placement      621          59.1               4
 gate, second routed run         extracted      871          51.5               40.6
 gate, SRAMs apart, clean route  extracted      776          57.4               40.3
 gate, final                     extracted      763          61.4               40.4
+lane, release build             extracted                   54.9
+gate, release build             extracted                   59.6
+top, release build              extracted                   58.8
 ==============================  =============  ===========  =================  =================
 
-No clock net passes 85 ps in any run since the SRAM buffers went in, and none passes 60 ps on
-the routed gate. The lane's figures are from placement only, because the lane has not routed
-yet, and the top's tree is built in its own stages. The SRAMs' clock pin load is taken from
+No clock net passes 85 ps in any run since the SRAM buffers went in. The release rows come
+from the final stage's check on the layouts signed off (lane and gate) or sign-off run (top),
+which gives the worst net only. The SRAMs' clock pin load is taken from
 their typical Liberty.

@@ -58,7 +58,10 @@ Two of the five failures were in the project's configuration, not in the layout:
   (3 of 3).
 * levels: the gate's passing run came before an RTL change in the lane (an assertion flag in
   ``lstm_lane_hidden.sv``), which the gate's bench also simulates, so the gate's whole sign-off
-  was run again on the same layout.
+  was run again on the same layout, and passed again (SIGNOFF PASS, 27 checks).
+
+After both fixes, ``--only crossings,levels`` on the same top passed (3 of 3 and 2 of 2). The
+whole top run was not repeated.
 
 The three that stand are listed in ``signoff/pending`` with their figures:
 

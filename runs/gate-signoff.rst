@@ -74,3 +74,7 @@ mutants caught                                 96.7%, control 100%
 The SRAMs have only a typical Liberty, derated 10%, so every timing and power figure that rests on
 them is an estimate. The gate's utilization in the sign-off report (80.3%) counts cells, taps,
 fill and macros over the core, not the 52% of the floorplan.
+
+The same layout was signed off again after dcaf48a (an assertion-only change in the lane's RTL,
+which the gate's bench simulates), in the release build folder beside the lane and the top:
+SIGNOFF PASS, 27 checks, with the same figures.

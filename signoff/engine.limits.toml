@@ -83,3 +83,8 @@ max = 512
 [[goal]]
 figure = "bench_single_step_cycles"
 max = 552
+
+# Outline at RTL freeze: the partitions at 52% starting utilization, channels of 12 um at most, 1.25:1
+[[goal]]
+figure = "die_area_um2"
+max = 69300

@@ -27,3 +27,8 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw = { fakeram_256x128 = 3.0, fakeram_256x64 = 1.5, fakeram7_128x64 = 1.5 }
+
+# Outline at RTL freeze: 52% starting utilization of the synthesized gate partition, rounded to rows and sites
+[[goal]]
+figure = "die_area_um2"
+max = 16380

@@ -43,8 +43,10 @@ floorplan and chains   ``check-outline``           ``LEVEL-check-floorplan`` of 
                                                    flow, called for each level
 multipliers            ``check-targets``           ``LANE_MULTIPLIERS``, no override at the     16 to 48
                                                    top
-static drop, stacked   ``check-targets``           ``ir_drop_pct`` of the top plus the worse    3%
-                                                   partition, from the sign-off reports
+static drop, stacked   ``check-targets``           for VDD and for VSS, the top's drop plus     3% per rail
+                                                   the worse partition's, from the items
+                                                   ``drop/VDD`` and ``drop/VSS`` of each
+                                                   level's ir check in its sign-off report
 =====================  ==========================  ===========================================  ===================
 
 Before routing, ``check-timing`` takes each level's latest placed DEF (clock tree, detailed

@@ -24,31 +24,52 @@ if grep -q 'LANE_MULTIPLIERS *(' rtl/lstm_engine.sv; then
   failures=$((failures + 1))
 fi
 
-# Static drop: a partition's cells see its own drop on top of the top's, within 3% of the supply
-drops=$(python3 - "$signoff_dir" <<'PYTHON'
+# Static drop, stacked
+# A partition's cells see its own drop on top of the top's, so for each rail the top's worst drop
+# is added to the worse partition's and the sum is held to 3% of the supply. The figures are the
+# ir check's items drop/VDD and drop/VSS. The report's ir_drop_pct is only the worse rail of a
+# level, and adding those could pair the top's VDD with a partition's VSS.
+python3 - "$signoff_dir" <<'PYTHON'
 import json
+import re
 import sys
+
+signoff_dir = sys.argv[1]
+limit = 3.0
+drops = {}
+failed = False
 for level in ("lane", "gate", "engine"):
+    path = f"{signoff_dir}/{level}/report.json"
     try:
-        with open(f"{sys.argv[1]}/{level}/report.json") as handle:
-            figure = json.load(handle)["figures"]["ir_drop_pct"]
-        print(level, float(figure))
-    except (OSError, KeyError, ValueError, TypeError):
-        print(level, "none")
+        with open(path) as handle:
+            items = json.load(handle)["checks"]["ir"]["items"]
+    except (OSError, ValueError) as error:
+        print(f"FAIL ir_drop: cannot read {path}: {error}")
+        failed = True
+        continue
+    except (KeyError, TypeError):
+        print(f"FAIL ir_drop: no ir check in {path}")
+        failed = True
+        continue
+    for rail in ("VDD", "VSS"):
+        texts = [item.get("text", "") for item in items if item.get("name") == f"drop/{rail}"]
+        found = re.match(r"\s*([0-9]+(?:\.[0-9]+)?(?:[eE][-+]?[0-9]+)?)\s*%", texts[0]) if texts else None
+        if found is None:
+            print(f"FAIL ir_drop: no figure for drop/{rail} in {path}")
+            failed = True
+            continue
+        drops[level, rail] = float(found.group(1))
+
+for rail in ("VDD", "VSS"):
+    if any((level, rail) not in drops for level in ("lane", "gate", "engine")):
+        continue
+    partition = max(("lane", "gate"), key=lambda level: drops[level, rail])
+    total = drops["engine", rail] + drops[partition, rail]
+    verdict = "PASS" if total <= limit else "FAIL"
+    failed = failed or total > limit
+    print(f"{verdict} ir_drop {rail}: top {drops['engine', rail]:g}% + {partition} {drops[partition, rail]:g}%"
+          f" = {total:.3f}%, limit {limit:g}%")
+sys.exit(1 if failed else 0)
 PYTHON
-)
-read -r _ lane _ gate _ engine <<< "$(echo $drops)"
-if [[ $lane == none || $gate == none || $engine == none ]]; then
-  echo "FAIL ir_drop: no ir_drop_pct in $signoff_dir/{lane,gate,engine}/report.json"
-  failures=$((failures + 1))
-else
-  worst=$(python3 -c "print(round(max($lane, $gate) + $engine, 3))")
-  figures="top $engine% + partition $(python3 -c "print(max($lane, $gate))")% = $worst%, limit 3%"
-  if python3 -c "import sys; sys.exit(0 if $worst <= 3.0 else 1)"; then
-    echo "PASS ir_drop: $figures"
-  else
-    echo "FAIL ir_drop: $figures"
-    failures=$((failures + 1))
-  fi
-fi
+(($?)) && failures=$((failures + 1))
 [[ $failures -eq 0 ]]

@@ -40,7 +40,8 @@ starting utilization   ``check-outline``           partitions' floorplan log    
 outline, channels      ``check-outline``           top DEF: die aspect, free strips between     1.25:1 within
                                                    partitions and to the die edge               0.5%, 12 um
 floorplan and chains   ``check-outline``           ``LEVEL-check-floorplan`` of the layout      as in that script
-                                                   flow, called for each level
+                                                   flow, called for each level on its newest
+                                                   legal placement (7_detail or later)
 multipliers            ``check-targets``           ``LANE_MULTIPLIERS``, no override at the     16 to 48
                                                    top
 static drop, stacked   ``check-targets``           for VDD and for VSS, the top's drop plus     3% per rail

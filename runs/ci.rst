@@ -15,14 +15,16 @@ step                                    what it runs                            
                                         compared with ``tests/cases/bench``
 ``check-lane``, ``-gate``, ``-engine``  sign-off lock, design, bench and mutants, the      17 min
                                         three levels side by side at 4 cores each
-``lane-gpl``                            lane synthesis, floorplan, grid, pins, scan swap  1 min
-                                        and stitch, global placement, with the stage
-                                        checks
+``lane-gpl``                            lane synthesis, floorplan, grid, pins, scan       1 min
+                                        swap and stitch, global placement, with the
+                                        stage checks
 ``equiv-lane``                          the placed lane proved equal to its RTL           15 s
 ``early-lane``, ``-gate``, ``-engine``  constraints on the placed lane and on the          3.5 min
                                         synthesized gate and top (gate and top
                                         synthesis included)
-``lane-check-floorplan``                floorplan and scan targets of the placed lane     30 s
+``lane-check-floorplan``                floorplan and scan targets of the placed lane,    30 s
+                                        its global placement legalized in the check's
+                                        own session
 ``slvt-ci``                             SLVT share of the three netlists                  1 s
 ======================================  ===============================================  ===========
 

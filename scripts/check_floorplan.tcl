@@ -1,4 +1,4 @@
-# Floorplan and scan checks on a placed level's DEF, against the flow's own settings
+# Floorplan and scan checks on a placed level, against the flow's own settings
 
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
@@ -38,11 +38,29 @@ foreach master {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
 foreach partition $partitions {
   read_lef $build_dir/../$partition/abstract/$partition.lef
 }
-# The placed DEF of CI's global placement, unless another is named
-set def_file $build_dir/placed.def
+# Placement to judge
+# We judge the newest DEF that a stage from 7_detail on wrote beside its database, as the flow left
+# it (a later stage wins a tie). CI stops the lane at global placement, so a placed.def that is newer
+# or alone is legalized here first, since only the legalizer keeps cells out of the halos. That takes
+# the lane a few seconds, but the top fails it (DPL-0017), so the top is judged from 7_detail on.
+# A DEF named by CHECK_DEF is judged as a legal placement.
+set def_file {}
+foreach stage {11_final 10_route 9_grt 8_cts 7_detail placed} {
+  set candidate $build_dir/$stage.def
+  if {[file exists $candidate] && ($def_file eq {} || [file mtime $candidate] > [file mtime $def_file])} {
+    set def_file $candidate
+  }
+}
+set legal [expr {$def_file ne "$build_dir/placed.def"}]
 if {[info exists ::env(CHECK_DEF)]} {
   set def_file $::env(CHECK_DEF)
+  set legal 1
 }
+if {$def_file eq {} || ![file exists $def_file]} {
+  puts "FAIL no placement of $level to judge in $build_dir"
+  exit 1
+}
+puts "judging [expr {$legal ? "the legal placement" : "the global placement, legalized here,"}] $def_file"
 read_def $def_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -155,16 +173,26 @@ foreach entry $macros {
   }
   pass "macro $path $orientation at its planned place, pins towards the logic"
 }
-# A globally placed cell is not yet on its row, and only the legalizer keeps it out of a halo. So a
-# global placement is legalized in this session before its keep-outs are judged.
-if {[catch {check_placement}]} {
-  if {[catch {detailed_placement} message]} {
-    fail "placement cannot be legalized: $message"
-  }
+
+# Legality and keep-outs
+# Keep-outs of a global placement that cannot be legalized here are not counted, because its cells
+# would stand where this session's legalizer gave up.
+set placed [expr {![catch {check_placement}]}]
+if {!$placed && !$legal} {
+  set placed [expr {![catch {detailed_placement}]}]
+}
+if {!$placed && $legal} {
+  fail "placement in $def_file is not legal"
+} elseif {!$placed} {
+  fail "global placement cannot be legalized in this session, so its keep-outs are not judged"
 }
 set halo [expr {round($macro_halo * $dbu)}]
 set intruders 0
-foreach inst [$block getInsts] {
+set judged {}
+if {$placed || $legal} {
+  set judged [$block getInsts]
+}
+foreach inst $judged {
   if {[[$inst getMaster] isBlock]} {
     continue
   }
@@ -183,7 +211,7 @@ foreach inst [$block getInsts] {
 }
 if {$intruders > 0} {
   fail "$intruders cells in macro keep-outs of $macro_halo um"
-} else {
+} elseif {$judged ne {}} {
   pass "macro keep-outs of $macro_halo um are clear"
 }
 

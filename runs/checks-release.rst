@@ -73,10 +73,97 @@ What failed, and why:
 * slew in the flat session, 10 pins: the top's scan-enable tree, as in sign-off's electrical check.
 * timing engine: the script's summary fails on the two rows above; setup and hold pass in every
   mode and corner.
-* the floorplan check on the top: its own legalization of the top's global placement fails
-  (DPL-0017), and it then counts 461 cells in macro keep-outs. The flow's detailed placement of
-  the same top is legal, and sign-off's placement check passes on the routed top.
-* ir_drop: the check sums each level's drop from the sign-off reports, which did not exist yet.
-  The top's own drop is 1.91% (run ``engine-signoff``), so the stack is over 3% as well.
+* the floorplan check on the top: it legalized the top's global placement in its own session,
+  failed (DPL-0017), and then counted 461 cells in macro keep-outs on what its legalizer had
+  left. That was a fault of the check, corrected below.
+* ir_drop: the check looked for each level's ``ir_drop_pct`` before the top's sign-off report
+  existed, so it summed nothing. The stack is not over 3%, as shown below.
 
-Each of these stands in ``signoff/pending`` under a key without a colon.
+The skew, slew and timing misses stand in ``signoff/pending`` under keys without a colon.
+
+Stacked drop and floorplan check, corrected
+-------------------------------------------
+
+The stacked-drop check read ``ir_drop_pct`` from each report's figures. That figure is the worse
+rail of one level, so a sum of them can add the top's VDD drop to a partition's VSS drop (with all
+three reports present it gave 1.9137% + 0.6434% = 2.557%). The claim above that the stack was
+over 3% was never measured. The check now reads the items ``drop/VDD`` and ``drop/VSS`` of the ir
+check in each level's report, adds the top's drop to the worse partition's on the same rail, and
+holds each sum to 3%. A missing report, ir check, rail or figure fails. The items in build/rel's
+reports::
+
+    lane    drop/VDD  0.27971 % (at most 1.5), 1.96 mV at clkbuf_leaf_22_core_clk (71.226, 27.27)
+    lane    drop/VSS  0.47443 % (at most 1.5), 3.32 mV at u_hidden.g_stream[1]... (105.381, 0)
+    gate    drop/VDD  0.16014 % (at most 1.5), 1.12 mV at sram_clock16879 (18.684, 235.17)
+    gate    drop/VSS  0.64343 % (at most 1.5), 4.5 mV at sram_clock16880 (51.678, 235.44)
+    engine  drop/VDD  1.9137 % (at most 1.5), 13.4 mV at u_gate (146.947, 127.6)
+    engine  drop/VSS  1.7121 % (at most 1.5), 12 mV at u_gate (146.928, 127.786)
+
+The worst points of the levels lie in different places, so each sum is an upper bound. The top's
+own drop still misses its 1.5% share in sign-off (``engine:ir`` in ``signoff/pending``), and the
+sums will move with the top's mesh.
+
+The floorplan check read ``placed.def``, the global placement. It now judges the newest DEF that a
+stage from 7_detail on wrote beside its database, as the flow left it, and runs check_placement on
+it without changing it. Here that is ``11_final.def`` at every level, because the copies share one
+file time and a later stage wins a tie. A global placement that is newer than every legal one, or
+the only one, is still legalized in the check's session, since CI takes the lane only to global
+placement. The lane's global placement legalizes there in 4 s. The top's alone still fails with
+DPL-0017, now reported as "global placement cannot be legalized in this session, so its keep-outs
+are not judged" and without a count.
+
+``make BUILD=build CHECK_CPUS=12-13 check-targets check-outline`` ran on copies of build/rel's lane,
+gate and engine and of their sign-off reports in a clone's own build folder (38 s, exit 0). Its
+lines, in part::
+
+    PASS multipliers: 32 per lane, a step of 512 cycles
+    PASS ir_drop VDD: top 1.9137% + lane 0.27971% = 2.193%, limit 3%
+    PASS ir_drop VSS: top 1.7121% + gate 0.64343% = 2.356%, limit 3%
+    judging the legal placement build/engine/11_final.def
+    pass macro keep-outs of 0.54 um are clear
+    check_floorplan lane: all passed
+    check_floorplan gate: all passed
+    check_floorplan engine: all passed
+    PASS channels engine: 12 channels, widest 11.880 um (u_lane1 to u_lane0), limit 12 um
+
+=====================  ==========================================  ==========================================
+check                  release run                                 corrected check
+=====================  ==========================================  ==========================================
+stacked drop, VDD      not summed, FAIL                            1.9137% + 0.27971% (lane) = 2.193%, PASS
+stacked drop, VSS      not summed, FAIL                            1.7121% + 0.64343% (gate) = 2.356%, PASS
+floorplan, top         own legalization failed (DPL-0017), 461     ``11_final.def`` legal, keep-outs clear,
+                       cells in keep-outs, FAIL                    PASS
+floorplan, lane, gate  global placement legalized in the session   ``11_final.def``, PASS
+=====================  ==========================================  ==========================================
+
+Each corrected check was run once on a bad input, and failed:
+
+==================  ====================================================  ====================================================
+check               bad input                                             result
+==================  ====================================================  ====================================================
+stacked drop        ``tests/cases/ir_stack/raised``, the three reports'   ``FAIL ir_drop VSS: top 2.4121% + gate 0.64343% =
+                    ir checks with the top's VSS raised to 2.4121%        3.056%, limit 3%``, make exits 2
+stacked drop        ``tests/cases/ir_stack/no_rail``, the gate without    ``FAIL ir_drop: no figure for drop/VDD in
+                    ``drop/VDD``                                          tests/cases/ir_stack/no_rail/gate/report.json``
+stacked drop        a report whose VDD text reads ``n/a %``, and a        ``no figure for drop/VDD``, ``no ir check``, and
+                    folder without reports (scratch copies)               ``cannot read`` for each missing report
+floorplan           a copy of the top's ``7_detail.def`` with             ``FAIL placement in build/bad/engine_keepout.def is
+                    ``_11149_`` (INVx1) moved from (110.808, 100.440) to  not legal``, ``_11149_ lies in the keep-out of
+                    (112.000, 100.440) um, 0.374 um west of u_gate, by    u_gate``, ``FAIL 1 cells in macro keep-outs of 0.54
+                    a short OpenROAD session (read_def, setLocation,      um``, make exits 2
+                    write_def)
+floorplan           the top's ``placed.def`` alone, as CI would have it   ``FAIL global placement cannot be legalized in this
+                                                                          session, so its keep-outs are not judged``
+==================  ====================================================  ====================================================
+
+The committed cases and the moved cell were run by::
+
+    make check-targets SIGNOFF_DIR=tests/cases/ir_stack/raised
+    make check-targets SIGNOFF_DIR=tests/cases/ir_stack/no_rail
+    make BUILD=build engine-check-floorplan CHECK_DEF=build/bad/engine_keepout.def
+
+The moved cell also leaves its row, because the rows end at the keep-outs, so the bad top fails
+legality as well as the count. The lane's ``placed.def`` alone, as in CI, passed every line.
+
+Not run here: ``make ci`` and the rest of ``make checks`` (scan, reset, flat timing, SLVT and hold
+area), whose figures above still stand.

@@ -46,3 +46,4 @@ engine-route-signoff,engine,top 4bf1eee (partition boxes),11_final + views (stan
 lane-signoff,lane,dcaf48a RTL (18730 cells),signoff PASS,53.4,0.0,10.6,0,0,3927,51.7 at floorplan,lane-signoff.rst
 engine-signoff,engine,dcaf48a RTL (9111 cells; 22882 placed),signoff FAIL (5 checks; 3 after configuration fixes),73.0,0.0,16.7,0,0,3156,channels,engine-signoff.rst
 checks-release,all,dcaf48a RTL,project checks (5 fail),,,,,,,,checks-release.rst
+checks-release-fix,all,dcaf48a RTL,check-targets and check-outline on the release layouts (pass),,,,,,,,checks-release.rst

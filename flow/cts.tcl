@@ -40,7 +40,8 @@ puts "clock tree: [dict size $sram_gates] SRAM clock gates held off"
 # SRAM clock buffers
 # The wrappers' ICGx5 reaches a 25 fF SRAM clock pin in 85 to 105 ps at SS, which is over the limit,
 # so a strong buffer drives the pin and the gate drives the buffer alone. Gate and buffer stand in
-# the free rows beside the pin, since the placer may have left the gate by its enable logic.
+# the free rows beside the pin, since the placer may have left the gate by its enable logic. A level
+# may name another cell for the gate (sram_clock_gate), otherwise the wrapper's cell stays.
 dict for {sram gate} $sram_gates {
   set macro [$block findInst $sram]
   lassign [[$macro findITerm clk] getAvgXY] found pin_x pin_y
@@ -51,6 +52,9 @@ dict for {sram gate} $sram_gates {
     set x [expr {$pin_x - $step}]
   }
   $gate setLocation $x $pin_y
+  if {[info exists sram_clock_gate]} {
+    replace_cell [get_cells [$gate getName]] [get_lib_cells */$sram_clock_gate]
+  }
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $sram/clk] \
     -location [list [expr {double($x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
     -buffer_name sram_clock -net_name sram_clock
@@ -59,7 +63,19 @@ detailed_placement
 
 # Scan enable tree
 # Built once the SRAM gates stand at their pins, which can be 100 um from where the placer left them.
+# A level may stand the root by the port and hold every net that feeds a buffer of the tree to
+# scan_enable_trunk_layers.
 build_scan_enable_tree $scan_enable_levels $scan_enable_fanout $scan_enable_slew
+if {[info exists scan_enable_trunk_layers]} {
+  set port [$block findBTerm scan_en]
+  lassign [$port getFirstPinLocation] found port_x port_y
+  [[lindex [[$port getNet] getITerms] 0] getInst] setLocation $port_x $port_y
+  detailed_placement
+  lassign [scan_enable_sinks] port_net sinks cells
+  foreach inst $cells {
+    set_net_routing -layers $scan_enable_trunk_layers [get_nets [[[$inst findITerm A] getNet] getName]]
+  }
+}
 check_scan_enable_slew $scan_enable_check
 
 # Tree
@@ -267,7 +283,11 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
-repair_timing -hold -hold_margin $hold_margin
+set hold_options [list -hold_margin $hold_margin]
+if {[info exists hold_setup_margin]} {
+  lappend hold_options -setup_margin $hold_setup_margin
+}
+repair_timing -hold {*}$hold_options
 
 # Hold in shift
 # Sign-off times the chains again in shift, with scan_en at 1 and every clock gate open, so hold is
@@ -275,7 +295,7 @@ repair_timing -hold -hold_margin $hold_margin
 set ::SIGNOFF_MODE shift
 read_constraints
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold {*}$hold_options
 set ::SIGNOFF_MODE func
 read_constraints
 detailed_placement

@@ -72,12 +72,40 @@ set sync_first_stage *first_stage*
 set scan_enable_levels {{BUFx4_ASAP7_75t_R 10} {BUFx8_ASAP7_75t_R 30} {BUFx16f_ASAP7_75t_R 53.5}
   {BUFx24_ASAP7_75t_R 1000}}
 
+# The root stands by the port, and the nets between the tree's buffers run on M4-M5. The root
+# stood among its loads 38 um from the port, and that wire and its repeaters, routed on M2-M3, read
+# 105 ps (release layout) to 177 ps at the next buffer's input once extracted, against the 120 ps
+# limit, while the placement estimate read 68 ps.
+set scan_enable_trunk_layers M4-M5
+
 # SRAM clocks
 # The SRAMs' clock pins are at the lane's north edge, about 85 um up the columns from the tree's
 # early nets in the strip. A tap buffer halfway along read 52 to 67 ps by the estimate and 105 to
 # 218 ps on the global routes, so the buffer and the gate share the straight run up the column.
 set sram_tap_corner 1
 
+# That run keeps its delay at FF while the cells speed up, so an RVT branch that led its launching
+# registers by 36 to 54 ps at SS led by only 17 to 24 ps at FF, and no tap of the lane's shallow
+# tree gave 20 ps. The tap buffer, clock gate and pin buffer of each SRAM are therefore LVT, and
+# each SRAM is hung 25 ps ahead, 5 ps over the plan, since the estimate and extraction differ by a
+# few ps.
+set sram_clock_gate ICGx5_ASAP7_75t_L
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_tap_buffer BUFx12f_ASAP7_75t_L
+set sram_lead 25
+
+# Hold repair after the tree
+# Hold padding keeps 60 ps of setup in hand. The reset fan-out from core_rst_n also carries the
+# ports' hold padding, and it reads about 36 ps worse on global routes than on the placement
+# estimate, so padding it down to 18 ps there stopped the route at -44 ps.
+set hold_setup_margin 60
+
 # Placement
 set place_density 0.62
 set routing_layers M2-M5
+
+# Routing
+# On the extracted wires, setup is repaired until the lane keeps 45 ps at SS, as its release layout
+# did, because the ECO's hold cells are paid from that slack. A change in the tree moves the lane's
+# routed setup by 20 to 30 ps either way, mostly on the reset's fan-out from core_rst_n.
+set route_setup_target 45

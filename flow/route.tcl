@@ -35,12 +35,17 @@ puts "detailed route: $violations violations"
 save_stage 10_route
 read_corner_parasitics $build_dir/route.spef
 
-# One repair round where the extracted timing misses
-if {[worst_slack -max] < 0 || [worst_slack -min] < $hold_margin} {
+# One repair round where the extracted timing misses, or keeps less setup slack than the level's
+# route_setup_target
+set setup_target 0
+if {[info exists route_setup_target]} {
+  set setup_target $route_setup_target
+}
+if {[worst_slack -max] < $setup_target || [worst_slack -min] < $hold_margin} {
   puts [format "extracted: setup %.1f ps, hold %.1f ps, repairing" [worst_slack -max] [worst_slack -min]]
   global_route -start_incremental
   repair_design
-  repair_timing -setup -skip_pin_swap
+  repair_timing -setup -skip_pin_swap -setup_margin $setup_target
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental

@@ -7,7 +7,7 @@ export SIM_CPUS := $(CHECK_CPUS)
 
 .PHONY: checks check-slvt check-outline check-targets $(CHECK_LEVELS:%=checks-%) \
   $(CHECK_LEVELS:%=check-scan-%) $(CHECK_LEVELS:%=check-reset-%) $(CHECK_LEVELS:%=check-timing-%) \
-  $(PARTITION_LEVELS:%=check-hold-%)
+  $(PARTITION_LEVELS:%=check-hold-%) $(PARTITION_LEVELS:%=check-sram-%)
 
 # Every check, each run whatever the others gave
 define run_checks
@@ -21,7 +21,7 @@ checks:
 
 checks-lane checks-gate:
 	$(call run_checks,check-scan-$(@:checks-%=%) check-reset-$(@:checks-%=%) check-timing-$(@:checks-%=%) \
-	  check-hold-$(@:checks-%=%))
+	  check-hold-$(@:checks-%=%) check-sram-$(@:checks-%=%))
 
 checks-engine:
 	$(call run_checks,check-scan-engine check-reset-engine check-timing-engine)
@@ -47,6 +47,12 @@ check-slvt:
 
 $(PARTITION_LEVELS:%=check-hold-%): check-hold-%:
 	BUILD=$(BUILD) scripts/check_hold_area.sh $*
+
+# SRAM clock lead and SRAM-input hold at FF, with the SDC's hold uncertainty and with the ECO's 10 ps
+$(PARTITION_LEVELS:%=check-sram-%): PNR_CPUS = $(CHECK_CPUS)
+$(PARTITION_LEVELS:%=check-sram-%): PNR_THREADS = 2
+$(PARTITION_LEVELS:%=check-sram-%): check-sram-%:
+	BUILD=$(BUILD) ROUTER="$(ROUTER)" PNR_THREADS=$(PNR_THREADS) scripts/check_sram_hold.sh $*
 
 # Floorplan and scan targets first, from the flow's own check, then outline and channels
 check-outline: PNR_CPUS = $(CHECK_CPUS)

@@ -95,9 +95,10 @@ by their ``+test`` plusarg in ``tb/lstm_engine_tb.sv``.
      - medium
      - SRAM clocks arrive at least 20 ps ahead of their launching registers, and hold is
        repaired with 5 ps of margin at both corners.
-     - SRAM-input hold slack at FF and hold-buffer area per partition (run ``sram-hold``):
-       the gate's SRAMs lead by 20.6 ps or more, the lane's by only 11 to 18 ps, which is
-       listed as open; hold buffers 0.95% and 0.89% of cell area
+     - SRAM-input hold slack at FF and hold-buffer area per partition (runs ``sram-hold``,
+       ``lane-sram-lead``, check ``check-sram-LEVEL``): the gate's SRAMs lead by 24.9 ps or
+       more, the rebuilt lane's by 30.8 ps or more (the release lane's by 16.7 ps); hold
+       buffers 0.95% and 0.89% of cell area
    * - R1
      - Weight words read ahead for the next step and held would go stale across a stop and
        a load or read.

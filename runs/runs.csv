@@ -47,3 +47,11 @@ lane-signoff,lane,dcaf48a RTL (18730 cells),signoff PASS,53.4,0.0,10.6,0,0,3927,
 engine-signoff,engine,dcaf48a RTL (9111 cells; 22882 placed),signoff FAIL (5 checks; 3 after configuration fixes),73.0,0.0,16.7,0,0,3156,channels,engine-signoff.rst
 checks-release,all,dcaf48a RTL,project checks (5 fail),,,,,,,,checks-release.rst
 checks-release-fix,all,dcaf48a RTL,check-targets and check-outline on the release layouts (pass),,,,,,,,checks-release.rst
+lane-sram-lvt,lane,dcaf48a RTL (18730 cells),10_route (stopped at its start),-44.1 (9_grt),,11.0 (FF),0,,,51.7 at floorplan,lane-sram-lead.rst
+lane-sram-hold-margin,lane,dcaf48a RTL (18730 cells),10_route (stopped at its start),-38.1 (9_grt),,6.4 (FF),0,,,51.7 at floorplan,lane-sram-lead.rst
+lane-sram-grt-rounds,lane,dcaf48a RTL (18730 cells),11_final (scan enable 169.0 ps),19.8,0.0,10.1 (FF),0,,,51.7 at floorplan,lane-sram-lead.rst
+lane-sram-route-target,lane,dcaf48a RTL (18730 cells),11_final (scan enable 172.2 ps),45.3,0.0,12.7 (FF),0,0,,51.7 at floorplan,lane-sram-lead.rst
+lane-sram-scan-root,lane,dcaf48a RTL (18730 cells),11_final (scan enable 176.8 ps),46.1,0.0,11.1 (FF),0,0,,51.7 at floorplan,lane-sram-lead.rst
+lane-sram-scan-root-net,lane,dcaf48a RTL (18730 cells),11_final (scan enable 149.0 ps),45.3,0.0,11.4 (FF),0,0,,51.7 at floorplan,lane-sram-lead.rst
+lane-sram-lead,lane,dcaf48a RTL (18730 cells),11_final + GDS + views,45.1,0.0,10.5 (FF),0,0,3785,51.7 at floorplan,lane-sram-lead.rst
+lane-sram-lead-signoff,lane,dcaf48a RTL (18730 cells),signoff PASS,52.7,0.0,10.1,0,0,3890,51.7 at floorplan,lane-sram-lead.rst

@@ -14,6 +14,39 @@ set lane_width [expr {double([[[ord::get_db] findMaster lstm_lane] getWidth]) / 
 # in bit order, leaving out the tracks under the supply mesh and those taken by an earlier group. A
 # port named by two groups goes with the first.
 lassign $pin_layers horizontal_layer vertical_layer
+
+# Supply straps across each pin layer, 0.1 um wider on both sides
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      if {[$layer getName] ni $pin_layers} {
+        continue
+      }
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        lappend straps([$layer getName]) [list [expr {[$box yMin] - 0.1 * $dbu}] [expr {[$box yMax] + 0.1 * $dbu}]]
+      } else {
+        lappend straps([$layer getName]) [list [expr {[$box xMin] - 0.1 * $dbu}] [expr {[$box xMax] + 0.1 * $dbu}]]
+      }
+    }
+  }
+}
+
+proc under_strap {layer_name track} {
+  foreach span $::straps($layer_name) {
+    if {$track >= [lindex $span 0] && $track <= [lindex $span 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc free_tracks {layer_name begin end edge} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -30,8 +63,7 @@ proc free_tracks {layer_name begin end edge} {
     if {$position < $begin || $position > $end || [info exists ::taken($edge,$track)]} {
       continue
     }
-    set phase [expr {fmod($position - $::mesh_offset + $::mesh_strap / 2 + 0.1, $::mesh_pitch)}]
-    if {$phase >= 0 && $phase < $::mesh_width + 0.2} {
+    if {[under_strap $layer_name $track]} {
       continue
     }
     lappend free [list $position $track]

@@ -83,11 +83,16 @@ lappend pin_groups [list top 2.0 {$lane_width - 2.0} $west_bits] \
   [list bottom {$core_width - $lane_width + 2.0} {$core_width - 2.0} [string map {net_in net_out} $east_bits]]
 
 # Power grid
-# Each mesh period holds a VDD and a VSS strap, 0.288 um wide and 0.096 um apart, the first centred
-# on the offset.
+# Each mesh period holds a VSS and a VDD strap, 0.288 um wide and 0.096 um apart, the VSS strap
+# centred on the offset. The M6 pairs lie on the lanes' north and south edges and centre lines, where
+# sign-off feeds each lane's current into its pin straps, and the die's north and south edges get a
+# pair each for the ends of the gate's straps. M7 runs at the mesh pitch over the lanes and at half
+# of it over the gate column, and leaves both side channels free, because their vertical tracks are
+# the scarcest of the die. The floorplan section of the specification derives these.
 set rail_strap_pitch 5.4
 set mesh_pitch 10.8
 set mesh_offset 1.0
+set mesh_row_offset 3.45
 set mesh_strap 0.288
 set mesh_width 0.672
 

@@ -57,6 +57,13 @@ $(BUILD)/engine/2_pdn.odb: $(BUILD)/engine/1_floorplan.odb flow/engine_pdn.tcl
 $(BUILD)/engine/3_pins.odb: $(BUILD)/engine/2_pdn.odb flow/engine_pins.tcl
 	$(call layout_stage,engine,engine_pins)
 
+# Drop of the top's grid under the partitions' power, before anything else is placed
+.PHONY: engine-ir-estimate
+engine-ir-estimate: $(BUILD)/engine/2_pdn.odb
+	BUILD_DIR=$(BUILD)/engine $(PICTURE) flow/engine_ir.tcl > $(BUILD)/engine/ir_estimate.log 2>&1 \
+	  || { tail -25 $(BUILD)/engine/ir_estimate.log; exit 1; }
+	grep -E 'Percentage|mV' $(BUILD)/engine/ir_estimate.log
+
 $(BUILD)/%/placed.png: $(BUILD)/%/7_detail.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=$* BUILD_DIR=$(BUILD)/$* $(PICTURE) flow/picture.tcl \
 	  > $(BUILD)/$*/picture.log 2>&1 || { tail -25 $(BUILD)/$*/picture.log; exit 1; }

@@ -317,6 +317,178 @@ each partition and 1.5% in the top, since their drops add. For IR each 256x128 S
 3.0 mW and every other SRAM 1.5 mW, and at the top each partition draws the power of its
 own sign-off run.
 
+The top's mesh is sized for the current that its partitions draw through their pins. Sign-off
+feeds the mesh along every M7 strap, since those are the top's supply pins, so the top's drop is
+what builds up between a partition's pins and the nearest M7 strap. It joins a partition to the
+grid at the centre of each rectangle of its supply pins. In the abstracts every M5 strap is one
+full-height rectangle with a small piece at each end, so a partition's current enters each strap
+at three rows, its two edges and its centre line. From there it runs along the 0.12 um strap
+(3.9 ohm per um) to the nearest M6 strap of the top, up through V5 and V6, and along M6 to M7.
+
+.. list-table:: Current into the top's mesh (0.7 V, power of each partition's sign-off run)
+   :header-rows: 1
+
+   * - Partition
+     - Area (um2)
+     - Power (mW)
+     - Current (mA)
+     - Pin straps per rail
+     - Feed rows from its south edge (um)
+     - Current per feed point (mA)
+   * - gate
+     - 16,375
+     - 29.0
+     - 41.4
+     - 13
+     - 0, 117.7, 235.4
+     - 1.06
+   * - lane (each)
+     - 11,524
+     - 21.9
+     - 31.3
+     - 20
+     - 0, 54.0, 108.0
+     - 0.52
+
+The first mesh had a pair every 10.8 um on both layers. The gate's feed rows lay 1.4, 2.5 and
+7.2 um from an M6 strap, and at about 1.06 mA a feed point the M5 alone lost up to 10 mV, most of
+the 1.91% that sign-off read. Wider straps shorten none of these runs (0.576 um straps read 1.99% in
+the estimate), and halving both pitches only brought the drop to 1.15%. So the mesh puts its M6
+pairs on the feed rows and doubles M7 over the gate column, whose straps take twice a lane's
+current a feed point.
+
+.. list-table:: Top mesh (each pair a 0.288 um VSS strap and a 0.288 um VDD strap, 0.096 um apart)
+   :header-rows: 1
+
+   * - Layer
+     - Where
+     - Pitch (um)
+     - VSS strap centres (um)
+     - Pairs
+   * - M6
+     - whole die
+     - 10.8
+     - y = 3.45 + 10.8 k
+     - 22
+   * - M6
+     - south and north die edges
+     - one pair each
+     - y = 0.144 and 234.624
+     - 2
+   * - M7
+     - over each lane column
+     - 10.8
+     - x = 1.0 + 10.8 k
+     - 10 each
+   * - M7
+     - over the gate column
+     - 5.4
+     - x = 114.4 + 5.4 k
+     - 13
+   * - M7
+     - side channels
+     - none
+     -
+     - 0
+
+The M6 offset puts the VDD strap within 0.02 um of every feed row of the lower lanes. The upper
+lanes start 119.88 um higher, which is not a multiple of the pitch, so their rows lie 1.1 to 1.5
+um from a strap. The edge pairs catch the ends of the gate's straps, and the gate's centre row,
+about 5 um from an M6 pair, is reached through the denser M7. The side channels carry no M7 strap,
+because their 88 vertical tracks are the scarcest of the die. The estimate in the table below is
+OpenROAD's analysis of the grid alone, fed the same way with the partitions' power
+(``make engine-ir-estimate``).
+
+.. list-table:: Drop of the top's mesh against its 1.5% share
+   :header-rows: 1
+
+   * - Mesh
+     - VDD
+     - VSS
+     - Worst at
+   * - first mesh, sign-off (run ``engine-signoff``)
+     - 1.91%
+     - 1.71%
+     - gate
+   * - this mesh, estimate on the grid (run ``engine-closure-ir``)
+     - 0.79%
+     - 0.85%
+     - gate (VDD), lane 2 (VSS)
+   * - this mesh, sign-off (run ``engine-closure-ir``)
+     - 0.79%
+     - 0.85%
+     - gate (VDD), lane 2 (VSS)
+
+M6 and M7 are shared by the mesh, the network bus, the nets with a partition pin (every
+connection between lanes and gate, and their repeaters) and the top's other nets (clock and
+scan-enable trees, scan paths and long logic nets). The budget counts tracks at the 0.064 um
+pitch across each column (M7) or band (M6). A mesh pair blocks about 12 tracks. The signal
+columns give the most that any of four cuts through the column or band found on the routed top
+(run ``engine-closure-ir``).
+
+.. list-table:: Track budget of M6 and M7
+   :header-rows: 1
+
+   * - Layer and region
+     - Tracks
+     - Mesh, first
+     - Mesh, now
+     - Bus
+     - Partition nets
+     - Other nets
+     - Free
+   * - M7, each lane column
+     - 1,667
+     - 120
+     - 120
+     - 256
+     - 6
+     - 30
+     - 1,255
+   * - M7, gate column
+     - 1,086
+     - 72
+     - 156
+     - 0
+     - 7
+     - 36
+     - 887
+   * - M7, each side channel
+     - 88
+     - 12
+     - 0
+     - 1
+     - 11
+     - 67
+     - 9
+   * - M6, each lane band
+     - 1,687
+     - 120
+     - 120
+     - 1
+     - 83
+     - 191
+     - 1,292
+   * - M6, middle channels
+     - 185
+     - 12
+     - 15
+     - 1
+     - 40
+     - 90
+     - 39
+   * - M6, edge strips
+     - 59
+     - 12
+     - 20
+     - 3
+     - 0
+     - 13
+     - 23
+
+The side channels stay the tight spot even without a strap. The gate column's extra M7 takes 84
+of its 1,086 tracks, and the bus keeps its 256 straight M7 tracks over each lane column.
+
 Timing budgets
 --------------
 

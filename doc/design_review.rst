@@ -112,9 +112,9 @@ by their ``+test`` plusarg in ``tb/lstm_engine_tb.sv``.
      - medium
      - At the top, each partition draws the power of its own sign-off run, which is the
        sign-off default for a hardened block, so no lower figure is configured.
-     - Top-level IR drop in the full sign-off run (run ``engine-signoff``): with the
-       partitions' own power the top's mesh drops 1.91%, over its 1.5%, which is listed
-       as open
+     - Top-level IR drop with the partitions' own power: the first mesh dropped 1.91%
+       (run ``engine-signoff``), and the mesh sized for that current drops 0.79% on VDD
+       and 0.85% on VSS (run ``engine-closure-ir``)
    * - R3
      - A load right behind a stop either corrupts the running step or is dropped,
        depending on what "stopped" means.

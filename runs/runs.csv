@@ -55,3 +55,7 @@ lane-sram-scan-root,lane,dcaf48a RTL (18730 cells),11_final (scan enable 176.8 p
 lane-sram-scan-root-net,lane,dcaf48a RTL (18730 cells),11_final (scan enable 149.0 ps),45.3,0.0,11.4 (FF),0,0,,51.7 at floorplan,lane-sram-lead.rst
 lane-sram-lead,lane,dcaf48a RTL (18730 cells),11_final + GDS + views,45.1,0.0,10.5 (FF),0,0,3785,51.7 at floorplan,lane-sram-lead.rst
 lane-sram-lead-signoff,lane,dcaf48a RTL (18730 cells),signoff PASS,52.7,0.0,10.1,0,0,3890,51.7 at floorplan,lane-sram-lead.rst
+engine-closure-ir-sides,engine,dcaf48a RTL (release synthesis),10_route (markers),69.1 (9_grt),,20.0 (9_grt),0 (748 gcell edges over target),1084,,,engine-closure-ir.rst
+engine-closure-ir-offset,engine,dcaf48a RTL (release synthesis),9_grt (failed: clock net 189 ps),-273.7 (9_grt),,2.6 (9_grt),0,,,,engine-closure-ir.rst
+engine-closure-ir-repair,engine,dcaf48a RTL (release synthesis),9_grt (failed: RSZ-3017),-144.5 (9_grt),,21.7 (9_grt),0 (18 gcell edges over target),,,,engine-closure-ir.rst
+engine-closure-ir,engine,dcaf48a RTL (release synthesis; 23180 placed),11_final + signoff ir and slack (drop 0.79% VDD / 0.85% VSS),48.6 (sign-off),0.0,19.4 (FF sign-off),0,0,3081,channels,engine-closure-ir.rst

@@ -3,7 +3,7 @@
 BUILD ?= build
 LEVELS := lane gate engine
 SIGNOFF_CPUS ?= 4
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 # Levels
 DESIGN_lane := designs/lane.json
@@ -19,6 +19,27 @@ BOXES_engine := lstm_lane lstm_gate
 
 .SECONDEXPANSION:
 .DEFAULT_GOAL := synth
+
+# Content stamps
+# An output is redone when the content of its inputs changes, not their dates. Its stamp lists
+# the tool's version, the thread count and the sums of every input, and the record (.built) is
+# the stamp that the output was last made from. While the two agree the stamp takes the output's
+# date, so a fresh checkout, a copied build tree or a touched file rebuild nothing. Stamps are
+# written while make expands the recipe, under make -n as well, so a dry run lists exactly the
+# steps that a run would redo. A file that is missing is left out of the sums.
+# ADOPT=1 records the present stamp of every output that exists, which takes over a tree built
+# before the stamps (or one whose inputs are known to match) without rebuilding it.
+# $(call stamp,HEADER COMMAND,SOURCES,BUILD FILES,OUTPUT)
+define stamp
++$(shell mkdir -p $(@D); \
+  { $(1); sha1sum $(2); $(if $(3),(cd $(BUILD) && sha1sum $(patsubst $(BUILD)/%,%,$(3)));) } > $@.new 2> /dev/null; \
+  mv $@.new $@; record=$(basename $@).built; \
+  if [ -n "$(ADOPT)" ] && [ -e $(4) ]; then cp $@ $$record; fi; \
+  if [ -e $(4) ] && cmp -s $@ $$record; then touch -r $(4) $@; fi)
+endef
+
+.PHONY: FORCE
+FORCE:
 
 include tools/tools.mk
 -include flow/layout.mk
@@ -44,13 +65,27 @@ $(LEVELS:%=early-%): early-%: $(BUILD)/%/synth.v
 $(LEVELS:%=check-%): check-%:
 	signoff run signoff/$*.toml -D build=$(BUILD) -j $(SIGNOFF_CPUS) --out $(BUILD)/signoff/$*.ci --only $(CI_CHECKS)
 
-# Whole sign-off of a routed level. The partitions go first, because the top's check of levels
-# needs their passing runs on the same GDS and RTL. One run at a time, for memory.
-signoff: $(LEVELS:%=signoff-%)
-	$(MAKE) checks
-signoff-engine: signoff-lane signoff-gate
-$(LEVELS:%=signoff-%): signoff-%: $(BUILD)/%/final.def $(BUILD)/%/final.gds
+# Layout of every level to its GDS and views
+.PHONY: layout
+layout: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/abstract/routed)
+
+# Whole sign-off
+# Every level is laid out first (lane and gate side by side under make -j), then each level's
+# sign-off runs alone, for memory. The partitions go first, because the top's check of levels
+# needs their passing runs on the same GDS and RTL. Every run goes on after a failure.
+signoff:
+	$(MAKE) layout
+	@failed=; for target in $(LEVELS:%=signoff-%) checks; do \
+	  $(MAKE) $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+
+$(LEVELS:%=signoff-%): signoff-%: $(BUILD)/%/final.gds $(BUILD)/%/abstract/routed
 	signoff run signoff/$*.toml -D build=$(BUILD) -j $(SIGNOFF_CPUS) --out $(BUILD)/signoff/$*
+
+signoff-engine: $(BUILD)/signoff/lane/report.json $(BUILD)/signoff/gate/report.json
+
+$(BUILD)/signoff/lane/report.json $(BUILD)/signoff/gate/report.json: $(BUILD)/signoff/%/report.json:
+	$(MAKE) signoff-$*
 
 # Hand-off views of every level: GDS, LEF, Liberty per corner, netlist, parasitics and constraints
 HANDOFF := $(BUILD)/handoff

@@ -1,41 +1,54 @@
 # Layout from detailed placement to the routed database, GDS and hand-off views, per level
 
-ROUTE_COMMON := flow/common.tcl flow/checks.tcl flow/route_common.tcl
 ROUTE_STAGES := 8_cts 9_grt 10_route 11_final
 KLAYOUT ?= klayout
 
-$(BUILD)/%/8_cts.odb: $(BUILD)/%/7_detail.odb flow/cts.tcl $(ROUTE_COMMON)
-	$(call layout_stage,$*,cts)
-
-$(BUILD)/%/9_grt.odb: $(BUILD)/%/8_cts.odb flow/global_route.tcl
-	$(call layout_stage,$*,global_route)
-
-$(BUILD)/%/10_route.odb: $(BUILD)/%/9_grt.odb flow/route.tcl
-	$(call layout_stage,$*,route)
-
-$(BUILD)/%/11_final.odb: $(BUILD)/%/10_route.odb flow/finish.tcl
-	$(call layout_stage,$*,finish)
+# Stage scripts
+SCRIPT_8_cts := cts
+SCRIPT_9_grt := global_route
+SCRIPT_10_route := route
+SCRIPT_11_final := finish
 
 $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/11_final.odb ;
 
-# GDS, merged by KLayout from the DEF and the cells' own layouts
-$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/stream.py
-	$(KLAYOUT) -zz -r flow/stream.py -rd def_file=$(BUILD)/$*/final.def -rd gds=$@ \
-	  -rd partitions="$(wildcard $(BUILD)/*/final.gds)" > $(BUILD)/$*/stream.log 2>&1 \
-	  || { tail -25 $(BUILD)/$*/stream.log; rm -f $@; exit 1; }
+# GDS, views and picture of a level
+# The GDS is merged by KLayout from the DEF and the cells' own layouts, with the partitions'
+# GDS and LEF for the top. Hand-off views of a partition are its LEF and one timing view a
+# corner, each in a session of its own so that each view keeps its own corner's clock-to-output.
+define route_rules
+$(call level_stages,$(1),$(ROUTE_STAGES),7_detail)
+$(BUILD)/$(1)/gds.inputs: $(BUILD)/$(1)/11_final.odb $(foreach partition,$(PARTITIONS_$(1)),$(BUILD)/$(partition)/final.gds $(BUILD)/$(partition)/abstract/routed) FORCE
+	$$(call stamp,echo "stream $$$$($(KLAYOUT) -v)",flow/stream.py,$(call gds_reads,$(1)),$$(@D)/final.gds)
 
-# Hand-off views of a partition: its LEF, and one timing view a corner, each in a session of its own
-# so that each view keeps its own corner's clock-to-output
-$(BUILD)/%/abstract/routed: $(BUILD)/%/11_final.odb flow/views.tcl
-	@mkdir -p $(BUILD)/$*/abstract
-	$(call layout_stage,$*,views,VIEW_CORNER=slow)
-	$(call layout_stage,$*,views,VIEW_CORNER=fast)
-	$(call layout_stage,$*,views,VIEW_CORNER=typical)
-	touch $@
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.inputs
+	$(KLAYOUT) -zz -r flow/stream.py -rd def_file=$(BUILD)/$(1)/final.def -rd gds=$$@ \
+	  -rd partitions="$(PARTITIONS_$(1):%=$(BUILD)/%/final.gds)" > $(BUILD)/$(1)/stream.log 2>&1 \
+	  || { tail -25 $(BUILD)/$(1)/stream.log; rm -f $$@; exit 1; }
+	@cp $$< $(BUILD)/$(1)/gds.built
 
-$(BUILD)/%/routed.png: $(BUILD)/%/final.def flow/routed_picture.tcl
-	QT_QPA_PLATFORM=offscreen LEVEL=$* BUILD_DIR=$(BUILD)/$* $(PICTURE) flow/routed_picture.tcl \
-	  > $(BUILD)/$*/routed_picture.log 2>&1 || { tail -25 $(BUILD)/$*/routed_picture.log; exit 1; }
+$(BUILD)/$(1)/views.inputs: $(BUILD)/$(1)/11_final.odb FORCE
+	$$(call stamp,$$(call router_header,$(1)),$$(call stage_sources,$(1),views),$(call stage_reads,$(1),11_final),$$(@D)/abstract/routed)
+
+$(BUILD)/$(1)/abstract/routed: $(BUILD)/$(1)/views.inputs
+	@mkdir -p $$(@D)
+	$$(call layout_stage,$(1),views,VIEW_CORNER=slow)
+	$$(call layout_stage,$(1),views,VIEW_CORNER=fast)
+	$$(call layout_stage,$(1),views,VIEW_CORNER=typical)
+	touch $$@
+	@cp $$< $(BUILD)/$(1)/views.built
+
+$(BUILD)/$(1)/routed_picture.inputs: $(BUILD)/$(1)/11_final.odb FORCE
+	$$(call stamp,true,flow/routed_picture.tcl,$(BUILD)/$(1)/final.def $(BUILD)/$(1)/11_final.inputs,$$(@D)/routed.png)
+
+$(BUILD)/$(1)/routed.png: $(BUILD)/$(1)/routed_picture.inputs
+	QT_QPA_PLATFORM=offscreen LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $$(PICTURE) flow/routed_picture.tcl \
+	  > $(BUILD)/$(1)/routed_picture.log 2>&1 || { tail -25 $(BUILD)/$(1)/routed_picture.log; exit 1; }
+	@cp $$< $(BUILD)/$(1)/routed_picture.built
+
+endef
+
+gds_reads = $(BUILD)/$(1)/final.def $(BUILD)/$(1)/11_final.inputs $(foreach partition,$(PARTITIONS_$(1)),\
+  $(BUILD)/$(partition)/final.gds $(BUILD)/$(partition)/gds.inputs $(BUILD)/$(partition)/abstract/$(partition).lef)
 
 # Level targets
 # FROM=STAGE reruns from that stage on, for example make lane-route FROM=9_grt.
@@ -56,8 +69,8 @@ $(1)-routed-picture: $(BUILD)/$(1)/routed.png
 endef
 
 define route_from
-	@if [ -n "$(FROM)" ]; then drop=; for stage in $(ROUTE_STAGES); do \
-	  [ "$$stage" = "$(FROM)" ] && drop=1; [ -n "$$drop" ] && rm -f $(BUILD)/$(1)/$$stage.odb; done; true; fi
+$(if $(FROM),@drop=; for stage in $(ROUTE_STAGES); do \
+  [ "$$stage" = "$(FROM)" ] && drop=1; [ -n "$$drop" ] && rm -f $(BUILD)/$(1)/$$stage.odb; done; true)
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call route_level,$(level))))

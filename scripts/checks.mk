@@ -59,7 +59,7 @@ check-outline: PNR_CPUS = $(CHECK_CPUS)
 check-outline: PNR_THREADS = 2
 check-outline:
 	@status=0; for level in $(CHECK_LEVELS); do \
-	  $(MAKE) --no-print-directory PNR_CPUS=$(PNR_CPUS) $$level-check-floorplan || status=1; done; \
+	  LEVEL=$$level BUILD_DIR=$(BUILD)/$$level PNR_CPUS=$(PNR_CPUS) scripts/check_floorplan.sh || status=1; done; \
 	BUILD=$(BUILD) $(ROUTER) scripts/check_outline.tcl > $(BUILD)/engine/check_outline.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|  channel)' $(BUILD)/engine/check_outline.log; \
 	grep -q -E '^(PASS|FAIL)' $(BUILD)/engine/check_outline.log || { tail -5 $(BUILD)/engine/check_outline.log; status=1; }; \

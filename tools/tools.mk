@@ -8,25 +8,20 @@ export ASAP7_LIB
 SYNTH_CPUS ?= 4-7
 EQUIV_CPUS ?= $(SYNTH_CPUS)
 export EQUIV_CPUS
-PNR_THREADS ?= 4
-PNR_CPUS ?= 8-11
-ROUTER = taskset -c $(PNR_CPUS) laypnr -no_splash -threads $(PNR_THREADS) -exit
+
+# The router. The layout stages add their level's CPU set and thread count, and the checks set
+# PNR_CPUS and PNR_THREADS for ROUTER.
+ROUTER_COMMAND := laypnr -no_splash -exit
+ROUTER_VERSION := laypnr --version
+ROUTER = taskset -c $(PNR_CPUS) $(ROUTER_COMMAND) -threads $(PNR_THREADS)
 export LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks.tcl
 EQUIV = tools/equiv.sh
 
-# Content stamps
-# A stage is redone when the content of its inputs changes, not their dates, so a fresh checkout
-# or a touched file rebuilds nothing that is already there. The stamp is rewritten only when the
-# sums differ, and make then sees it as new.
-.PHONY: FORCE
-FORCE:
+# Synthesis stamp
+synth_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_$(1)))
 
 $(LEVELS:%=$(BUILD)/%/synth.inputs): $(BUILD)/%/synth.inputs: FORCE
-	@mkdir -p $(@D)
-	@{ gatesyn --version; sha1sum tools/synth.tcl constraints/$*.sdc $(DESIGN_$*) \
-	  $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_$*)); \
-	  } > $@.new || { rm -f $@.new; exit 1; }
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(call stamp,gatesyn --version,tools/synth.tcl constraints/$*.sdc $(DESIGN_$*) $(call synth_files,$*),,$(@D)/synth.v)
 
 # Synthesis of a level (gatesyn)
 $(LEVELS:%=$(BUILD)/%/synth.v): $(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
@@ -37,3 +32,4 @@ $(LEVELS:%=$(BUILD)/%/synth.v): $(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
 	  echo "synthesis: a constraint of constraints/$*.sdc could not be applied"; rm -f $@; exit 1; fi
 	awk -f tools/cell_summary.awk $(@D)/synth_cells.txt > $(@D)/synth_summary.txt
 	@grep -E 'FLOW-04[0-2]' $(@D)/synth.log
+	@cp $< $(@D)/synth.built

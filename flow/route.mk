@@ -11,6 +11,10 @@ SCRIPT_11_final := finish
 
 $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/11_final.odb ;
 
+# The GDS reads the routed DEF, and the top's also the partitions' GDS and LEF
+gds_reads = $(BUILD)/$(1)/final.def $(BUILD)/$(1)/11_final.inputs $(foreach partition,$(PARTITIONS_$(1)),\
+  $(BUILD)/$(partition)/final.gds $(BUILD)/$(partition)/gds.inputs $(BUILD)/$(partition)/abstract/$(partition).lef)
+
 # GDS, views and picture of a level
 # The GDS is merged by KLayout from the DEF and the cells' own layouts, with the partitions'
 # GDS and LEF for the top. Hand-off views of a partition are its LEF and one timing view a
@@ -46,9 +50,6 @@ $(BUILD)/$(1)/routed.png: $(BUILD)/$(1)/routed_picture.inputs
 	@cp $$< $(BUILD)/$(1)/routed_picture.built
 
 endef
-
-gds_reads = $(BUILD)/$(1)/final.def $(BUILD)/$(1)/11_final.inputs $(foreach partition,$(PARTITIONS_$(1)),\
-  $(BUILD)/$(partition)/final.gds $(BUILD)/$(partition)/gds.inputs $(BUILD)/$(partition)/abstract/$(partition).lef)
 
 # Level targets
 # FROM=STAGE reruns from that stage on, for example make lane-route FROM=9_grt.

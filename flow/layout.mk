@@ -127,7 +127,7 @@ $(1)-place:
 $(1)-abstract: $(BUILD)/$(1)/abstract/done
 $(1)-picture: $(BUILD)/$(1)/placed.png
 $(1)-check-floorplan:
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PNR_CPUS=$(PNR_CPUS) scripts/check_floorplan.sh
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PNR_CPUS=$(PNR_CPUS_$(1)) scripts/check_floorplan.sh
 endef
 
 define layout_from

@@ -72,19 +72,23 @@ layout: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/
 # Whole sign-off
 # Every level is laid out first (lane and gate side by side under make -j), then each level's
 # sign-off runs alone, for memory. The partitions go first, because the top's check of levels
-# needs their passing runs on the same GDS and RTL. Every run goes on after a failure.
+# needs their passing runs on the same GDS and RTL. Every run goes on after a failure, and the
+# top's run never repeats a partition's. Alone, make signoff-engine first runs the partitions'
+# sign-off if their reports are missing.
+PARTITION_REPORTS := $(BUILD)/signoff/lane/report.json $(BUILD)/signoff/gate/report.json
+
 signoff:
 	$(MAKE) layout
 	@failed=; for target in $(LEVELS:%=signoff-%) checks; do \
-	  $(MAKE) $$target || failed="$$failed $$target"; done; \
+	  $(MAKE) $(PARTITION_REPORTS:%=-o %) $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
 $(LEVELS:%=signoff-%): signoff-%: $(BUILD)/%/final.gds $(BUILD)/%/abstract/routed
 	signoff run signoff/$*.toml -D build=$(BUILD) -j $(SIGNOFF_CPUS) --out $(BUILD)/signoff/$*
 
-signoff-engine: $(BUILD)/signoff/lane/report.json $(BUILD)/signoff/gate/report.json
+signoff-engine: $(PARTITION_REPORTS)
 
-$(BUILD)/signoff/lane/report.json $(BUILD)/signoff/gate/report.json: $(BUILD)/signoff/%/report.json:
+$(PARTITION_REPORTS): $(BUILD)/signoff/%/report.json:
 	$(MAKE) signoff-$*
 
 # Hand-off views of every level: GDS, LEF, Liberty per corner, netlist, parasitics and constraints

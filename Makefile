@@ -3,6 +3,7 @@
 BUILD ?= build
 LEVELS := lane gate engine
 SIGNOFF_CPUS ?= 4
+SIGNOFF_ARGS ?=
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 # Levels
@@ -78,13 +79,13 @@ layout: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/
 PARTITION_REPORTS := $(BUILD)/signoff/lane/report.json $(BUILD)/signoff/gate/report.json
 
 signoff:
-	$(MAKE) layout
+	$(MAKE) layout $(LEVELS:%=%-routed-picture)
 	@failed=; for target in $(LEVELS:%=signoff-%) checks; do \
 	  $(MAKE) $(PARTITION_REPORTS:%=-o %) $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
 $(LEVELS:%=signoff-%): signoff-%: $(BUILD)/%/final.gds $(BUILD)/%/abstract/routed
-	signoff run signoff/$*.toml -D build=$(BUILD) -j $(SIGNOFF_CPUS) --out $(BUILD)/signoff/$*
+	signoff run signoff/$*.toml -D build=$(BUILD) -j $(SIGNOFF_CPUS) --out $(BUILD)/signoff/$* $(SIGNOFF_ARGS)
 
 signoff-engine: $(PARTITION_REPORTS)
 

@@ -2,6 +2,7 @@
 
 ROUTE_STAGES := 8_cts 9_grt 10_route 11_final
 KLAYOUT ?= klayout
+PICTURE_WIDTH ?= 800
 
 # Stage scripts
 SCRIPT_8_cts := cts
@@ -41,11 +42,12 @@ $(BUILD)/$(1)/abstract/routed: $(BUILD)/$(1)/views.inputs
 	touch $$@
 	@cp $$< $(BUILD)/$(1)/views.built
 
-$(BUILD)/$(1)/routed_picture.inputs: $(BUILD)/$(1)/11_final.odb FORCE
-	$$(call stamp,true,flow/routed_picture.tcl,$(BUILD)/$(1)/final.def $(BUILD)/$(1)/11_final.inputs,$$(@D)/routed.png)
+$(BUILD)/$(1)/routed_picture.inputs: $(BUILD)/$(1)/11_final.odb $(foreach partition,$(PARTITIONS_$(1)),$(BUILD)/$(partition)/abstract/routed) FORCE
+	$$(call stamp,echo "width $$(PICTURE_WIDTH)",flow/routed_picture.tcl,$(BUILD)/$(1)/final.def $(BUILD)/$(1)/11_final.inputs,$$(@D)/routed.png)
 
 $(BUILD)/$(1)/routed.png: $(BUILD)/$(1)/routed_picture.inputs
-	QT_QPA_PLATFORM=offscreen LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $$(PICTURE) flow/routed_picture.tcl \
+	QT_QPA_PLATFORM=offscreen LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PICTURE_WIDTH=$$(PICTURE_WIDTH) \
+	  $$(PICTURE) flow/routed_picture.tcl \
 	  > $(BUILD)/$(1)/routed_picture.log 2>&1 || { tail -25 $(BUILD)/$(1)/routed_picture.log; exit 1; }
 	@cp $$< $(BUILD)/$(1)/routed_picture.built
 

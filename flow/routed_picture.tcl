@@ -1,4 +1,4 @@
-# Small picture of a routed level, drawn by OpenROAD from its final DEF
+# Picture of a routed level, drawn by OpenROAD from its final DEF
 
 set build_dir $::env(BUILD_DIR)
 set platform_dir /opt/orfs/flow/platforms/asap7
@@ -19,6 +19,10 @@ foreach view [glob -nocomplain $build_dir/../*/abstract/*.lef] {
 read_def $build_dir/final.def
 
 # Macros and the upper signal layers, without fill, rails and straps
-save_image -width 180 -display_option {Layers/M1 false} -display_option {Layers/V1 false} \
+set width 180
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width -display_option {Layers/M1 false} -display_option {Layers/V1 false} \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {{Instances/Physical/Fill cell} false} $build_dir/routed.png

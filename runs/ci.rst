@@ -1,58 +1,102 @@
 CI from a clean checkout
 ========================
 
-``.ci/run`` was run from a copy of the repository made by ``git archive`` (no ``.git``, no
-``build/``), with an empty ``HOME`` and only ``PATH`` in the environment. It installs nothing on
-this machine, since make, Python, taskset and git are present, and then runs ``make ci``.
+``.ci/run`` installs whichever of make, Python, taskset and git is missing (none is, on this
+machine) and runs ``make ci``. Every step runs, also after a failure, and the run ends with
+``CI passed`` or with ``CI failed:`` and the steps that failed. Coverage joined the sign-off
+checks at RTL freeze, so each level's check now runs lock, design, bench, mutants and coverage.
 
 Steps
 -----
 
-======================================  ===============================================  ===========
-step                                    what it runs                                     time
-======================================  ===============================================  ===========
-``vectors-ci``                          the bench vectors written again by the model,     11 s
+======================================  ===============================================
+step                                    what it runs
+======================================  ===============================================
+``vectors-ci``                          the bench vectors written again by the model,
                                         compared with ``tests/cases/bench``
-``check-lane``, ``-gate``, ``-engine``  sign-off lock, design, bench and mutants, the      17 min
-                                        three levels side by side at 4 cores each
-``lane-gpl``                            lane synthesis, floorplan, grid, pins, scan       1 min
+``check-lane``, ``-gate``, ``-engine``  sign-off lock, design, bench, mutants and
+                                        coverage, the three levels side by side with
+                                        ``SIGNOFF_CPUS`` jobs each
+``lane-gpl``                            lane synthesis, floorplan, grid, pins, scan
                                         swap and stitch, global placement, with the
                                         stage checks
-``equiv-lane``                          the placed lane proved equal to its RTL           15 s
-``early-lane``, ``-gate``, ``-engine``  constraints on the placed lane and on the          3.5 min
+``equiv-lane``                          the placed lane proved equal to its RTL
+``early-lane``, ``-gate``, ``-engine``  constraints on the placed lane and on the
                                         synthesized gate and top (gate and top
                                         synthesis included)
-``lane-check-floorplan``                floorplan and scan targets of the placed lane,    30 s
+``lane-check-floorplan``                floorplan and scan targets of the placed lane,
                                         its global placement legalized in the check's
                                         own session
-``slvt-ci``                             SLVT share of the three netlists                  1 s
-======================================  ===============================================  ===========
+``slvt-ci``                             SLVT share of the three netlists
+======================================  ===============================================
 
-The mutants set the time: the top's took 940 s, the gate's 510 s and the lane's 472 s, run side
-by side. The whole run at 207a453 (before ``vectors-ci`` was added) took 19.7 minutes.
+Run on three CPUs
+-----------------
 
-Results at 207a453
-------------------
+We ran ``.ci/run`` once from a fresh clone of the branch with the layout's content stamps and
+coverage in ``CI_CHECKS``, as it stood on main's 90f8c90. The branch was rebased since onto main
+commits that change the clock tree, routing and top grid scripts and the project's checks,
+which CI does not run. The clone had an empty ``HOME`` and nothing in the environment but
+``PATH`` and the CPU variables:
 
-======================================  =========================================================
-step                                    result
-======================================  =========================================================
-lane: lock, design, bench, mutants      PASS (lock not applicable: the copy has no lock folder
-                                        beside it)
-gate: mutants                           FAIL, 24 of 30 caught (80%, at least 85%), so the gate's
-                                        bench needs better tests of the arithmetic units
-top: lock, design, bench, mutants       PASS
-lane flow to global placement           passed every stage check
-lane equivalence                        equal, 4,093 flops as ``SDFH``, taps left out
-early sign-off, all three levels        PASS
-lane floorplan check                    FAIL, floorplan utilization 49.6% against the target 52%
-SLVT share                              placed lane 9.4%, gate 11.6%, top 0.4%
-======================================  =========================================================
+.. code-block:: sh
 
-Every step ran to its end although two had failed, and the run ended with
-``CI failed: [... check-gate ...] [lane-check-floorplan]`` and exit status 2.
+   taskset -c 12-14 chrt --idle 0 env -i PATH="$PATH" HOME="$(mktemp -d)" \
+     SYNTH_CPUS=12-14 PNR_CPUS=12-14 CHECK_CPUS=12-14 EQUIV_CPUS=12-14 SIGNOFF_CPUS=3 bash .ci/run
 
-An earlier run at a0b39fb, before the mutants were added, passed every step in 6.0 minutes.
+It passed in 53.8 minutes (3,229 s wall, 6,268 s of CPU). The run had idle priority, because
+two of its three CPUs carried other jobs, and the machine's load stayed at 15 to 17 on its 15
+cores. It got 1.9 CPUs on average, so the figures below are upper bounds for three CPUs.
+
+======================================  ===========  ==============================================
+step                                    wall time    result
+======================================  ===========  ==============================================
+``vectors-ci``                          9 s          identical
+``check-lane``                          30.8 min     PASS design, bench, coverage, mutants
+``check-gate``                          30.3 min     PASS design, bench, coverage, mutants
+``check-engine``                        45.6 min     PASS design, bench, coverage, mutants (the
+                                                     step's time)
+``lane-gpl``                            22 s         every stage check passed
+``equiv-lane``                          17 s         equivalent
+``early-lane``                          3.2 min      PASS placement, exceptions, constrained, sdc
+``early-gate``                          2.9 min      PASS exceptions, constrained, sdc
+``early-engine``                        1.4 min      PASS exceptions, constrained, sdc
+``lane-check-floorplan``                3 s          all passed
+``slvt-ci``                             under 1 s    lane 4.4%, gate 10.4%, top 0.5%
+total                                   53.8 min     ``CI passed``
+======================================  ===========  ==============================================
+
+Lock is not applicable in a clone, which has no lock folder beside it. Inside each level's
+check the mutants set the time, and the other checks run beside them:
+
+========  ==========  ========  ==========  ==========
+level     mutants     bench     coverage    design
+========  ==========  ========  ==========  ==========
+lane      1,841 s     356 s     460 s       8 s
+gate      1,812 s     310 s     407 s       10 s
+engine    2,732 s     531 s     434 s       9 s
+========  ==========  ========  ==========  ==========
+
+On the whole machine
+--------------------
+
+CI normally runs alone. The earlier run at 207a453, on the whole machine with four jobs a level,
+took 19.7 minutes. Most of it went to the sign-off checks, whose time was set by the top's
+mutants (940 s), and about five minutes to the flow steps after them. Coverage adds one Verilator build with
+coverage and the bench's seven runs a level, which run beside the mutants. Run alone after the
+CI run (``--only coverage``, the three levels side by side at one job each on CPUs 12 to 14),
+it took 131 to 136 s a level and passed at every level. That is at most about two minutes more
+for the top's check. With ``vectors-ci`` (9 s) we expect 20 to 22 minutes for the whole CI on
+the whole machine, just over the aim.
+
+The flow steps (``lane-gpl`` through ``slvt-ci``, 8.0 minutes here) read nothing that the
+sign-off checks write, so they can run beside them. The checks take 12 of the 15 cores at four
+jobs a level, and the flow steps need three at most. Run side by side, the CI would take about
+as long as the top's check, some 16 to 18 minutes on the whole machine. This is not done yet,
+and it was not measured.
+
+The run at 207a453 failed two steps (the gate's mutants and the floorplan utilization, both
+fixed since). One at a0b39fb, before the mutants were added, passed in 6.0 minutes.
 
 Checks on bad inputs
 --------------------

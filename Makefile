@@ -112,18 +112,24 @@ handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)
 	$(foreach level,$(LEVELS),$(call handoff_level,$(level)))
 
 # Continuous integration
-# The bench vectors are checked against the model, and the three levels' testbench and mutant runs
-# go side by side. The lane then runs through global placement, whose stages stop on an
-# unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
-# supply. Its placed netlist is proved equal to the RTL, and every level's constraints and SLVT
-# share are judged. Every step runs, also after a failure, so that one run shows all that is wrong.
-CI_STEPS := vectors-ci "-j 3 --output-sync=target $(LEVELS:%=check-%)" lane-gpl \
-  "equiv-lane NETLIST=$(BUILD)/lane/placed.v" "early-lane EARLY_INPUT=$(BUILD)/lane/placed.def" \
-  early-gate early-engine lane-check-floorplan slvt-ci
+# The three levels' testbench, mutant and coverage runs go side by side. Beside them, the bench
+# vectors are checked against the model and the lane runs through global placement, whose stages
+# stop on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
+# unconnected supply. Its placed netlist is proved equal to the RTL, and every level's constraints
+# and SLVT share are judged. The two groups share no files, so they run at the same time, each
+# one step after another. Every step runs, also after a failure, so that one run shows all that
+# is wrong.
+CI_CHECK_STEPS := "-j 3 --output-sync=target $(LEVELS:%=check-%)"
+CI_FLOW_STEPS := vectors-ci lane-gpl "equiv-lane NETLIST=$(BUILD)/lane/placed.v" \
+  "early-lane EARLY_INPUT=$(BUILD)/lane/placed.def" early-gate early-engine lane-check-floorplan slvt-ci
+
+ci_group = for step in $(1); do $(MAKE) $$step || echo " [$$step]" >> $(BUILD)/ci.failed; done
 
 ci:
-	@failed=; for step in $(CI_STEPS); do $(MAKE) $$step || failed="$$failed [$$step]"; done; \
-	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; echo "CI passed"
+	@mkdir -p $(BUILD); rm -f $(BUILD)/ci.failed; \
+	$(call ci_group,$(CI_CHECK_STEPS)) & $(call ci_group,$(CI_FLOW_STEPS)); wait; \
+	if [ -s $(BUILD)/ci.failed ]; then echo "CI failed:$$(tr -d '\n' < $(BUILD)/ci.failed)"; exit 1; fi; \
+	echo "CI passed"
 
 # The committed bench vectors must be what the model writes now
 vectors-ci:

@@ -2,9 +2,11 @@ CI from a clean checkout
 ========================
 
 ``.ci/run`` installs whichever of make, Python, taskset and git is missing (none is, on this
-machine) and runs ``make ci``. Every step runs, also after a failure, and the run ends with
-``CI passed`` or with ``CI failed:`` and the steps that failed. Coverage joined the sign-off
-checks at RTL freeze, so each level's check now runs lock, design, bench, mutants and coverage.
+machine) and runs ``make ci``. That runs two groups of steps side by side: the three levels'
+sign-off checks, and the flow steps one after another. Every step runs, also after a failure,
+and the run ends with ``CI passed`` or with ``CI failed:`` and the steps that failed. Coverage
+joined the sign-off checks at RTL freeze, so each level's check now runs lock, design, bench,
+mutants and coverage.
 
 Steps
 -----
@@ -16,7 +18,7 @@ step                                    what it runs
                                         compared with ``tests/cases/bench``
 ``check-lane``, ``-gate``, ``-engine``  sign-off lock, design, bench, mutants and
                                         coverage, the three levels side by side with
-                                        ``SIGNOFF_CPUS`` jobs each
+                                        ``SIGNOFF_CPUS`` jobs each (the check group)
 ``lane-gpl``                            lane synthesis, floorplan, grid, pins, scan
                                         swap and stitch, global placement, with the
                                         stage checks
@@ -36,7 +38,8 @@ Run on three CPUs
 We ran ``.ci/run`` once from a fresh clone of the branch with the layout's content stamps and
 coverage in ``CI_CHECKS``, as it stood on main's 90f8c90. The branch was rebased since onto main
 commits that change the clock tree, routing and top grid scripts and the project's checks,
-which CI does not run. The clone had an empty ``HOME`` and nothing in the environment but
+which CI does not run. Its steps still ran one after another, as the flow steps were put beside the
+checks only after this run. The clone had an empty ``HOME`` and nothing in the environment but
 ``PATH`` and the CPU variables:
 
 .. code-block:: sh
@@ -90,10 +93,11 @@ for the top's check. With ``vectors-ci`` (9 s) we expect 20 to 22 minutes for th
 the whole machine, just over the aim.
 
 The flow steps (``lane-gpl`` through ``slvt-ci``, 8.0 minutes here) read nothing that the
-sign-off checks write, so they can run beside them. The checks take 12 of the 15 cores at four
-jobs a level, and the flow steps need three at most. Run side by side, the CI would take about
-as long as the top's check, some 16 to 18 minutes on the whole machine. This is not done yet,
-and it was not measured.
+sign-off checks write, so ``make ci`` now runs them beside the checks. The checks take 12 of the
+15 cores at four jobs a level, and the flow steps need three at most. The CI should then take
+about as long as the top's check, some 16 to 18 minutes on the whole machine. That is an
+estimate, since the whole CI has not run in this form. Its plumbing was run once from a fresh
+clone with ``CI_CHECKS=lock,design`` and the same CPU variables, and passed in 6.8 minutes.
 
 The run at 207a453 failed two steps (the gate's mutants and the floorplan utilization, both
 fixed since). One at a0b39fb, before the mutants were added, passed in 6.0 minutes.
@@ -109,4 +113,7 @@ bench vectors                           one byte appended to                    
 failures gathered                       bad vectors and no netlists, with only      ``CI failed:
                                         ``vectors-ci`` and ``slvt-ci`` as steps     [vectors-ci] [slvt-ci]``,
                                                                                     exit status 2
+failures gathered from both groups      an unknown target as the check group, and   ``CI failed:
+                                        no netlists for ``slvt-ci``                 [no-such-target]
+                                                                                    [slvt-ci]``, exit status 2
 ======================================  ==========================================  ===========================

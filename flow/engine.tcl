@@ -139,6 +139,11 @@ set scan_enable_check 100
 set scan_path_layers M6-M7
 set scan_enable_port_buffer BUFx16f_ASAP7_75t_R
 
+# Estimates from the clock tree on
+# They foretell extraction from its rules. By the platform's averaged wire values, a bus net on
+# its global route read 147 ps against 132 ps once extracted, and repair chased the difference.
+set estimate_by_rules 1
+
 # Repair
 # Limits are met on the placement with this share of the slew limit in hand.
 set repair_slew_margin 25
@@ -149,7 +154,7 @@ set repair_slew_margin 25
 set route_hold_margin 25
 # Signal nets over this edge on the global routes get a stronger driver. A 120 ps limit met on the
 # placement let repeaters of setup repair drive 90 um at 155 ps once extracted.
-set signal_slew_aim 95
+set signal_slew_aim 85
 set strong_repeater BUFx12f_ASAP7_75t_R
 set bus_layers M6-M7
 set route_adjustments {M2-M5 0.25}

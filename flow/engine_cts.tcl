@@ -11,6 +11,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Clock wires
 set_wire_rc -clock -layers $clock_wire_layers
+estimate_like_extraction
 estimate_parasitics -placement
 
 # Port buffers

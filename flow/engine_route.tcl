@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 load_stage_by_corner 8_cts
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_wire_rc -clock -layers $clock_wire_layers
+estimate_like_extraction
 set block [ord::get_db_block]
 
 # Network bus and scan paths
@@ -79,29 +80,53 @@ proc strengthen_drivers {nets limit} {
       continue
     }
 
-    # The largest driver left it slow, so the farther half of the loads gets a repeater of its own
+    # The largest driver left it slow, so the wire is cut: a repeater halfway out takes the loads
+    # beyond half the farthest load's distance. A reset branch from x = 187 to 278 um with all 15
+    # loads at its far end read 160 ps once extracted, and a repeater at the loads would have left
+    # that whole wire on the driver.
     lassign [$driver getAvgXY] found driver_x driver_y
     set loads {}
+    set reach 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
         lassign [$iterm getAvgXY] found x y
-        lappend loads [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        lappend loads [list $iterm $distance $x $y]
+        set reach [expr {max($reach, $distance)}]
       }
     }
-    if {[llength $loads] < 2} {
+    set far {}
+    foreach load $loads {
+      if {[lindex $load 1] > $reach / 2} {
+        lappend far $load
+      }
+    }
+    if {[llength $far] == 0} {
       continue
     }
-    set far [lrange [lsort -integer -index 1 $loads] [expr {[llength $loads] / 2}] end]
     set sum_x 0
     set sum_y 0
     foreach load $far {
       incr sum_x [lindex $load 2]
       incr sum_y [lindex $load 3]
     }
-    insert_buffer -buffer_cell $::strong_repeater -load_pins [lmap load $far \
+    set x [expr {($driver_x + double($sum_x) / [llength $far]) / 2 / $dbu}]
+    set y [expr {($driver_y + double($sum_y) / [llength $far]) / 2 / $dbu}]
+    set repeater [insert_buffer -buffer_cell $::strong_repeater -load_pins [lmap load $far \
       {get_pins "[[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]"}] \
-      -location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]] \
-      -buffer_name route_repeater -net_name route_repeater
+      -location [list $x $y] \
+      -buffer_name route_repeater -net_name route_repeater]
+
+    # A repeater whose loads all lie in one region joins it, or the legalizer would push it back
+    # out to the region's edge, and the wire into the region with it.
+    set groups {}
+    foreach load $far {
+      set group [[[lindex $load 0] getInst] getGroup]
+      dict set groups [expr {$group eq "NULL" ? "none" : [$group getName]}] $group
+    }
+    if {[dict size $groups] == 1 && ![dict exists $groups none]} {
+      [lindex [dict values $groups] 0] addInst [$block findInst [get_full_name $repeater]]
+    }
     incr strengthened
   }
   return $strengthened
@@ -120,7 +145,7 @@ proc sharpen_nets {clock_limit signal_limit} {
     }
   }
 
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < 8} {incr round} {
     set clock_count [strengthen_drivers $clocks $clock_limit]
     set signal_count [strengthen_drivers $signals $signal_limit]
     puts "drivers made larger: $clock_count on clock nets, $signal_count on signal nets"
@@ -140,16 +165,17 @@ proc sharpen_nets {clock_limit signal_limit} {
 # Repair on the routes
 # Limits are not repaired here. On global routes the repair also buffers every net over a partition
 # against crosstalk, which no limit asks for: it added 5,000 buffers, lost 260 ps and overflowed the
-# side channels. Weak drivers are sized up first, clock drivers among them, since a larger one moves
-# the clock gates' edges that the enables from the ports must meet, and timing is then repaired
-# where it misses.
+# side channels. Timing is repaired where it misses, and weak drivers are then sized up, clock
+# drivers among them, since hold repair sizes drivers down (775 in one round) and left channel nets
+# at 150 ps on the global routes. The constraints are read again after a clock driver changes,
+# because a larger one moves the clock gates' edges that the enables from the ports must meet.
 for {set round 0} {$round < 2} {incr round} {
   global_route -start_incremental
-  sharpen_nets [expr {$clock_slew_limit - 5}] $signal_slew_aim
   if {[worst_slack -max] < 0} {
     repair_timing -setup -skip_pin_swap
   }
   repair_timing -hold -hold_margin $route_hold_margin
+  sharpen_nets [expr {$clock_slew_limit - 5}] $signal_slew_aim
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/congestion_repaired.rpt
   estimate_parasitics -global_routing

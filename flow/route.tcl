@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 load_stage_by_corner 9_grt
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_wire_rc -clock -layers $clock_wire_layers
+estimate_like_extraction
 
 # Start only on timing near closure
 # A setup miss at global route of more than route_start_slack would only be paid for again after

@@ -30,6 +30,7 @@ set route_defaults {
   scan_enable_check 80
   scan_enable_strong_buffer BUFx12f_ASAP7_75t_R
   scan_enable_limit 120
+  estimate_by_rules 0
   port_buffer BUFx4_ASAP7_75t_R
   route_adjustments {M2-M5 0.25}
   route_start_slack 20
@@ -42,9 +43,14 @@ foreach {name value} $route_defaults {
   }
 }
 
-# Options that OpenROAD's own commands lack come from the router's hooks, if it has any
+# Options that OpenROAD's own commands lack come from the router's hooks, if it has any. Without
+# them, estimates keep the platform's wire values and a built tree is left as it is.
 proc tree_limits {slew skew} {
   return {}
+}
+proc estimate_from_rules {rules} {
+}
+proc even_out_clock_tree {skew} {
 }
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
@@ -78,6 +84,17 @@ proc load_stage_by_corner {name} {
   read_libraries_by_corner
   read_db $::build_dir/$name.odb
   read_constraints
+  estimate_like_extraction
+}
+
+# Estimates from the extraction rules
+# A level that sets estimate_by_rules has its estimates foretell extraction from the rules that
+# sign-off extracts with. The platform's setRC.tcl, which every read of the constraints sources
+# again, would otherwise put back its averaged wire values (32 ohm/um for every signal wire).
+proc estimate_like_extraction {} {
+  if {$::estimate_by_rules} {
+    estimate_from_rules $::platform_dir/rcx_patterns.rules
+  }
 }
 
 # Clock network by netlist

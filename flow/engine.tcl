@@ -129,13 +129,13 @@ set clock_cluster_diameter 15
 # Its loads spread over the whole die, so the tree gets a level more than a partition's, and the
 # nets above the leaves' drivers are held to M6 and M7, where a 100 um branch stays sharp. The
 # leaves are BUFx6f, because each partition's scan_en pin alone is 11 fF. The root's branches still
-# span the die. Its nets read up to 40% slower once extracted than by the estimate (an aim of 120 ps
-# gave 127 ps), so the tree aims at 70 ps and the stage stops above 100 ps.
+# span the die, and the router detours on M6 and M7 (a 50 um branch was routed 96 um long), so the
+# tree aims at 55 ps by the estimate to stay under 90 ps once extracted.
 set scan_enable_levels {{BUFx6f_ASAP7_75t_R 10} {BUFx8_ASAP7_75t_R 30} {BUFx12f_ASAP7_75t_R 60}
   {BUFx16f_ASAP7_75t_R 120} {BUFx16f_ASAP7_75t_R 1000}}
 set scan_enable_upper_layers M6-M7
-set scan_enable_slew 70
-set scan_enable_check 100
+set scan_enable_slew 55
+set scan_enable_check 80
 set scan_path_layers M6-M7
 set scan_enable_port_buffer BUFx16f_ASAP7_75t_R
 

@@ -131,16 +131,15 @@ detailed_placement
 # root. That buffer joins the region of ingress's input stage, which is the only room near the pin.
 # Every net above the leaf buffers' inputs is held to the upper layers, where a die-wide branch
 # keeps its edges sharp. The tree is built once the clock gates stand at their registers, since a
-# gate moved afterwards stretched its leaf net to 128 ps once extracted.
-build_scan_enable_tree $scan_enable_levels $scan_enable_fanout $scan_enable_slew
+# gate moved afterwards stretched its leaf net to 128 ps once extracted. No repair touches it: with
+# the case lifted, repair chained BUFx2 cells across the die (23 levels) and sized tree buffers down.
+build_scan_enable_levels $scan_enable_levels $scan_enable_fanout
 set port_net [[$block findBTerm scan_en] getNet]
 set root [[lindex [$port_net getITerms] 0] getInst]
 lassign [[$block findBTerm scan_en] getFirstPinLocation] found port_x port_y
-unset_dont_touch [get_cells [$root getName]]
 set port_buffer_cell [insert_buffer -buffer_cell $scan_enable_port_buffer -load_pins [get_pins [$root getName]/A] \
   -location [list [expr {double($port_x) / $dbu + 2.0}] [expr {double($port_y) / $dbu}]] \
   -buffer_name scan_enable -net_name scan_enable]
-set_dont_touch [list $port_buffer_cell [get_cells [$root getName]]]
 set root [$block findInst [get_full_name $port_buffer_cell]]
 [$block findGroup u_ingress_u_skid_group] addInst $root
 set upper_nets [list [$port_net getName]]
@@ -161,6 +160,7 @@ while {[llength $queue]} {
 set_net_routing -layers $scan_enable_upper_layers [get_nets $upper_nets]
 puts "scan enable: [llength $upper_nets] nets above the leaves on $scan_enable_upper_layers"
 detailed_placement
+repeat_scan_enable_nets $scan_enable_slew 6
 check_scan_enable_slew $scan_enable_check
 
 # Trees

@@ -249,7 +249,7 @@ proc buffer_scan_enable_level {loads cell tile fanout} {
   return [lmap inst $inputs {$inst findITerm A}]
 }
 
-proc build_scan_enable_tree {levels fanout aim} {
+proc build_scan_enable_levels {levels fanout} {
   lassign [scan_enable_sinks] port_net sinks cells
   foreach inst $cells {
     foreach iterm [$inst getITerms] {
@@ -277,6 +277,10 @@ proc build_scan_enable_tree {levels fanout aim} {
     lappend built {*}$loads
     puts "scan enable tree: [llength $loads] buffers of $cell"
   }
+}
+
+proc build_scan_enable_tree {levels fanout aim} {
+  build_scan_enable_levels $levels $fanout
 
   # Long branches get repeaters from repair, which sees the tree's edges only with the case lifted
   detailed_placement
@@ -344,6 +348,76 @@ proc split_scan_enable_nets {aim} {
     set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
   }
   puts "scan enable tree: [llength $cells] cells held"
+}
+
+# Repeaters on the planned tree
+# A tree net over the aim gets a repeater of its driver's cell halfway between the driver and the
+# centre of its farther half of loads, which takes over that half. Moving loads to a buffer at their
+# own centre, as split_scan_enable_nets does, leaves the long wire in front of it, so a die-wide
+# branch never came under the aim that way.
+proc repeat_scan_enable_nets {aim rounds} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  hold_scan_enable_tree 0
+  unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -placement
+  for {set round 0} {$round < $rounds} {incr round} {
+    set repeated 0
+    lassign [scan_enable_sinks] port_net sinks cells
+    foreach inst $cells {
+      set net [[$inst findITerm Y] getNet]
+      if {[lindex [net_worst_slew $net] 0] <= $aim} {
+        continue
+      }
+      lassign [[$inst findITerm Y] getAvgXY] found driver_x driver_y
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [$iterm getAvgXY] found x y
+          lappend loads [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+        }
+      }
+      set far [lrange [lsort -integer -index 1 $loads] [expr {[llength $loads] / 2}] end]
+      set sum_x 0
+      set sum_y 0
+      foreach load $far {
+        incr sum_x [lindex $load 2]
+        incr sum_y [lindex $load 3]
+      }
+      set x [expr {($driver_x + double($sum_x) / [llength $far]) / 2 / $dbu}]
+      set y [expr {($driver_y + double($sum_y) / [llength $far]) / 2 / $dbu}]
+      insert_buffer -buffer_cell [[$inst getMaster] getName] -location [list $x $y] \
+        -load_pins [lmap load $far {get_pins "[[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]"}] \
+        -buffer_name scan_enable -net_name scan_enable
+      incr repeated
+    }
+    if {$repeated == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts "scan enable tree: $repeated repeaters"
+  }
+  read_constraints
+  hold_scan_enable_tree 1
+}
+
+# Holds the tree's cells and nets against repair, or frees them
+proc hold_scan_enable_tree {held} {
+  lassign [scan_enable_sinks] port_net sinks cells
+  foreach inst $cells {
+    set cell [get_cells [$inst getName]]
+    set net [get_nets [[[$inst findITerm Y] getNet] getName]]
+    if {$held} {
+      set_dont_touch $cell
+      set_dont_touch $net
+    } else {
+      unset_dont_touch $cell
+      unset_dont_touch $net
+    }
+  }
+  if {$held} {
+    puts "scan enable tree: [llength $cells] cells held"
+  }
 }
 
 # Walks the built tree and stops the stage when a net drives more than max_fanout pins.

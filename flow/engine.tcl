@@ -125,6 +125,10 @@ set clock_gate_cell ICGx4_ASAP7_75t_R
 set clock_cluster_size 14
 set clock_cluster_diameter 15
 
+# Skew among the top's own registers, aimed at once the tree is built. A partition's flops and every
+# top register must then be within partition_offset_limit of the top's mean.
+set clock_register_skew 30
+
 # Scan enable tree
 # Its loads spread over the whole die, so the tree gets a level more than a partition's, and the
 # nets above the leaves' drivers are held to M6 and M7, where a 100 um branch stays sharp. The

@@ -212,6 +212,18 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# Skew among the top's registers
+# The builder left the top's registers 412 to 532 ps at SS. Its branch to the egress skid buffer
+# ran north along the east side channel to u_forward2's gate at y = 193 um and back south through
+# a chain of delay buffers, and ended on a leaf 66 um from u_egress.u_skid.head_valid, which was
+# clocked 90 ps after the mean. The tree is evened out by skew alone, because the port budgets
+# count from the mean arrival and the data paths are repaired afterwards.
+even_out_clock_tree $clock_register_skew
+detailed_placement
+estimate_parasitics -placement
+read_constraints
+estimate_parasitics -placement
+
 # Partitions against the top's registers
 # Each partition's flops are clocked at its pin's arrival plus its own mean insertion delay, from
 # its records. That sum must land within partition_offset_limit of the mean arrival at the top's
@@ -284,6 +296,7 @@ foreach corner {slow fast} {
   set times [lsort -real [dict values [dict get $top_arrivals $corner]]]
   puts [format "top registers at the %s corner: %.1f to %.1f ps, mean %.1f ps" $corner \
     [lindex $times 0] [lindex $times end] $top_mean]
+  set worst_offset [expr {max($worst_offset, [lindex $times end] - $top_mean, $top_mean - [lindex $times 0])}]
   foreach inst $partition_insts {
     lassign [partition_offset $inst $corner] pin_arrival insertion offset
     set flops [expr {$pin_arrival + $insertion}]
@@ -296,7 +309,7 @@ foreach corner {slow fast} {
 }
 close $offsets
 if {$worst_offset > $partition_offset_limit} {
-  error "a partition's flops are clocked [format %.1f $worst_offset] ps off the top's registers"
+  error "a partition's flops or a top register are clocked [format %.1f $worst_offset] ps off the top's mean"
 }
 
 check_clock_slew $clock_slew_limit $build_dir/clock_slew.rpt

@@ -78,4 +78,5 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call route_level,$(level))))
 
-.PRECIOUS: $(foreach level,$(LAYOUT_LEVELS),$(ROUTE_STAGES:%=$(BUILD)/$(level)/%.odb))
+.PRECIOUS: $(foreach level,$(LAYOUT_LEVELS),$(ROUTE_STAGES:%=$(BUILD)/$(level)/%.odb) \
+  $(addprefix $(BUILD)/$(level)/final.,def v spef))

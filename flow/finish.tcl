@@ -5,7 +5,11 @@ source $flow_dir/checks.tcl
 source $flow_dir/route_common.tcl
 read_physical
 set ::clock_tree_built 1
-load_stage_by_corner 10_route
+set routed_stage 10_route
+if {[info exists ::env(ROUTED_STAGE)]} {
+  set routed_stage $::env(ROUTED_STAGE)
+}
+load_stage_by_corner $routed_stage
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set block [ord::get_db_block]
 

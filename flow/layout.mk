@@ -64,7 +64,7 @@ $(BUILD)/$(1)/$(2).inputs: $(3) FORCE
 	$$(call stamp,$$(call router_header,$(1)),$$(call stage_sources,$(1),$$(call stage_script,$(1),$(2))),$(4),$$(@D)/$(2).odb)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
-	$$(call layout_stage,$(1),$$(call stage_script,$(1),$(2)))
+	$$(call layout_stage,$(1),$$(call stage_script,$(1),$(2)),$$(STAGE_ENV_$(1)_$(2)))
 	@cp $$< $$(@D)/$(2).built
 
 endef

@@ -1,6 +1,7 @@
 # Layout from detailed placement to the routed database, GDS and hand-off views, per level
 
 ROUTE_STAGES := 8_cts 9_grt 10_route 11_final
+route_stages = $(or $(ROUTE_STAGES_$(1)),$(ROUTE_STAGES))
 KLAYOUT ?= klayout
 PICTURE_WIDTH ?= 800
 
@@ -21,7 +22,7 @@ gds_reads = $(BUILD)/$(1)/final.def $(BUILD)/$(1)/11_final.inputs $(foreach part
 # GDS and LEF for the top. Hand-off views of a partition are its LEF and one timing view a
 # corner, each in a session of its own so that each view keeps its own corner's clock-to-output.
 define route_rules
-$(call level_stages,$(1),$(ROUTE_STAGES),7_detail)
+$(call level_stages,$(1),$(call route_stages,$(1)),7_detail)
 $(BUILD)/$(1)/gds.inputs: $(BUILD)/$(1)/11_final.odb $(foreach partition,$(PARTITIONS_$(1)),$(BUILD)/$(partition)/final.gds $(BUILD)/$(partition)/abstract/routed) FORCE
 	$$(call stamp,echo "stream $$$$($(KLAYOUT) -v)",flow/stream.py,$(call gds_reads,$(1)),$$(@D)/final.gds)
 
@@ -72,11 +73,11 @@ $(1)-routed-picture: $(BUILD)/$(1)/routed.png
 endef
 
 define route_from
-$(if $(FROM),@drop=; for stage in $(ROUTE_STAGES); do \
+$(if $(FROM),@drop=; for stage in $(call route_stages,$(1)); do \
   [ "$$stage" = "$(FROM)" ] && drop=1; [ -n "$$drop" ] && rm -f $(BUILD)/$(1)/$$stage.odb; done; true)
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call route_level,$(level))))
 
-.PRECIOUS: $(foreach level,$(LAYOUT_LEVELS),$(ROUTE_STAGES:%=$(BUILD)/$(level)/%.odb) \
+.PRECIOUS: $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(call route_stages,$(level)),$(BUILD)/$(level)/$(stage).odb) \
   $(addprefix $(BUILD)/$(level)/final.,def v spef))

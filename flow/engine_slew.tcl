@@ -320,6 +320,13 @@ for {set eco_round 0} {$eco_round < 3} {incr eco_round} {
   set violations [route_detail]
   puts "detailed route after slew round $eco_round: $violations violations"
 
+  # The router can stop a few markers short, and a further call goes on from its wires. Extraction
+  # refuses a layout with a short, so the stage stops if that call does not close the route.
+  if {$violations > 0} {
+    set violations [route_detail]
+    puts "detailed route after slew round $eco_round, second call: $violations violations"
+  }
+
   # Extraction drops the router's patches, so the stage is saved first
   save_stage 10_slew
   if {$violations > 0} {

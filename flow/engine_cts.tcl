@@ -43,6 +43,23 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers: $joined joined the region of their logic"
 
+# Port nets held
+# Setup repair resizes and removes buffers across the whole top, and once took away an output
+# port's buffer, which left egress_data[31] on a driver 110 um from its pin at 191 ps. The net
+# between each port and its buffer is held, so every port keeps a buffer beside its pin.
+set held 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in [concat $clock_ports scan_en] || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  if {[string match BUF* [[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+    incr held
+  }
+}
+puts "port buffers: $held port nets held"
+
 # Bus and scan nets on the upper layers
 # The port buffers made new nets, so the holds are given again before any repair.
 source $flow_dir/engine_nets.tcl
@@ -316,9 +333,11 @@ check_clock_slew $clock_slew_limit $build_dir/clock_slew.rpt
 
 # Limits, setup, then hold at both corners
 # Limits are repaired here with a margin, since the routed estimate reads the long strip and channel
-# nets up to half as slow again, and the top does not repair limits on its global routes.
+# nets up to half as slow again, and the top does not repair limits on its global routes. Setup
+# repair changes only the cells of failing paths: sizing the whole top for area took 5,277 drivers
+# down and left long channel nets slow once routed.
 repair_design -slew_margin $repair_slew_margin
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -few_cells
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1

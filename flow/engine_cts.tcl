@@ -53,7 +53,7 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$bterm getName] in [concat $clock_ports scan_en] || [llength [$net getITerms]] != 1} {
     continue
   }
-  if {[string match BUF* [[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
+  if {[string match BUF* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
     $net setDoNotTouch 1
     incr held
   }

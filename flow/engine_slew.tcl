@@ -40,11 +40,26 @@ proc slow_nets {aim report} {
   return [dict values $nets]
 }
 
-# Stronger cells of the same function and threshold, weakest first
-# Fractional drives are left out, as the flow's dont_use list does.
+# Stronger cells of the same function, weakest first
+# The same cell at a faster threshold comes first, because it keeps the footprint and pins, so
+# nothing moves and no wire changes. Then larger drives at the cell's own threshold. Fractional
+# drives are left out, as the flow's dont_use list does.
 proc drive_ladder {master} {
   if {![regexp {^(.+x)([0-9]+)f?(_ASAP7_75t_[A-Z]+)$} [$master getName] -> base drive suffix]} {
     return {}
+  }
+  set faster {}
+  set found 0
+  foreach threshold {R L SL} {
+    if {$found} {
+      set candidate [[ord::get_db] findMaster [regsub {_[A-Z]+$} [$master getName] _$threshold]]
+      if {$candidate ne "NULL"} {
+        lappend faster $candidate
+      }
+    }
+    if {$suffix eq "_ASAP7_75t_$threshold"} {
+      set found 1
+    }
   }
   set pattern "^[string map {. \\.} $base](\[0-9\]+)f?[string map {. \\.} $suffix]\$"
   set ladder {}
@@ -56,7 +71,7 @@ proc drive_ladder {master} {
       }
     }
   }
-  return [lmap step [lsort -integer -index 0 [lsort -index 1 $ladder]] {lindex $step 2}]
+  return [concat $faster [lmap step [lsort -integer -index 0 [lsort -index 1 $ladder]] {lindex $step 2}]]
 }
 
 # Sizes a net's driver up one step at a time until the net meets the aim. The masters that the

@@ -116,6 +116,51 @@ The stage takes the integration top from 9 to 3 pins over 120 ps at SS and from 
 90 ps, at no cost in setup or hold, and every pin left over 120 ps is one of its own buffers. It
 does not close the limit, and it fails as it should.
 
+Run 3: causes fixed upstream, and the stage reworked
+-----------------------------------------------------
+
+Run 2 left three kinds of fault, and each got its own fix, all in one run (integration build of
+main at 6d63c32, made by ``make layout`` from the top's clock-tree stage on, eight threads):
+
+* ``egress_data[31]`` had no port buffer. The clock-tree stage's setup repair sizes and removes
+  buffers across the whole top (``Removed 2441 buffers ... Resized 10810 instances: 2935 up,
+  5277 down``), and it had taken the port's buffer away, so the port net was driven by
+  ``rebuffer12603`` 110 um from its pin. The net between each port and its buffer is now held
+  (1,306 nets), and the setup repair after the tree changes only the cells of failing paths
+  (``-few_cells``), so drivers are no longer sized down for area.
+* The stage's own buffers stood by the far loads. A buffer now goes halfway between the driver
+  and the centre of the far loads.
+* Every larger drive moves the cell, which reroutes its nets and detours others. A slow net's
+  driver now first takes a faster threshold of the same cell (RVT to LVT to SLVT), which keeps its
+  footprint, pins and wires, and only then a larger drive.
+
+The stage also runs up to four rounds, reports a net left over its aim for sign-off to judge, and
+stops only on a router marker or a slack that goes negative. Rerouting had cost 21 ps of an
+80 ps setup slack on one try, which is reported but no longer stops the stage.
+
+By the flow's extraction the nets over 105 ps went from 90 to 20, 5, 2 and 1 over the four
+rounds (154 cells resized, 14 buffers added, 0 router markers in every round). The one net left
+reads 125.0 ps in the flow and 118.7 ps in sign-off. Sign-off (``--only
+electrical,clocks,slack,ir,levels``) then passed slew and capacitance at every corner and mode::
+
+    _12357_/C                               0.120000    0.118741    0.001259 (MET)      (SS)
+    _12357_/C                               0.120000    0.112736    0.007264 (MET)      (TT)
+    _12357_/C                               0.120000    0.109978    0.010022 (MET)      (FF)
+
+=====================================  ===============  ===============
+figure                                 integration      integration,
+                                       (run 2, after)   run 3
+=====================================  ===============  ===============
+pins over 120 ps SS / TT / FF          3 / 3 / 3        0 / 0 / 0
+worst slew SS (ps)                     138.0            118.7
+setup func SS (ps)                     +55.6            +64.2
+hold func FF (ps)                      +18.6            +9.6
+=====================================  ===============  ===============
+
+Clocks and IR passed in the same run, and levels failed only because the partitions' finish had
+been rerun without a sign-off run of their own on the new GDS. The worst pin keeps only 1.3 ps
+at SS, and the top's nets are not held inside 90 ps: that is left to the ECO revision.
+
 Not checked
 -----------
 

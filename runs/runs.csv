@@ -65,3 +65,4 @@ engine-closure-clock-3,engine,dcaf48a RTL (release placement),10_route (stopped:
 engine-closure-clock-4,engine,dcaf48a RTL (release placement),11_final + signoff slack/electrical/clocks (slew 28 pins over),28.1 (sign-off),0.0,19.4 (FF sign-off),0,0,,channels,engine-closure-clock.rst
 engine-closure-slew-1,engine,dcaf48a RTL (release placement),10_slew (failed: 8 nets over 105 ps after one round),30.0 (flow),,19.2 (FF flow),0,0,,channels,engine-closure-slew.rst
 engine-closure-slew-2,engine,8cb666e main (integration build),10_slew (failed: 3 nets over 105 ps after three rounds) + 11_final by hand + signoff slack/electrical (slew 3 pins over),55.6 (sign-off),,18.6 (FF sign-off),0,0,,channels,engine-closure-slew.rst
+engine-closure-slew-3,engine,6d63c32 main (integration build),11_final + GDS + signoff slack/electrical/clocks/ir (slew passes; worst 118.7 ps),64.2 (sign-off),0.0,9.6 (FF sign-off),0,0,,channels,engine-closure-slew.rst

@@ -1,4 +1,4 @@
-# Engine top level lstm_engine, modes func and shift (SIGNOFF_MODE)
+# Engine top level lstm_engine, modes func and shift (SIGNOFF_MODE), revisions base and eco (DESIGN_REVISION)
 
 if {[info exists ::SIGNOFF_MODE]} {
   set sdc_mode $::SIGNOFF_MODE
@@ -12,15 +12,31 @@ if {$sdc_mode ni {func shift}} {
 }
 set in_shift [expr {$sdc_mode eq "shift"}]
 
+# Revision
+# The eco revision takes the foundry's margin update from first silicon: hold uncertainty 10 ps at
+# both corners and a transition limit of 90 ps. Setup uncertainty is the same in both.
+if {[info exists ::DESIGN_REVISION]} {
+  set sdc_revision $::DESIGN_REVISION
+} elseif {[info exists ::env(DESIGN_REVISION)]} {
+  set sdc_revision $::env(DESIGN_REVISION)
+} else {
+  set sdc_revision base
+}
+if {$sdc_revision ni {base eco}} {
+  error "engine.sdc: unknown revision $sdc_revision"
+}
+set hold_uncertainty [dict get {base 5 eco 10} $sdc_revision]
+set max_transition [dict get {base 120 eco 90} $sdc_revision]
+
 # core_clk
 create_clock -name core_clk -period [expr {$in_shift ? 10000 : 1176}] [get_ports core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
-set_clock_uncertainty -hold 5 [get_clocks core_clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks core_clk]
 
 # net_clk
 create_clock -name net_clk -period [expr {$in_shift ? 10000 : 1000}] [get_ports net_clk]
 set_clock_uncertainty -setup 30 [get_clocks net_clk]
-set_clock_uncertainty -hold 5 [get_clocks net_clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks net_clk]
 
 # The two clocks are asynchronous, but no register of one domain feeds a register of the other:
 # the network bus stages run on net_clk alone and each scan chain stays in its own domain. So no
@@ -44,7 +60,7 @@ if {![info exists ::env(NO_DRIVING_CELL)] && ![info exists ::NO_DRIVING_CELL]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
-set_max_transition 120 [current_design]
+set_max_transition $max_transition [current_design]
 
 # Resets
 # core_rst_n and net_rst_n are asynchronous pins, each caught by a two-flop synchronizer of its own

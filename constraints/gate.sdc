@@ -1,4 +1,4 @@
-# Gate partition lstm_gate, modes func and shift (SIGNOFF_MODE)
+# Gate partition lstm_gate, modes func and shift (SIGNOFF_MODE), revisions base and eco (DESIGN_REVISION)
 
 if {[info exists ::SIGNOFF_MODE]} {
   set sdc_mode $::SIGNOFF_MODE
@@ -12,10 +12,26 @@ if {$sdc_mode ni {func shift}} {
 }
 set in_shift [expr {$sdc_mode eq "shift"}]
 
+# Revision
+# The eco revision takes the foundry's margin update from first silicon: hold uncertainty 10 ps at
+# both corners and a transition limit of 90 ps. Setup uncertainty is the same in both.
+if {[info exists ::DESIGN_REVISION]} {
+  set sdc_revision $::DESIGN_REVISION
+} elseif {[info exists ::env(DESIGN_REVISION)]} {
+  set sdc_revision $::env(DESIGN_REVISION)
+} else {
+  set sdc_revision base
+}
+if {$sdc_revision ni {base eco}} {
+  error "gate.sdc: unknown revision $sdc_revision"
+}
+set hold_uncertainty [dict get {base 5 eco 10} $sdc_revision]
+set max_transition [dict get {base 120 eco 90} $sdc_revision]
+
 # core_clk
 create_clock -name core_clk -period [expr {$in_shift ? 10000 : 1176}] [get_ports core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
-set_clock_uncertainty -hold 5 [get_clocks core_clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks core_clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -39,7 +55,7 @@ if {![info exists ::env(NO_DRIVING_CELL)] && ![info exists ::NO_DRIVING_CELL]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
-set_max_transition 120 [current_design]
+set_max_transition $max_transition [current_design]
 
 # Port budgets
 #

@@ -45,6 +45,7 @@ FORCE:
 include tools/tools.mk
 -include flow/layout.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
 .PHONY: synth ci vectors-ci slvt-ci signoff $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) early-$(level) check-$(level) signoff-$(level))
 

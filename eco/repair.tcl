@@ -1,0 +1,261 @@
+# ECO round on a level's routed base: hold and transition repair under the eco constraints
+
+set eco_dir [file dirname [file normalize [info script]]]
+source $eco_dir/../flow/common.tcl
+source $flow_dir/checks.tcl
+source $flow_dir/route_common.tcl
+set base_dir $::env(BASE_DIR)
+set block_name [file tail $build_dir]
+
+# Base database and its parasitics
+# The port budgets count from the mean clock arrival, so the constraints are read after the SPEF.
+set ::DESIGN_REVISION eco
+set ::clock_tree_built 1
+read_physical
+read_libraries_by_corner
+read_db $base_dir/11_final.odb
+foreach corner {slow fast} {
+  read_spef -corner $corner $base_dir/final.spef
+}
+read_constraints
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Figures of a state: setup at SS, hold at both corners, transition misses
+proc eco_figures {label} {
+  set figures [dict create \
+    setup_wns [worst_slack -max -corner slow] \
+    setup_tns [total_negative_slack -max -corner slow] \
+    hold_fast [worst_slack -min -corner fast] \
+    hold_slow [worst_slack -min -corner slow]]
+  foreach {check key} {-max_slew slew -max_capacitance cap} {
+    with_output_to_variable violations {
+      report_check_types $check -violators
+    }
+    dict set figures ${key}_pins [regexp -all -line {\(VIOLATED\)\s*$} $violations]
+  }
+  with_output_to_variable worst {
+    report_check_types -max_slew
+  }
+  regexp -line {^\S+\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\((MET|VIOLATED)\)} $worst -> slew
+  dict set figures slew_worst $slew
+  puts [format "eco %s: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps FF %.1f ps SS,\
+    worst transition %.1f ps, %d pins over its limit and %d over the load limit" $label \
+    [dict get $figures setup_wns] [dict get $figures setup_tns] [dict get $figures hold_fast] \
+    [dict get $figures hold_slow] $slew [dict get $figures slew_pins] [dict get $figures cap_pins]]
+  return $figures
+}
+set before_figures [eco_figures before]
+
+# Cell states
+# Every instance's master, place and orientation, fill aside, to find what a round changed.
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match FILLER* $master]} {
+      dict set states [$inst getName] [list $master {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $states
+}
+
+# Base state
+# Taps and macros are left out of the count that the change allowance is measured against.
+set before [cell_states]
+set base_count 0
+dict for {name state} $before {
+  if {![string match TAPCELL* [lindex $state 0]] && ![[[$block findInst $name] getMaster] isBlock]} {
+    incr base_count
+  }
+}
+set allowed [expr {int($eco_change_share * $base_count / 100.0)}]
+puts "eco: $base_count base cells, $allowed may change"
+
+# Frozen clock network
+# The tree's nets and the buffers and gates that drive them stay as built. Registers and clock
+# gates cannot be resized anyway, since their masters are dont_use.
+foreach net [clock_nets] {
+  $net setDoNotTouch 1
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    [$driver getInst] setDoNotTouch 1
+  }
+}
+
+# Later rounds repair only the nets that extraction still finds over a limit, with a wider margin.
+# The router reroutes some untouched neighbours of each change, and in the lane's crowded strip those
+# detours took nets from 85 to 115 ps, so a whole repair at the first margin kept finding new ones.
+# Every other signal net is held for the call.
+proc repair_failing_nets {margin} {
+  set failing {}
+  foreach check {-max_slew -max_capacitance} {
+    with_output_to_variable violations {
+      report_check_types $check -violators
+    }
+    foreach line [split $violations \n] {
+      if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+        set object [get_pins -quiet $pin]
+        if {$object eq ""} {
+          continue
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects $object]]
+        dict set failing [$net getName] $net
+      }
+    }
+  }
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![dict exists $failing [$net getName]] && ![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  puts "eco: [dict size $failing] nets over a limit repaired with $margin% margin"
+  repair_design -slew_margin $margin -cap_margin $margin
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
+# Rounds
+# The repairs time new wires by estimate, and the routed ones can come out longer, so each round
+# ends with extraction and the next one repairs what that shows, up to eco_rounds.
+lassign [split $routing_layers -] bottom_layer top_layer
+for {set round 1} {1} {incr round} {
+  set start [cell_states]
+  remove_fillers
+  global_route -start_incremental
+
+  # Transition first, with a margin under the limit for the extraction to come, then hold with its
+  # own margin. Hold repair keeps setup slack, and neither step may rebuild logic or move cells.
+  # Hold repair pads every end near the margin unless told otherwise, which took 583 buffers for
+  # one end short by 0.2 ps on the lane, so it is held to the ends that miss.
+  if {$round == 1} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  } else {
+    repair_failing_nets $eco_late_margin
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_pin_swap -skip_gate_cloning \
+    -skip_cell_moves -skip_last_gasp -max_buffer_percent $eco_change_share
+
+  # Legal places for new and resized cells only
+  # Every other cell is locked while the legalizer runs, so the placement around it holds.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start $name]
+        && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Routes of the nets on cells that this round changed
+  # Their old wires are taken off, so the router lays them anew from the incremental global routes.
+  set touched {}
+  dict for {name state} [cell_states] {
+    if {[dict exists $start $name] && [dict get $start $name] eq $state} {
+      continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco round $round: [dict size $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $build_dir/congestion.rpt
+  detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
+  set violations [route_violations $build_dir/route_drc.rpt]
+  puts "eco round $round detailed route: $violations violations"
+
+  # Fill, and the files before extraction, which drops the router's patches
+  filler_placement $fill_cells
+  global_connect
+  write_db $build_dir/eco.odb
+  write_def $build_dir/eco.def
+  write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_R] $build_dir/eco.v
+
+  read_corner_parasitics $build_dir/eco.spef
+  set after_figures [eco_figures "round $round"]
+  if {$round >= $eco_rounds || ([dict get $after_figures slew_pins] == 0 \
+      && [dict get $after_figures cap_pins] == 0 && [dict get $after_figures hold_fast] >= 0 \
+      && [dict get $after_figures hold_slow] >= 0)} {
+    break
+  }
+}
+
+# Checks of the last round
+check_placement -verbose
+check_macros
+check_supplies
+
+# Changes against the base
+set added {}
+set resized {}
+set moved {}
+dict for {name state} [cell_states] {
+  if {![dict exists $before $name]} {
+    lappend added $name
+    continue
+  }
+  set base_state [dict get $before $name]
+  if {[lindex $base_state 0] ne [lindex $state 0]} {
+    lappend resized $name
+  }
+  if {[lrange $base_state 1 end] ne [lrange $state 1 end]} {
+    lappend moved $name
+  }
+}
+set changed [expr {[llength $added] + [llength $resized] + [llength $moved]}]
+puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved, $changed of $allowed allowed"
+set handle [open $build_dir/eco_cells.txt w]
+foreach {kind names} [list added $added resized $resized moved $moved] {
+  foreach name $names {
+    puts $handle "$kind $name"
+  }
+}
+close $handle
+
+# Figures and reports
+set handle [open $build_dir/eco_figures.txt w]
+puts $handle "base_cells $base_count\nallowed $allowed\nrounds $round"
+puts $handle "cells_added [llength $added]\ncells_resized [llength $resized]\ncells_moved [llength $moved]"
+puts $handle "route_violations $violations"
+foreach {label figures} [list before $before_figures after $after_figures] {
+  dict for {name value} $figures {
+    puts $handle [format "%s_%s %.1f" $label $name $value]
+  }
+}
+close $handle
+report_check_types -max_slew -max_capacitance -violators > $build_dir/eco_electrical.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $build_dir/eco_timing.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} >> $build_dir/eco_timing.rpt
+
+# The ECO stands only within its allowance, with a clean route and setup no worse where it was met
+if {$changed > $allowed} {
+  error "the ECO changes $changed cells, over the $allowed allowed"
+}
+if {$violations > 0} {
+  error "$violations routing violations are left"
+}
+if {[dict get $after_figures setup_wns] < min(0.0, [dict get $before_figures setup_wns])} {
+  error "the ECO cost setup: WNS [format %.1f [dict get $after_figures setup_wns]] ps at SS"
+}
+foreach {kind name} {odb 11_final.odb def final.def v final.v spef final.spef} {
+  file rename -force $build_dir/eco.$kind $build_dir/$name
+}

@@ -8,6 +8,6 @@ set eco_slew_margin 5
 set eco_late_margin 20
 set eco_hold_margin 6
 set eco_change_share 3
-set eco_rounds 4
+set eco_rounds 6
 
 source [file dirname [info script]]/repair.tcl

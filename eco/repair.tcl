@@ -21,6 +21,28 @@ read_constraints
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set block [ord::get_db_block]
 
+# Scan enable
+# scan_en is constant in both modes, so the timer gives its tree no edges, but sign-off judges the
+# tree's transitions all the same (three lane pins at 92 to 98 ps). Its case is lifted for every
+# transition count and repair, and the tree, which the flow holds, is released for the repair.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  lassign [scan_enable_sinks] port_net sinks cells
+  foreach inst $cells {
+    $inst setDoNotTouch 0
+    [[$inst findITerm Y] getNet] setDoNotTouch 0
+  }
+}
+
+proc hold_scan_enable {} {
+  lassign [scan_enable_sinks] port_net sinks cells
+  foreach inst $cells {
+    $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+  }
+  read_constraints
+}
+
 # Figures of a state: setup at SS, hold at both corners, transition misses
 proc eco_figures {label} {
   set figures [dict create \
@@ -28,6 +50,7 @@ proc eco_figures {label} {
     setup_tns [total_negative_slack -max -corner slow] \
     hold_fast [worst_slack -min -corner fast] \
     hold_slow [worst_slack -min -corner slow]]
+  free_scan_enable
   foreach {check key} {-max_slew slew -max_capacitance cap} {
     with_output_to_variable violations {
       report_check_types $check -violators
@@ -39,6 +62,7 @@ proc eco_figures {label} {
   }
   regexp -line {^\S+\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\((MET|VIOLATED)\)} $worst -> slew
   dict set figures slew_worst $slew
+  hold_scan_enable
   puts [format "eco %s: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps FF %.1f ps SS,\
     worst transition %.1f ps, %d pins over its limit and %d over the load limit" $label \
     [dict get $figures setup_wns] [dict get $figures setup_tns] [dict get $figures hold_fast] \
@@ -131,28 +155,44 @@ for {set round 1} {1} {incr round} {
   # own margin. Hold repair keeps setup slack, and neither step may rebuild logic or move cells.
   # Hold repair pads every end near the margin unless told otherwise, which took 583 buffers for
   # one end short by 0.2 ps on the lane, so it is held to the ends that miss.
+  if {[info procs eco_level_repairs] ne ""} {
+    eco_level_repairs
+  }
+  free_scan_enable
   if {$round == 1} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   } else {
     repair_failing_nets $eco_late_margin
   }
+  hold_scan_enable
   repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_pin_swap -skip_gate_cloning \
     -skip_cell_moves -skip_last_gasp -max_buffer_percent $eco_change_share
 
   # Legal places for new and resized cells only
-  # Every other cell is locked while the legalizer runs, so the placement around it holds.
+  # Every other cell is locked while the legalizer runs, so the placement around it holds. A fixed
+  # cell that was resized may move as far as it must.
   set locked {}
+  set freed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start $name]
-        && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]} {
+    if {![dict exists $start $name]} {
+      continue
+    }
+    set resized [expr {[lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]}]
+    if {[$inst getPlacementStatus] eq "PLACED" && !$resized} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } elseif {[$inst getPlacementStatus] eq "FIRM" && $resized && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+      lappend freed $inst
     }
   }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach inst $freed {
+    $inst setPlacementStatus FIRM
   }
   check_placement -verbose
 
@@ -177,7 +217,9 @@ for {set round 1} {1} {incr round} {
     }
   }
   puts "eco round $round: [dict size $touched] nets to route again"
-  global_route -end_incremental -congestion_report_file $build_dir/congestion.rpt
+  # Overflow is accepted, because the incremental route would else reroute untouched nets around
+  # it, and the adjusted capacity that it counts leaves free tracks on every edge (GRT-9010).
+  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/congestion.rpt
   detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
   set violations [route_violations $build_dir/route_drc.rpt]
@@ -192,6 +234,9 @@ for {set round 1} {1} {incr round} {
 
   read_corner_parasitics $build_dir/eco.spef
   set after_figures [eco_figures "round $round"]
+  free_scan_enable
+  report_check_types -max_slew -max_capacitance -violators > $build_dir/eco_electrical_$round.rpt
+  hold_scan_enable
   if {$round >= $eco_rounds || ([dict get $after_figures slew_pins] == 0 \
       && [dict get $after_figures cap_pins] == 0 && [dict get $after_figures hold_fast] >= 0 \
       && [dict get $after_figures hold_slow] >= 0)} {
@@ -242,7 +287,7 @@ foreach {label figures} [list before $before_figures after $after_figures] {
   }
 }
 close $handle
-report_check_types -max_slew -max_capacitance -violators > $build_dir/eco_electrical.rpt
+file copy -force $build_dir/eco_electrical_$round.rpt $build_dir/eco_electrical.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $build_dir/eco_timing.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} >> $build_dir/eco_timing.rpt
 
@@ -252,6 +297,12 @@ if {$changed > $allowed} {
 }
 if {$violations > 0} {
   error "$violations routing violations are left"
+}
+if {[dict get $after_figures slew_pins] > 0 || [dict get $after_figures cap_pins] > 0} {
+  error "[dict get $after_figures slew_pins] pins are still over the transition limit after $round rounds"
+}
+if {[dict get $after_figures hold_fast] < 0 || [dict get $after_figures hold_slow] < 0} {
+  error "hold still misses after $round rounds"
 }
 if {[dict get $after_figures setup_wns] < min(0.0, [dict get $before_figures setup_wns])} {
   error "the ECO cost setup: WNS [format %.1f [dict get $after_figures setup_wns]] ps at SS"

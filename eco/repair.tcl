@@ -158,13 +158,15 @@ for {set round 1} {1} {incr round} {
   if {[info procs eco_level_repairs] ne ""} {
     eco_level_repairs
   }
-  free_scan_enable
-  if {$round == 1} {
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-  } else {
-    repair_failing_nets $eco_late_margin
+  if {$eco_design_repair} {
+    free_scan_enable
+    if {$round == 1} {
+      repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    } else {
+      repair_failing_nets $eco_late_margin
+    }
+    hold_scan_enable
   }
-  hold_scan_enable
   repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_pin_swap -skip_gate_cloning \
     -skip_cell_moves -skip_last_gasp -max_buffer_percent $eco_change_share
 

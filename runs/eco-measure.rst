@@ -129,6 +129,9 @@ lane        PASS        FAIL, 20 pins over 90 ps at SS in each       FAIL
 gate        PASS        PASS, worst 85.3 ps                          PARTIAL (nothing failed)
             (hold
             +4.4 ps)
+top         PASS        FAIL, 251 pins over 90 ps at SS, 46 at TT    FAIL
+            (hold       and 40 at FF, worst ``_10760_/A`` 143.6 ps
+            +11.7 ps)
 ==========  ==========  ===========================================  ===========================
 
 The lane's electrical check reports::
@@ -137,6 +140,7 @@ The lane's electrical check reports::
         fail slew/func/SS: 20 pins over; worst _33902_/A 0.1006 ns (at most 0.09), scan_enable11122/A 0.0983 ns (at most 0.09)
         fail slew/shift/SS: 20 pins over; worst _33902_/A 0.1006 ns (at most 0.09), scan_enable11122/A 0.0983 ns (at most 0.09)
 
-The top's configuration was not run on the base here. Its base already fails electrical at 120 ps
-(``signoff/pending``), so at 90 ps it fails all the more, with the 139 nets above.
+The top is timed there by its partitions' Liberty views, so its count covers the top's own pins
+and the partitions' pins. Note that at 90 ps the fast and typical corners bind too: the bus
+repeater input ``_14468_/A`` reads 103.6 ps at TT.
 

@@ -536,3 +536,46 @@ top-level testbench is written from them, independently of the RTL, and includes
 sustained two-stream workload that measures the throughput and gives the activity for
 power. Each finding of the design review that a bench can show is a test in it (see
 "Design review").
+
+ECO revision
+------------
+
+The second stepping takes the foundry's margin update from first silicon: hold uncertainty
+10 ps at both corners and a transition limit of 90 ps, with setup unchanged. The base
+revision's RTL and scripts stay as they are, and the ECO is a stage of its own on each
+level's routed database (``make eco-LEVEL``, scripts in ``eco/``). The constraints serve
+both revisions: ``DESIGN_REVISION`` (a Tcl variable or the environment, ``base`` unless
+given) selects the hold uncertainty and ``set_max_transition``, as ``SIGNOFF_MODE``
+selects the mode.
+
+The ECO may not touch the clock tree, the macros' places and orientations, the partition
+pins or the outlines, and may add, resize or move at most 3% of a level's placed cells
+(fill and taps aside). One lane ECO serves all four copies, so the top's ECO reads the
+ECO'd lane's views and mends the nets that its own wiring adds at the lane pins.
+
+.. list-table:: ECO margins
+   :header-rows: 1
+
+   * - Margin
+     - Value
+     - Reason
+   * - transition, first round
+     - 5% (85.5 ps)
+     - the flow's extraction reads the worst lane nets 3 to 6 ps slower than sign-off's
+   * - transition, later rounds
+     - 20% (72 ps)
+     - for the few nets that the router's detours push over, which then rarely miss again
+   * - hold past the 10 ps uncertainty
+     - 6 ps
+     - flat timing can read a partition's hold a few ps worse than the partition alone
+   * - changed cells
+     - 3% of the base's placed cells
+     - lane 849 of 28,302, gate 1,572 of 52,406, top 686 of 22,882 on the release layouts
+
+Hold at 10 ps passes on the base already, since the base repairs hold with 5 ps of
+margin and the SRAMs lead their launching registers, so the ECO is mostly a transition
+repair. Each level has its own sign-off configuration (``signoff/LEVEL_eco.toml``) with
+the level's locked limits, the eco constraints, a ``[frozen]`` table against the base's
+routed DEF, a goal on the changed cells, and equivalence with the base's synthesized
+netlist and RTL. ``scripts/check_macros_frozen.py`` holds every macro to the base's place
+and orientation, which the frozen check does not judge alone.

@@ -125,10 +125,40 @@ after a driver that cannot grow     +19.6 ps and 20 pins; rounds three to five f
 ==================================  ========================================================
 
 The stage now gives a driver that cannot grow one BUFx4, once, which then grows like any other
-driver, and splits a net's farther loads at most once.
+driver, and splits a net's farther loads at most once. That fourth try ran all six rounds on one
+thread in 14 minutes and stopped on the misses it left:
+
+=====  ==============  ===============  =====================  =================
+round  nets rerouted   setup WNS at SS  worst transition (ps)  pins over 90 ps
+=====  ==============  ===============  =====================  =================
+base                   +21.1            143.9                  248
+1      404             +17.2            148.6                  51
+2      106             +17.4            148.5                  18
+3      31              +16.3            148.5                  12
+4      12              +16.2            148.5                  12
+5, 6   0               +16.2            148.5                  12
+=====  ==============  ===============  =====================  =================
+
+It changed 432 of the 686 cells allowed (47 added, 218 resized, 167 moved), hold stayed at
++12.4 ps at FF, and the route was clean every round. The cause of what is left is room: the top's
+channels have few free sites, so with every unchanged cell locked, a larger cell had to move up
+to 29.5 um (50 of them more than 5 um, 53 of them bus repeaters) and a new buffer up to 107.5 um,
+which lengthens the very net it was to speed up. ``u_registers.u_norm_eps.q[1]`` is the worst: its
+BUFx4 landed far away, and the register's own output reads 147.8 ps. The twelve pins left::
+
+    eco_buffer17740/A                      90.00  148.51  -58.51 (VIOLATED)
+    u_registers.u_norm_eps.q[1]$_SDFF_PP0_/QN   90.00  147.79  -57.79 (VIOLATED)
+    eco_buffer17761/A                      90.00  137.12  -47.12 (VIOLATED)
+    u_ingress.u_proj_request.u_clock_gate.u_icg/ENA   90.00  136.78  -46.78 (VIOLATED)
+    _11396_/Y                              90.00  127.68  -37.68 (VIOLATED)
+    _13318_/A2                             90.00  107.89  -17.89 (VIOLATED)
+
+So the top's ECO does not close on the release top. It needs free sites beside its weak drivers
+and in the bus repeater rows, which the base layout has to leave, or a base whose own slew repair
+after routing already leaves its nets well under 90 ps.
 
 Not run yet
 -----------
 
 Sign-off's equivalence, RTL, routing, antenna, DRC and LVS checks have not been run on the ECO'd
-lane or gate, nor any sign-off check on the ECO'd gate.
+lane or gate, nor any sign-off check on the ECO'd gate, and none on a top ECO, since none closed.

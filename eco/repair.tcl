@@ -5,7 +5,6 @@ source $eco_dir/../flow/common.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/route_common.tcl
 set base_dir $::env(BASE_DIR)
-set block_name [file tail $build_dir]
 
 # Base database and its parasitics
 # The port budgets count from the mean clock arrival, so the constraints are read after the SPEF.
@@ -219,8 +218,8 @@ for {set round 1} {1} {incr round} {
     }
   }
   puts "eco round $round: [dict size $touched] nets to route again"
-  # Overflow is accepted, because the incremental route would else reroute untouched nets around
-  # it, and the adjusted capacity that it counts leaves free tracks on every edge (GRT-9010).
+  # Overflow left by the incremental route is accepted, since the adjusted capacity that it counts
+  # still leaves free tracks on every such edge (GRT-9010), which the detailed router uses.
   global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/congestion.rpt
   detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1

@@ -85,7 +85,11 @@ The gate passes both new targets as it stands (``runs/eco-measure.rst``). Its EC
 under 6 ps of hold margin and sizes two drivers over the 85.5 ps aim, in one round: 21 cells added
 and 2 resized, 23 of the 1,572 allowed. By the flow's extraction, hold at FF went from +4.5 to
 +6.1 ps, the worst transition from 86.3 to 82.0 ps, and setup stayed at +15.0 ps at SS with no
-negative slack.
+negative slack. Sign-off's run of ``gate_eco.toml`` (``--only frozen,goals,slack,electrical``)
+passes frozen (21 added, 2 resized, 44 nets rerouted), slack and electrical. It reads setup
++22.9 ps as on the base, the worst transition 81.2 ps, and hold +4.5 ps at FF, against +4.4 ps
+on the base: the ends that the flow's extraction put under 6 ps are not the ones that sign-off's
+puts lowest, so the padding bought little there. Hold passes in both.
 
 One lane for four copies
 ------------------------
@@ -161,4 +165,4 @@ Not run yet
 -----------
 
 Sign-off's equivalence, RTL, routing, antenna, DRC and LVS checks have not been run on the ECO'd
-lane or gate, nor any sign-off check on the ECO'd gate, and none on a top ECO, since none closed.
+gate, and no sign-off check on a top ECO, since none closed.

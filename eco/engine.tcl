@@ -47,6 +47,16 @@ proc stronger_master {master} {
   return $best
 }
 
+# A faster threshold voltage of the same cell has the same footprint and pins, so it needs no
+# place and no new wire, and it is tried before a larger size.
+proc faster_master {master} {
+  if {![regexp {^(.+_ASAP7_75t_)(R|L)$} [$master getName] -> base vt]} {
+    return ""
+  }
+  set faster [[ord::get_db] findMaster $base[dict get {R L L SL} $vt]]
+  return [expr {$faster eq "NULL" ? "" : $faster}]
+}
+
 proc failing_nets {aim} {
   set_max_transition $aim [current_design]
   with_output_to_variable violations {
@@ -103,7 +113,11 @@ proc eco_level_repairs {} {
       set inst [$driver getInst]
       lassign [$driver getAvgXY] found x y
       set master [$inst getMaster]
-      set stronger [expr {[$master isBlock] || [regexp {^(SDF|DFF|ICG)} [$master getName]] ? "" : [stronger_master $master]}]
+      set fixed_size [expr {[$master isBlock] || [regexp {^(SDF|DFF|ICG)} [$master getName]]}]
+      set stronger [expr {$fixed_size ? "" : [faster_master $master]}]
+      if {$stronger eq "" && !$fixed_size} {
+        set stronger [stronger_master $master]
+      }
       if {$stronger ne ""} {
         set held [$inst isDoNotTouch]
         $inst setDoNotTouch 0

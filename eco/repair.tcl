@@ -106,6 +106,13 @@ foreach net [clock_nets] {
   }
 }
 
+# Same state but for the threshold voltage of the master
+proc vt_only {before after} {
+  set pattern {_ASAP7_75t_(R|L|SL)$}
+  return [expr {[lrange $before 1 end] eq [lrange $after 1 end]
+    && [regsub $pattern [lindex $before 0] {}] eq [regsub $pattern [lindex $after 0] {}]}]
+}
+
 # Later rounds repair only the nets that extraction still finds over a limit, with a wider margin.
 # The router reroutes some untouched neighbours of each change, and in the lane's crowded strip those
 # detours took nets from 85 to 115 ps, so a whole repair at the first margin kept finding new ones.
@@ -170,8 +177,8 @@ for {set round 1} {1} {incr round} {
     -skip_cell_moves -skip_last_gasp -max_buffer_percent $eco_change_share
 
   # Legal places for new and resized cells only
-  # Every other cell is locked while the legalizer runs, so the placement around it holds. A fixed
-  # cell that was resized may move as far as it must.
+  # Every other cell, one with only a faster threshold voltage too, is locked while the legalizer
+  # runs, so the placement around it holds. A fixed cell that was resized may move as far as it must.
   set locked {}
   set freed {}
   foreach inst [$block getInsts] {
@@ -179,7 +186,8 @@ for {set round 1} {1} {incr round} {
     if {![dict exists $start $name]} {
       continue
     }
-    set resized [expr {[lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]}]
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set resized [expr {![vt_only [dict get $start $name] $state]}]
     if {[$inst getPlacementStatus] eq "PLACED" && !$resized} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -199,9 +207,10 @@ for {set round 1} {1} {incr round} {
 
   # Routes of the nets on cells that this round changed
   # Their old wires are taken off, so the router lays them anew from the incremental global routes.
+  # A cell that only changed its threshold voltage keeps its wires, since its pins are the same.
   set touched {}
   dict for {name state} [cell_states] {
-    if {[dict exists $start $name] && [dict get $start $name] eq $state} {
+    if {[dict exists $start $name] && [vt_only [dict get $start $name] $state]} {
       continue
     }
     foreach iterm [[$block findInst $name] getITerms] {

@@ -157,9 +157,30 @@ BUFx4 landed far away, and the register's own output reads 147.8 ps. The twelve 
     _11396_/Y                              90.00  127.68  -37.68 (VIOLATED)
     _13318_/A2                             90.00  107.89  -17.89 (VIOLATED)
 
-So the top's ECO does not close on the release top. It needs free sites beside its weak drivers
-and in the bus repeater rows, which the base layout has to leave, or a base whose own slew repair
-after routing already leaves its nets well under 90 ps.
+A fifth try first gives a driver the next faster threshold voltage (RVT to LVT to SLVT), which has
+the same footprint and pins, so the cell keeps its place and its wires, and only then a larger
+size. That rerouted 140 nets in round one instead of 404 and left the bus repeaters where they
+stand:
+
+=====  ==============  ===============  =====================  =================
+round  nets rerouted   setup WNS at SS  worst transition (ps)  pins over 90 ps
+=====  ==============  ===============  =====================  =================
+base                   +21.1            143.9                  248
+1      140             +20.1            148.1                  24
+2      23              +18.9            149.4                  9
+3      6               +20.2            149.3                  4
+4 to 6 0               +20.2            149.3                  4
+=====  ==============  ===============  =====================  =================
+
+It changed 268 of the 686 cells allowed (36 added, 195 resized, 37 moved), with hold at +12.8 ps
+at FF. The four pins left are on two nets whose drivers are registers in the full channel between
+u_lane0 and u_gate. The BUFx4 after ``u_registers.u_norm_eps.q[1]`` found its nearest free site
+32 um away, so the register now drives that wire instead (149.3 ps at the buffer's input). Making
+new cells join their driver's placement group, tried once, changed nothing there.
+
+So the top's ECO does not close on the release top. It needs free sites beside its weak drivers,
+which the base layout has to leave, or a base whose own slew repair after routing already leaves
+its nets well under 90 ps.
 
 Not run yet
 -----------

@@ -68,4 +68,4 @@ engine-closure-slew-2,engine,8cb666e main (integration build),10_slew (failed: 3
 engine-closure-slew-3,engine,6d63c32 main (integration build),11_final + GDS + signoff slack/electrical/clocks/ir (slew passes; worst 118.7 ps),64.2 (sign-off),0.0,9.6 (FF sign-off),0,0,,channels,engine-closure-slew.rst
 eco-lane-trial,lane,dcaf48a RTL (release lane),ECO 11_final + views (6 rounds),53.4 (sign-off),0.0,6.4 (FF sign-off at 10 ps),,0,,,eco-trial.rst
 eco-gate-trial,gate,dcaf48a RTL (release gate),ECO 11_final + views (1 round),15.0,0.0,6.1 (FF at 10 ps),,0,,,eco-trial.rst
-eco-engine-trial,engine,dcaf48a RTL (release top),ECO 6 rounds (failed: 12 pins over 90 ps),16.2,0.0,12.4 (FF at 10 ps),,0,,,eco-trial.rst
+eco-engine-trial,engine,dcaf48a RTL (release top),ECO 6 rounds (failed: 4 pins over 90 ps),20.2,0.0,12.8 (FF at 10 ps),,0,,,eco-trial.rst

@@ -12,14 +12,15 @@ How the stage works
 
 Each level's ECO reads the base's ``11_final.odb`` and its ``final.spef`` at both corners, with the
 constraints read under ``DESIGN_REVISION=eco``. Clock nets and the cells that drive them are held.
-A round repairs transition with 5% margin under the limit and hold with 6 ps of margin past the
+In a partition, a round repairs transition with 5% margin under the limit and hold with 6 ps of margin past the
 10 ps uncertainty, locks every cell that the round did not change while the legalizer runs, takes
 the wires off every net on a changed cell, routes them again (incremental global route, then
 detailed route), fills, writes the files and extracts. Rounds go on while extraction still finds a
 pin over the limit, up to six, and later rounds repair only the failing nets, with 20% margin and
 every other net held. The stage fails if a miss is left, if the change exceeds 3%, if the router
 leaves a marker, or if setup gets worse where it was met. GDS and the three timing views follow as
-for the base, each view in a session of its own.
+for the base, each view in a session of its own. The top repairs by driver instead, as its
+section below explains.
 
 Two things shaped it. Hold repair by default pads every end that comes near the margin: on the
 lane it put in 583 buffers for one end that was 0.2 ps short, so it is held to the ends that miss
@@ -76,7 +77,12 @@ scratch copy of the base lane with ``u_weight_f`` moved by one site (0.216 um)::
     FAIL macros: 1 of 5 macros differ between build/lane/final.def and build/scratch/lane_moved_macro.def
 
 The goal on ``die_area_um2`` gave an error in that run only because ``--only`` left out the
-placement check that measures it.
+placement check that measures it. Two more partial runs of ``lane_eco.toml`` on the same layout
+pass every check they ran: equiv, rtl and structure against the base's synthesized netlist and
+the RTL (rtl rests on random cycles for 590 of 14,151 points, as on the base), and placement,
+macros, grid, routing, DRC, LVS, parasitics, corners, clocks, sdc, constrained and exceptions
+(antenna has nothing to judge). The stage gives the same lane on four threads as on one: the
+DEF is byte-identical.
 
 Gate partition
 --------------
@@ -89,7 +95,8 @@ negative slack. Sign-off's run of ``gate_eco.toml`` (``--only frozen,goals,slack
 passes frozen (21 added, 2 resized, 44 nets rerouted), slack and electrical. It reads setup
 +22.9 ps as on the base, the worst transition 81.2 ps, and hold +4.5 ps at FF, against +4.4 ps
 on the base: the ends that the flow's extraction put under 6 ps are not the ones that sign-off's
-puts lowest, so the padding bought little there. Hold passes in both.
+puts lowest, so the padding bought little there. Hold passes in both. The gate's eight SRAMs keep
+their places and orientations (``scripts/check_macros_frozen.py``).
 
 One lane for four copies
 ------------------------
@@ -148,7 +155,8 @@ It changed 432 of the 686 cells allowed (47 added, 218 resized, 167 moved), hold
 channels have few free sites, so with every unchanged cell locked, a larger cell had to move up
 to 29.5 um (50 of them more than 5 um, 53 of them bus repeaters) and a new buffer up to 107.5 um,
 which lengthens the very net it was to speed up. ``u_registers.u_norm_eps.q[1]`` is the worst: its
-BUFx4 landed far away, and the register's own output reads 147.8 ps. The twelve pins left::
+BUFx4 landed far away, and the register's own output reads 147.8 ps. The worst of the twelve
+pins left::
 
     eco_buffer17740/A                      90.00  148.51  -58.51 (VIOLATED)
     u_registers.u_norm_eps.q[1]$_SDFF_PP0_/QN   90.00  147.79  -57.79 (VIOLATED)
@@ -173,10 +181,11 @@ base                   +21.1            143.9                  248
 =====  ==============  ===============  =====================  =================
 
 It changed 268 of the 686 cells allowed (36 added, 195 resized, 37 moved), with hold at +12.8 ps
-at FF. The four pins left are on two nets whose drivers are registers in the full channel between
-u_lane0 and u_gate. The BUFx4 after ``u_registers.u_norm_eps.q[1]`` found its nearest free site
-32 um away, so the register now drives that wire instead (149.3 ps at the buffer's input). Making
-new cells join their driver's placement group, tried once, changed nothing there.
+at FF. The four pins left are on two nets whose drivers are registers in the full west side
+channel beside u_gate. The BUFx4 after ``u_registers.u_norm_eps.q[1]`` found its nearest free site
+32 um away, so the register now drives that wire instead (149.3 ps at the buffer's input). A
+sixth try that also put new cells into their driver's placement group left six pins, so that was
+dropped.
 
 So the top's ECO does not close on the release top. It needs free sites beside its weak drivers,
 which the base layout has to leave, or a base whose own slew repair after routing already leaves
@@ -186,4 +195,5 @@ Not run yet
 -----------
 
 Sign-off's equivalence, RTL, routing, antenna, DRC and LVS checks have not been run on the ECO'd
-gate, and no sign-off check on a top ECO, since none closed.
+gate, and no sign-off check on a top ECO, since none closed. The lane's bench, coverage,
+mutants, gate-level simulation, power and IR checks were not part of the runs above.

@@ -47,37 +47,6 @@ proc stronger_master {master} {
   return $best
 }
 
-# A faster threshold voltage of the same cell has the same footprint and pins, so it needs no
-# place and no new wire, and it is tried before a larger size.
-proc faster_master {master} {
-  if {![regexp {^(.+_ASAP7_75t_)(R|L)$} [$master getName] -> base vt]} {
-    return ""
-  }
-  set faster [[ord::get_db] findMaster $base[dict get {R L L SL} $vt]]
-  return [expr {$faster eq "NULL" ? "" : $faster}]
-}
-
-proc failing_nets {aim} {
-  set_max_transition $aim [current_design]
-  with_output_to_variable violations {
-    report_check_types -max_slew -max_capacitance -violators
-  }
-  set nets {}
-  foreach line [split $violations \n] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      set object [get_pins -quiet $pin]
-      if {$object eq ""} {
-        set object [get_ports -quiet $pin]
-      }
-      if {$object ne ""} {
-        set net [sta::sta_to_db_net [get_nets -of_objects $object]]
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  return [dict values $nets]
-}
-
 proc buffer_after_driver {net driver x y} {
   if {[dict exists $::buffered_drivers $driver]} {
     return 0

@@ -24,7 +24,9 @@ set block [ord::get_db_block]
 # scan_en is constant in both modes, so the timer gives its tree no edges, but sign-off judges the
 # tree's transitions all the same (three lane pins at 92 to 98 ps). Its case is lifted for every
 # transition count and repair, and the tree, which the flow holds, is released for the repair.
+set scan_enable_free 0
 proc free_scan_enable {} {
+  set ::scan_enable_free 1
   unset_case_analysis [get_ports scan_en]
   lassign [scan_enable_sinks] port_net sinks cells
   foreach inst $cells {
@@ -34,6 +36,7 @@ proc free_scan_enable {} {
 }
 
 proc hold_scan_enable {} {
+  set ::scan_enable_free 0
   lassign [scan_enable_sinks] port_net sinks cells
   foreach inst $cells {
     $inst setDoNotTouch 1
@@ -106,6 +109,80 @@ foreach net [clock_nets] {
   }
 }
 
+# A faster threshold voltage of the same cell has the same footprint and pins, so it needs no
+# place and no new wire, and it is tried before a larger size.
+proc faster_master {master} {
+  if {![regexp {^(.+_ASAP7_75t_)(R|L)$} [$master getName] -> base vt]} {
+    return ""
+  }
+  set faster [[ord::get_db] findMaster $base[dict get {R L L SL} $vt]]
+  return [expr {$faster eq "NULL" ? "" : $faster}]
+}
+
+# Nets with a pin over the aim, found under a limit lowered for the query and read back after it
+proc failing_nets {aim} {
+  set_max_transition $aim [current_design]
+  with_output_to_variable violations {
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  read_constraints
+  if {$::scan_enable_free} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  set nets {}
+  foreach line [split $violations \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      set object [get_pins -quiet $pin]
+      if {$object eq ""} {
+        set object [get_ports -quiet $pin]
+      }
+      if {$object ne ""} {
+        set net [sta::sta_to_db_net [get_nets -of_objects $object]]
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# Drivers of the nets over the aim take the next faster threshold voltage, up to twice, where the
+# driver is a plain cell and not on the clock tree. This costs no place and no reroute, so it goes
+# before any repair that adds or grows cells.
+proc faster_drivers {aim} {
+  set clock_names {}
+  foreach net [clock_nets] {
+    dict set clock_names [$net getName] 1
+  }
+  set swapped 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set changed 0
+    foreach net [failing_nets $aim] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [dict exists $clock_names [$net getName]]} {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^(SDF|DFF|ICG)} [$master getName]]} {
+        continue
+      }
+      set faster [faster_master $master]
+      if {$faster ne ""} {
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $faster
+        $inst setDoNotTouch $held
+        incr changed
+      }
+    }
+    incr swapped $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  puts "eco: $swapped drivers of nets over [format %.1f $aim] ps given a faster threshold voltage"
+}
+
 # Same state but for the threshold voltage of the master
 proc vt_only {before after} {
   set pattern {_ASAP7_75t_(R|L|SL)$}
@@ -166,6 +243,7 @@ for {set round 1} {1} {incr round} {
   }
   if {$eco_design_repair} {
     free_scan_enable
+    faster_drivers [expr {90.0 * (1.0 - $eco_slew_margin / 100.0)}]
     if {$round == 1} {
       repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
     } else {

@@ -32,7 +32,8 @@ each round kept finding new ones, so later rounds touch only what fails.
 Lane
 ----
 
-The lane closed in six rounds, on one thread of one core in 7.6 minutes with GDS and views.
+The first version of the stage closed the lane in six rounds, on one thread of one core in
+7.6 minutes with GDS and views.
 
 =====  ==============  ===========================  =====================
 round  nets rerouted   worst transition (ps)        pins over 90 ps
@@ -77,12 +78,44 @@ scratch copy of the base lane with ``u_weight_f`` moved by one site (0.216 um)::
     FAIL macros: 1 of 5 macros differ between build/lane/final.def and build/scratch/lane_moved_macro.def
 
 The goal on ``die_area_um2`` gave an error in that run only because ``--only`` left out the
-placement check that measures it. Two more partial runs of ``lane_eco.toml`` on the same layout
-pass every check they ran: equiv, rtl and structure against the base's synthesized netlist and
+placement check that measures it. A whole run of ``lane_eco.toml`` on the same layout then
+passed 28 checks and failed only ``record``, since ``runs/signoff.csv`` has no row for
+``lane_eco`` yet (lock was not applicable in a clone outside the project's folder). Before it,
+two partial runs passed every check they ran: equiv, rtl and structure against the base's synthesized netlist and
 the RTL (rtl rests on random cycles for 590 of 14,151 points, as on the base), and placement,
 macros, grid, routing, DRC, LVS, parasitics, corners, clocks, sdc, constrained and exceptions
 (antenna has nothing to judge). The stage gives the same lane on four threads as on one: the
 DEF is byte-identical.
+
+Faster threshold voltages first
+-------------------------------
+
+The top's fifth try (below) showed that a faster threshold voltage of the same cell mends a slow
+net without a new place or wire, so the stage now does that first at every level, up to twice
+(RVT to LVT to SLVT), and repairs the rest as before. Registers, clock gates and the clock tree
+keep theirs. This is the stage as committed. On the lane it reroutes a quarter of the nets and
+closes in half the rounds:
+
+=============================  ============  ============  =========================
+run                            release lane  release lane  integration lane
+                               (first       (faster Vt    (faster Vt first,
+                               version)      first)        main 8cb666e)
+=============================  ============  ============  =========================
+rounds                         6             3             3
+nets rerouted, round 1         234           59            78
+cells added / resized / moved  98 / 79 / 0   29 / 81 / 0   31 / 70 / 4
+cells changed of allowed       177 of 849    110 of 849    105 of 846
+setup WNS at SS, flow (ps)     46.3 to 46.3  46.3 to 46.3  45.1 to 45.1
+worst transition, flow (ps)    106.1 to      106.1 to      116.8 to 86.8
+                               89.1          87.6
+=============================  ============  ============  =========================
+
+Without the faster threshold voltages the integration lane had not closed after six rounds (one
+pin at 90.1 ps) and had lost 15 ps of setup to rerouted nets. Sign-off's partial run of
+``lane_eco.toml`` on the integration lane's ECO passes placement, frozen (31 added, 70 resized,
+4 moved, 774 nets rerouted), routing, electrical (worst 81.8 ps), slack (setup +52.7 ps as on that
+base, hold +5.5 ps at FF with 10 ps) and goals (105 of 846). The same checks pass on the release
+lane's ECO by the committed stage: setup +53.4 ps, hold +6.4 ps, 110 cells.
 
 Gate partition
 --------------
@@ -195,5 +228,6 @@ Not run yet
 -----------
 
 Sign-off's equivalence, RTL, routing, antenna, DRC and LVS checks have not been run on the ECO'd
-gate, and no sign-off check on a top ECO, since none closed. The lane's bench, coverage,
-mutants, gate-level simulation, power and IR checks were not part of the runs above.
+gate, and no sign-off check on a top ECO, since none closed. The whole lane run was on the first
+version of the stage; the committed version was judged on both lanes by partial runs only. The
+ECO of the closed base has not been run.

@@ -67,5 +67,7 @@ engine-closure-slew-1,engine,dcaf48a RTL (release placement),10_slew (failed: 8 
 engine-closure-slew-2,engine,8cb666e main (integration build),10_slew (failed: 3 nets over 105 ps after three rounds) + 11_final by hand + signoff slack/electrical (slew 3 pins over),55.6 (sign-off),,18.6 (FF sign-off),0,0,,channels,engine-closure-slew.rst
 engine-closure-slew-3,engine,6d63c32 main (integration build),11_final + GDS + signoff slack/electrical/clocks/ir (slew passes; worst 118.7 ps),64.2 (sign-off),0.0,9.6 (FF sign-off),0,0,,channels,engine-closure-slew.rst
 eco-lane-trial,lane,dcaf48a RTL (release lane),ECO 11_final + views (6 rounds),53.4 (sign-off),0.0,6.4 (FF sign-off at 10 ps),,0,,,eco-trial.rst
+eco-lane-vt,lane,dcaf48a RTL (release lane),ECO 11_final + views (3 rounds; faster Vt first),53.4 (sign-off),0.0,6.4 (FF sign-off at 10 ps),,0,3928.9,,eco-trial.rst
+eco-lane-int,lane,main 8cb666e (integration lane),ECO 11_final + views (3 rounds; faster Vt first),52.7 (sign-off),0.0,5.5 (FF sign-off at 10 ps),,0,3891.7,,eco-trial.rst
 eco-gate-trial,gate,dcaf48a RTL (release gate),ECO 11_final + views (1 round),15.0,0.0,6.1 (FF at 10 ps),,0,,,eco-trial.rst
 eco-engine-trial,engine,dcaf48a RTL (release top),ECO 6 rounds (failed: 4 pins over 90 ps),20.2,0.0,12.8 (FF at 10 ps),,0,,,eco-trial.rst

@@ -574,7 +574,11 @@ ECO'd lane's views and mends the nets that its own wiring adds at the lane pins.
 
 Hold at 10 ps passes on the base already, since the base repairs hold with 5 ps of
 margin and the SRAMs lead their launching registers, so the ECO is mostly a transition
-repair. Each level has its own sign-off configuration (``signoff/LEVEL_eco.toml``) with
+repair. Each round first gives the drivers of slow nets a faster threshold voltage of the
+same cell, which keeps their place and wires, and only then sizes cells up or adds buffers.
+Cells that did not change are locked while new and larger ones are legalized, and only the
+nets on changed cells are rerouted. The SLVT share stays far under its 25% (the lane's ECO
+swaps under 100 of its 18,730 cells). Each level has its own sign-off configuration (``signoff/LEVEL_eco.toml``) with
 the level's locked limits, the eco constraints, a ``[frozen]`` table against the base's
 routed DEF, a goal on the changed cells, and equivalence with the base's synthesized
 netlist and RTL. ``scripts/check_macros_frozen.py`` holds every macro to the base's place

@@ -1,4 +1,4 @@
-# Flat timing of a level with its partitions: both modes at the slow and fast corners, then skew
+# Flat timing of a level with its partitions: both modes at the slow and fast corners, then skew at every corner
 # LEVEL names the level. TIMING_DIR holds each level's netlist and parasitics as LEVEL.v and
 # LEVEL.spef. CLOCK_TREE is 1 once every level has its clock tree, else clocks stay ideal.
 
@@ -22,8 +22,9 @@ proc result {verdict text} {
 }
 
 # Libraries by corner
-# The SRAMs have a typical view only, which both corners read and the SDC derates.
-foreach {corner tag} {slow SS fast FF} {
+# The SRAMs have a typical view only, which every corner reads and the SDC derates. The typical
+# corner serves the skew figure alone.
+foreach {corner tag} {slow SS fast FF typical TT} {
   set libraries($corner) {}
   foreach vt {RVT LVT SLVT} {
     foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_2\[12\]*.lib*]] {
@@ -34,7 +35,7 @@ foreach {corner tag} {slow SS fast FF} {
 }
 foreach master {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
   read_liberty $platform_dir/lib/NLDM/$master.lib
-  foreach corner {slow fast} {
+  foreach corner {slow fast typical} {
     lappend libraries($corner) $platform_dir/lib/NLDM/$master.lib
   }
 }
@@ -52,6 +53,7 @@ foreach mode {func shift} {
     define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner)
   }
 }
+define_scene func_typical -mode func -liberty $libraries(typical)
 
 # Parasitics
 # One set of extraction rules serves both corners, so each level has one file.
@@ -125,7 +127,7 @@ proc rise_arrival {pin scene clock} {
   }
   return $late
 }
-foreach corner {slow fast} {
+foreach corner {slow fast typical} {
   foreach clock [get_clocks *] {
     set name [get_full_name $clock]
     set flops {}

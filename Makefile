@@ -46,6 +46,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+-include flow/handoff.mk
 
 .PHONY: synth ci vectors-ci slvt-ci signoff $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) early-$(level) check-$(level) signoff-$(level))
 
@@ -92,25 +93,6 @@ signoff-engine: $(PARTITION_REPORTS)
 
 $(PARTITION_REPORTS): $(BUILD)/signoff/%/report.json:
 	$(MAKE) signoff-$*
-
-# Hand-off views of every level: GDS, LEF, Liberty per corner, netlist, parasitics and constraints
-HANDOFF := $(BUILD)/handoff
-define handoff_level
-	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(TOP_$(1)).gds
-	cp $(BUILD)/$(1)/final.v $(HANDOFF)/$(TOP_$(1)).v
-	cp $(BUILD)/$(1)/final.spef $(HANDOFF)/$(TOP_$(1)).spef
-	cp $(BUILD)/$(1)/abstract/$(1).lef $(HANDOFF)/$(TOP_$(1)).lef
-	cp $(BUILD)/$(1)/abstract/$(1).slow.lib $(HANDOFF)/$(TOP_$(1)).slow.lib
-	cp $(BUILD)/$(1)/abstract/$(1).fast.lib $(HANDOFF)/$(TOP_$(1)).fast.lib
-	cp $(BUILD)/$(1)/abstract/$(1).typical.lib $(HANDOFF)/$(TOP_$(1)).typical.lib
-	cp constraints/$(1).sdc $(HANDOFF)/$(TOP_$(1)).sdc
-
-endef
-
-.PHONY: handoff
-handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/abstract/routed)
-	@mkdir -p $(HANDOFF)
-	$(foreach level,$(LEVELS),$(call handoff_level,$(level)))
 
 # Continuous integration
 # The three levels' testbench, mutant and coverage runs go side by side. Beside them, the bench

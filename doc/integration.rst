@@ -27,6 +27,7 @@ module, the revision and, where it has one, the corner or mode. In the table, MO
 ``lstm_engine`` (the top, which is what the chip places), ``lstm_lane`` or ``lstm_gate``
 (the hardened partitions inside it), and REV is ``base`` or ``eco``. Every level has every
 file in both revisions, 13 files a level, and each folder also holds ``SHA1SUMS``.
+``make handoff-base`` and ``make handoff-eco`` build one revision alone.
 
 .. list-table::
    :header-rows: 1

@@ -200,7 +200,7 @@ set repeater_cell BUFx12f_ASAP7_75t_R
 set changed {}
 set buffers {}
 set violations 0
-for {set eco_round 0} {$eco_round < 4} {incr eco_round} {
+for {set eco_round 0} {$eco_round < 6} {incr eco_round} {
   set nets [slow_nets $slew_aim $build_dir/slew_aim.rpt]
   if {$eco_round > 0 && [llength $nets] == 0} {
     break

@@ -144,6 +144,18 @@ proc buffer_far_loads {net buffer_cell} {
   set buffer [insert_buffer -buffer_cell $buffer_cell -location $location \
     -load_pins [lmap load $far {get_pins "[[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]"}] \
     -buffer_name slew_buffer -net_name slew_buffer]
+
+  # The channels' logic lies in exclusive regions, and a buffer in none was legalized back beside
+  # its driver, so the long wire stayed on the driver and each round added another buffer there.
+  # The buffer joins its far loads' region when they share one.
+  set groups {}
+  foreach load $far {
+    set group [[[lindex $load 0] getInst] getGroup]
+    dict set groups [expr {$group eq "NULL" ? "none" : [$group getName]}] $group
+  }
+  if {[dict size $groups] == 1 && ![dict exists $groups none]} {
+    [lindex [dict values $groups] 0] addInst [$block findInst [get_full_name $buffer]]
+  }
   return [get_full_name $buffer]
 }
 

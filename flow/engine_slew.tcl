@@ -368,6 +368,9 @@ for {set eco_round 0} {$eco_round < 6} {incr eco_round} {
 puts "slew repair: [dict size $changed] cells resized, [llength $buffers] buffers added"
 
 # Checks
+# A last round that finds no net breaks out of the loop with scan_en's case still lifted, which
+# times scan_en into every clock gate in functional mode, so the constraints are read again.
+read_constraints
 set report $build_dir/slew_timing.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $report
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} >> $report

@@ -161,6 +161,25 @@ Clocks and IR passed in the same run, and levels failed only because the partiti
 been rerun without a sign-off run of their own on the new GDS. The worst pin keeps only 1.3 ps
 at SS, and the top's nets are not held inside 90 ps: that is left to the ECO revision.
 
+Run 4: buffers in their loads' region
+-------------------------------------
+
+The closed base's first release run (``release-base``, main at 6d63c32) built the same top as
+run 3 and passed sign-off, but the project's flat check failed on ``_12357_/C`` at 125.0 ps on
+the flow's own parasitics. Six rounds in place of four did not help: each round put one more
+buffer on that net, and each was legalized back beside the driver at x 185 um, because the
+halfway point lies over lane 2 and the channel's cells are in an exclusive region that a new
+buffer does not join. Five BUFx24 ended up in a row there, the last still driving 88 um to the
+load. A buffer for far loads now joins their region when they share one.
+
+On the integration top that closed the repair in three rounds (90, 20 and 5 nets over 105 ps,
+then none), with 153 cells resized and 12 buffers added. The stage still stopped, on a setup
+slack of -1248 ps at SS. That figure was false: the last round broke out of its loop right
+after looking for slow nets, with scan_en's case still lifted, so the final report timed
+scan_en into every clock gate in functional mode. The constraints are now read again before
+the final report. The release run of main at dedf8ab is the first run of the stage with both
+changes (``release-base``).
+
 Not checked
 -----------
 

@@ -570,7 +570,7 @@ ECO'd lane's views and mends the nets that its own wiring adds at the lane pins.
      - flat timing can read a partition's hold a few ps worse than the partition alone
    * - changed cells
      - 3% of the base's placed cells
-     - lane 849 of 28,302, gate 1,572 of 52,406, top 686 of 22,882 on the release layouts
+     - lane 846 of 28,218, gate 1,570 of 52,358, top 686 of 22,892 on the closed base
 
 Hold at 10 ps passes on the base already, since the base repairs hold with 5 ps of
 margin and the SRAMs lead their launching registers, so the ECO is mostly a transition

@@ -16,7 +16,7 @@ gds = "$build/eco/engine/final.gds"
 start = "$build/engine/final.def"
 keep = ["clock_tree", "pins", "pin_order", "outline", "ports", "logic"]
 
-# Cells added, resized or moved, against 3% of the base's 22,882 placed cells of the top's own
+# Cells added, resized or moved, against 3% of the base's 22,892 placed cells of the top's own
 # (fill and taps aside)
 [[goal]]
 figure = "eco_cells_changed"

@@ -22,9 +22,10 @@ set eco_rounds 6
 set eco_design_repair 0
 set strong_buffer BUFx12f_ASAP7_75t_R
 
-# A driver that cannot grow gets one BUFx4, which then grows like any other driver. A strong buffer
-# there loaded weak registers with its input, and a second one behind the first, a pass later,
-# built chains that took setup to -420 ps.
+# A driver that cannot grow gets one BUFx4, which then grows like any other driver. A port net that
+# the base holds (so that no repair removes its port buffer) gets one too, beside the pin, which only
+# shortens the port's own wire. A strong buffer after a weak register loaded it with its input, and
+# a second one behind the first, a pass later, built chains that took setup to -420 ps.
 set first_buffer BUFx4_ASAP7_75t_R
 set buffered_drivers {}
 
@@ -53,10 +54,52 @@ proc buffer_after_driver {net driver x y} {
   }
   dict set ::buffered_drivers $driver 1
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   insert_buffer -buffer_cell $::first_buffer -net [get_nets [$net getName]] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name eco_buffer -net_name eco_net
+  $net setDoNotTouch $held
   return 1
+}
+
+# Long nets on a driver that cannot grow further
+# Where the loads lie farther than halfway_reach from a driver at its largest and fastest size, a
+# strong buffer goes about halfway along the wire, so each half carries half the wire. The channels
+# are full in places, so the point is taken where the rows have room, nearest the middle.
+set halfway_reach 40.0
+
+proc free_width {x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [list [expr {$x - 2 * $dbu}] [expr {$y - $dbu}] [expr {$x + 2 * $dbu}] [expr {$y + $dbu}]]
+  set area 0
+  foreach row [$block getRows] {
+    set area [expr {$area + [overlap $box [$row getBBox]]}]
+  }
+  foreach inst [$block getInsts] {
+    set area [expr {$area - [overlap $box [$inst getBBox]]}]
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  return [expr {double($area) / $row_height / $dbu}]
+}
+
+proc overlap {box rect} {
+  lassign $box x0 y0 x1 y1
+  set width [expr {min($x1, [$rect xMax]) - max($x0, [$rect xMin])}]
+  set height [expr {min($y1, [$rect yMax]) - max($y0, [$rect yMin])}]
+  return [expr {$width > 0 && $height > 0 ? double($width) * $height : 0.0}]
+}
+
+proc halfway_place {x y load_x load_y} {
+  foreach share {0.5 0.4 0.6 0.3 0.7 0.2 0.8} {
+    set point_x [expr {round($x + $share * ($load_x - $x))}]
+    set point_y [expr {round($y + $share * ($load_y - $y))}]
+    if {[free_width $point_x $point_y] >= 4.0} {
+      return [list $point_x $point_y]
+    }
+  }
+  return [list [expr {round(($x + $load_x) / 2.0)}] [expr {round(($y + $load_y) / 2.0)}]]
 }
 
 proc eco_level_repairs {} {
@@ -105,7 +148,31 @@ proc eco_level_repairs {} {
             lappend loads [list $iterm [expr {abs($load_x - $x) + abs($load_y - $y)}] $load_x $load_y]
           }
         }
-        if {[llength $loads] < 2 || [dict exists $::buffered_drivers [$net getName]]} {
+        if {[llength $loads] == 0 || [dict exists $::buffered_drivers [$net getName]]} {
+          continue
+        }
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set sum_x 0
+        set sum_y 0
+        foreach load $loads {
+          incr sum_x [lindex $load 2]
+          incr sum_y [lindex $load 3]
+        }
+        set load_x [expr {$sum_x / [llength $loads]}]
+        set load_y [expr {$sum_y / [llength $loads]}]
+        if {abs($load_x - $x) + abs($load_y - $y) > $::halfway_reach * $dbu} {
+          dict set ::buffered_drivers [$net getName] 1
+          lassign [halfway_place $x $y $load_x $load_y] place_x place_y
+          puts [format "eco: %s gets a buffer at (%.1f, %.1f) on its way to loads %.1f um off" [$net getName] \
+            [expr {double($place_x) / $dbu}] [expr {double($place_y) / $dbu}] \
+            [expr {double(abs($load_x - $x) + abs($load_y - $y)) / $dbu}]]
+          insert_buffer -buffer_cell $::strong_buffer -net [get_nets [$net getName]] \
+            -location [list [expr {double($place_x) / $dbu}] [expr {double($place_y) / $dbu}]] \
+            -buffer_name eco_buffer -net_name eco_net
+          incr changed
+          continue
+        }
+        if {[llength $loads] < 2} {
           continue
         }
         dict set ::buffered_drivers [$net getName] 1
@@ -116,7 +183,6 @@ proc eco_level_repairs {} {
           incr sum_x [lindex $load 2]
           incr sum_y [lindex $load 3]
         }
-        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
         insert_buffer -buffer_cell $::strong_buffer -load_pins [lmap load $far \
           {get_pins "[[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]"}] \
           -location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]] \

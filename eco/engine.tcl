@@ -48,6 +48,56 @@ proc stronger_master {master} {
   return $best
 }
 
+# New buffers in the channels
+# The middle channels are placement regions of their modules' groups (egress, ingress, the bus
+# repeater rows), which keep every other cell out. A new buffer placed in one joins that region's
+# group, or the legalizer pushes it to the nearest side channel: a halfway buffer asked for at
+# (229.6, 119.5) landed beside its driver at (185.9, 133.7). The new buffers of a pass are then
+# legalized at once, with every other cell locked, before the hold repair would move them.
+set new_buffers {}
+
+proc place_new_buffer {load x y} {
+  set block [ord::get_db_block]
+  set inst [[[$load getNet] getFirstOutput] getInst]
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        $group addInst $inst
+        break
+      }
+    }
+  }
+  lappend ::new_buffers $inst
+}
+
+proc legalize_new_buffers {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::new_buffers $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set ::new_buffers {}
+}
+
+proc first_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 proc buffer_after_driver {net driver x y} {
   if {[dict exists $::buffered_drivers $driver]} {
     return 0
@@ -55,11 +105,13 @@ proc buffer_after_driver {net driver x y} {
   dict set ::buffered_drivers $driver 1
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set held [$net isDoNotTouch]
+  set load [first_load $net]
   $net setDoNotTouch 0
   insert_buffer -buffer_cell $::first_buffer -net [get_nets [$net getName]] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name eco_buffer -net_name eco_net
   $net setDoNotTouch $held
+  place_new_buffer $load $x $y
   return 1
 }
 
@@ -166,9 +218,11 @@ proc eco_level_repairs {} {
           puts [format "eco: %s gets a buffer at (%.1f, %.1f) on its way to loads %.1f um off" [$net getName] \
             [expr {double($place_x) / $dbu}] [expr {double($place_y) / $dbu}] \
             [expr {double(abs($load_x - $x) + abs($load_y - $y)) / $dbu}]]
+          set load [first_load $net]
           insert_buffer -buffer_cell $::strong_buffer -net [get_nets [$net getName]] \
             -location [list [expr {double($place_x) / $dbu}] [expr {double($place_y) / $dbu}]] \
             -buffer_name eco_buffer -net_name eco_net
+          place_new_buffer $load $place_x $place_y
           incr changed
           continue
         }
@@ -183,13 +237,17 @@ proc eco_level_repairs {} {
           incr sum_x [lindex $load 2]
           incr sum_y [lindex $load 3]
         }
+        set place_x [expr {$sum_x / [llength $far]}]
+        set place_y [expr {$sum_y / [llength $far]}]
         insert_buffer -buffer_cell $::strong_buffer -load_pins [lmap load $far \
           {get_pins "[[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]"}] \
-          -location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]] \
+          -location [list [expr {double($place_x) / $dbu}] [expr {double($place_y) / $dbu}]] \
           -buffer_name eco_buffer -net_name eco_net
+        place_new_buffer [lindex $far 0 0] $place_x $place_y
       }
       incr changed
     }
+    legalize_new_buffers
     puts "eco: pass $pass, $changed nets over [format %.1f $aim] ps given stronger drivers"
     if {$changed == 0} {
       break

@@ -101,11 +101,13 @@ puts "eco: $base_count base cells, $allowed may change"
 # Frozen clock network
 # The tree's nets and the buffers and gates that drive them stay as built. Registers and clock
 # gates cannot be resized anyway, since their masters are dont_use.
+set clock_cells {}
 foreach net [clock_nets] {
   $net setDoNotTouch 1
   set driver [$net getFirstOutput]
   if {$driver ne "NULL"} {
     [$driver getInst] setDoNotTouch 1
+    lappend clock_cells [$driver getInst]
   }
 }
 
@@ -251,8 +253,21 @@ for {set round 1} {1} {incr round} {
     }
     hold_scan_enable
   }
+  # The hold repair makes room for its buffers by moving neighbours (RSZ-9492), dont_touch or not,
+  # and it moved a top clock buffer by 0.43 um, which the frozen tree forbids. The tree's cells are
+  # locked for it.
+  set placed_clock_cells {}
+  foreach inst $clock_cells {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend placed_clock_cells $inst
+    }
+  }
   repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_pin_swap -skip_gate_cloning \
     -skip_cell_moves -skip_last_gasp -max_buffer_percent $eco_change_share
+  foreach inst $placed_clock_cells {
+    $inst setPlacementStatus PLACED
+  }
 
   # Legal places for new and resized cells only
   # Every other cell, one with only a faster threshold voltage too, is locked while the legalizer

@@ -144,3 +144,64 @@ The top is timed there by its partitions' Liberty views, so its count covers the
 and the partitions' pins. Note that at 90 ps the fast and typical corners bind too: the bus
 repeater input ``_14468_/A`` reads 103.6 ps at TT.
 
+
+The closed base
+---------------
+
+The closed base is the tree that ``make signoff`` of main 6d63c32 builds. Its lane and gate
+databases are byte for byte those of the integration build of main 8cb666e, and its top adds the
+post-route slew stage (``10_slew``) to that build. We measured it as above, on sign-off's netlists
+and SS parasitics from the integration build's own runs: the whole lane and gate runs, and the
+top's run of slack, electrical, clocks, IR and levels (``engine.q2``, setup +64.2 ps, hold +9.6 ps,
+worst slew 118.7 ps against the base's 120 ps)::
+
+    LEVEL=lane WORK=DIR REVISION=eco HOLD_MARGIN=6 $ROUTER scripts/eco_measure.tcl
+
+Hold at 10 ps of uncertainty still passes everywhere, with less room in the gate than before.
+No SRAM input comes under 6 ps.
+
+==========================  ==============  ==============  =============
+level                       hold WNS FF     ends under 0    ends under
+                            (ps, eco)                       6 ps
+==========================  ==============  ==============  =============
+lane alone                  +5.2            0               6
+gate alone                  +3.3            0               49
+top flat                    +4.2            0               3 own, 27 in
+                                                            u_gate, 6 in
+                                                            each lane copy
+==========================  ==============  ==============  =============
+
+Transition at SS, with the nets over 90 ps:
+
+================================  ======  =====  ==========  ===================================
+where                             nets    pins   worst (ps)  kind
+================================  ======  =====  ==========  ===================================
+lane alone                        10      18     113.7       the lane's own nets (``net11130``)
+gate alone                        1       1      95.4        ``net16534``
+top flat, every lane copy         10      18     113.7       the lane's own 10
+top flat, u_lane0 ports           4                          ``cfg_write_data[35]``, ``[73]``,
+                                                             ``cfg_mem[0]``, ``scan_in[1]``
+top flat, u_lane1 ports           1                          ``cfg_mem[0]``
+top flat, u_lane2 ports           7                          ``cfg_write_data``, ``cfg_mem[2]``
+top flat, u_lane3 ports           8                          ``cfg_write_data``, ``cfg_mem[2]``
+top flat, u_gate ports            2              98.8        ``pre3_data[0]``, ``proj_data[59]``
+top's own logic                   121     198    118.8       network bus 53 (``bus_half`` 43
+                                                             up to 102.8 ps, ``bus_bit`` 10 up to
+                                                             98.7 ps), scan enable 1 (103.6 ps),
+                                                             other buffered nets 67
+================================  ======  =====  ==========  ===================================
+
+The slew stage took the worst of the top's own nets from 143.7 to 118.8 ps, but 121 of them are
+still over 90 ps, against 139 on the release top, since it aims at the base's 120 ps. The worst is
+the input of one of the slew stage's own far-load buffers (``slew_buffer18961``).
+
+The allowance is 3% of the closed base's placed cells, counted as sign-off's placement check
+counts them (fill, taps and macros aside), and set in each ``[[goal]]``:
+
+========  ============  ==========
+level     base cells    allowed
+========  ============  ==========
+lane      28,218        846
+gate      52,358        1,570
+top       22,892        686
+========  ============  ==========

@@ -42,3 +42,18 @@ lane,setup_slack_ns,0.053376
 lane,synth_cells,18730
 lane,timed_endpoints,20068
 lane,wire_length_um,176841
+lane_eco,bench_single_step_cycles,548
+lane_eco,bench_step_cycles,512
+lane_eco,cell_area_um2,3891.66
+lane_eco,core_area_um2,11524
+lane_eco,die_area_um2,11524
+lane_eco,eco_cells_changed,105
+lane_eco,excepted_endpoints,0
+lane_eco,exceptions,1
+lane_eco,hold_slack_ns,0.005451
+lane_eco,period_ns,1.176
+lane_eco,power_mw,21.884
+lane_eco,setup_slack_ns,0.052741
+lane_eco,synth_cells,18730
+lane_eco,timed_endpoints,20068
+lane_eco,wire_length_um,176114

@@ -28,6 +28,21 @@ gate,setup_slack_ns,0.022881
 gate,synth_cells,36975
 gate,timed_endpoints,27566
 gate,wire_length_um,283669
+gate_eco,bench_single_step_cycles,548
+gate_eco,bench_step_cycles,512
+gate_eco,cell_area_um2,6734.43
+gate_eco,core_area_um2,16375.3
+gate_eco,die_area_um2,16375.3
+gate_eco,eco_cells_changed,79
+gate_eco,excepted_endpoints,0
+gate_eco,exceptions,1
+gate_eco,hold_slack_ns,0.005012
+gate_eco,period_ns,1.176
+gate_eco,power_mw,28.9562
+gate_eco,setup_slack_ns,0.022336
+gate_eco,synth_cells,36975
+gate_eco,timed_endpoints,27566
+gate_eco,wire_length_um,283589
 lane,bench_single_step_cycles,548
 lane,bench_step_cycles,512
 lane,cell_area_um2,3927.15

@@ -565,6 +565,9 @@ ECO'd lane's views and mends the nets that its own wiring adds at the lane pins.
    * - transition, later rounds
      - 20% (72 ps)
      - for the few nets that the router's detours push over, which then rarely miss again
+   * - transition, the top's network bus nets
+     - 15% (76.5 ps)
+     - sign-off's extraction reads these 115 um M7 nets 9 to 23% slower than the flow's
    * - hold past the 10 ps uncertainty
      - 6 ps
      - flat timing can read a partition's hold a few ps worse than the partition alone
@@ -576,6 +579,9 @@ Hold at 10 ps passes on the base already, since the base repairs hold with 5 ps 
 margin and the SRAMs lead their launching registers, so the ECO is mostly a transition
 repair. Each round first gives the drivers of slow nets a faster threshold voltage of the
 same cell, which keeps their place and wires, and only then sizes cells up or adds buffers.
+In the top, a long net whose driver is already at its largest and fastest gets a strong
+buffer about halfway to its loads, and a buffer that stands in a middle channel joins the
+placement region of that channel's module.
 Cells that did not change are locked while new and larger ones are legalized, and only the
 nets on changed cells are rerouted. The SLVT share stays far under its 25% (the lane's ECO
 swaps under 100 of its 18,730 cells). Each level has its own sign-off configuration (``signoff/LEVEL_eco.toml``) with

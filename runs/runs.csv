@@ -71,3 +71,9 @@ eco-lane-vt,lane,dcaf48a RTL (release lane),ECO 11_final + views (3 rounds; fast
 eco-lane-int,lane,main 8cb666e (integration lane),ECO 11_final + views (3 rounds; faster Vt first),52.7 (sign-off),0.0,5.5 (FF sign-off at 10 ps),,0,3891.7,,eco-trial.rst
 eco-gate-trial,gate,dcaf48a RTL (release gate),ECO 11_final + views (1 round),15.0,0.0,6.1 (FF at 10 ps),,0,,,eco-trial.rst
 eco-engine-trial,engine,dcaf48a RTL (release top),ECO 6 rounds (failed: 4 pins over 90 ps),20.2,0.0,12.8 (FF at 10 ps),,0,,,eco-trial.rst
+eco-lane-closed,lane,6d63c32 main (closed base; integration lane),ECO 11_final + views (3 rounds) + whole lane_eco sign-off (PASS),52.7 (sign-off),0.0,5.5 (FF sign-off at 10 ps),,0,3891.7,,eco-closed-base.rst
+eco-gate-closed,gate,6d63c32 main (closed base; integration gate),ECO 11_final + views (1 round) + whole gate_eco sign-off (PASS),22.3 (sign-off),0.0,5.0 (FF sign-off at 10 ps),,0,6734.4,80.2,eco-closed-base.rst
+eco-engine-closed-0,engine,6d63c32 main (closed base top),ECO 6 rounds (failed: 6 pins over 90 ps),73.0 (flow),0.0,6.3 (FF flow at 10 ps),,0,,,eco-closed-base.rst
+eco-engine-closed-1,engine,6d63c32 main (closed base top),ECO 11_final + views (3 rounds; halfway buffers legalized beside their drivers),76.0 (flow),0.0,6.3 (FF flow at 10 ps),,0,,,eco-closed-base.rst
+eco-engine-closed-2,engine,6d63c32 main (closed base top),ECO 11_final + views (5 rounds) + signoff placement/frozen/slack/electrical (frozen fails; slew 19 pins over),53.0 (sign-off),0.0,11.7 (FF sign-off at 10 ps),,0,3095.1,,eco-closed-base.rst
+eco-engine-closed-3,engine,6d63c32 main (closed base top),ECO 11_final + views (4 rounds) + whole engine_eco sign-off (FAIL: slew 1 pin over; record),52.1 (sign-off),0.0,11.2 (FF sign-off at 10 ps),,0,3094.3,94.8,eco-closed-base.rst

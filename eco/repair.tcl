@@ -253,9 +253,9 @@ for {set round 1} {1} {incr round} {
     }
     hold_scan_enable
   }
-  # The hold repair makes room for its buffers by moving neighbours (RSZ-9492), dont_touch or not,
-  # and it moved a top clock buffer by 0.43 um, which the frozen tree forbids. The tree's cells are
-  # locked for it.
+  # The hold repair makes room for its buffers by moving neighbours, dont_touch or not, and it
+  # moved a top clock buffer by 0.43 um, which the frozen tree forbids. The tree's cells are locked
+  # for it.
   set placed_clock_cells {}
   foreach inst $clock_cells {
     if {[$inst getPlacementStatus] eq "PLACED"} {

@@ -38,7 +38,7 @@ slew stage has already sized the worst drivers, and the nets left are of another
 The stage as committed
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The committed stage stopped with a crash on its first pass (RSZ-3003): the base now holds every
+The committed stage stopped with an error on its first pass: the base now holds every
 port net with dont_touch so that no repair removes the port buffers, and the stage's buffer after
 a port (``scan_in[39]``, whose only load is 107 um away) was refused. The stage now releases the
 hold for that one insertion. With that, it ran all six rounds and left six pins over 90 ps:
@@ -101,8 +101,8 @@ Sign-off's run of ``engine_eco.toml`` (``--only placement,frozen,goals,slack,ele
 Every one of the 19 pins is on a network bus net (``bus_half``), 115 um of M7 over a lane, where
 the flow's extraction reads 80.7 to 85.4 ps: sign-off reads these nets 9 to 17% slower. By the
 flow's extraction 209 of the 1,024 bus nets are over 76 ps. The clock leaf buffer was moved by the
-hold repair, the only step that moves cells that did not change (RSZ-9492, "making room for hold
-cells moved others"), which ignores dont_touch.
+hold repair, the only step that moves cells that did not change. It moves neighbours to make room
+for its buffers, whether they are dont_touch or not, and warns that it did so.
 
 Third attempt: a wider margin on the bus, and the tree locked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,33 +1,33 @@
 name,figure,value
 engine,bench_single_step_cycles,548
 engine,bench_step_cycles,512
-engine,cell_area_um2,3156.07
+engine,cell_area_um2,3083.68
 engine,core_area_um2,69290
 engine,die_area_um2,69290
 engine,excepted_endpoints,8
 engine,exceptions,3
-engine,hold_slack_ns,0.016719
+engine,hold_slack_ns,0.009629
 engine,max_delays_ns,0.5
 engine,period_ns,1.176
-engine,power_mw,125.259
-engine,setup_slack_ns,0.072951
+engine,power_mw,125.034
+engine,setup_slack_ns,0.065668
 engine,synth_cells,9111
 engine,timed_endpoints,17008
-engine,wire_length_um,469099
+engine,wire_length_um,451993
 gate,bench_single_step_cycles,548
 gate,bench_step_cycles,512
-gate,cell_area_um2,6740.39
+gate,cell_area_um2,6732.2
 gate,core_area_um2,16375.3
 gate,die_area_um2,16375.3
 gate,excepted_endpoints,0
 gate,exceptions,1
-gate,hold_slack_ns,0.009418
+gate,hold_slack_ns,0.008917
 gate,period_ns,1.176
-gate,power_mw,28.9565
-gate,setup_slack_ns,0.022881
+gate,power_mw,28.9532
+gate,setup_slack_ns,0.022337
 gate,synth_cells,36975
 gate,timed_endpoints,27566
-gate,wire_length_um,283669
+gate,wire_length_um,283410
 gate_eco,bench_single_step_cycles,548
 gate_eco,bench_step_cycles,512
 gate_eco,cell_area_um2,6734.43
@@ -45,18 +45,18 @@ gate_eco,timed_endpoints,27566
 gate_eco,wire_length_um,283589
 lane,bench_single_step_cycles,548
 lane,bench_step_cycles,512
-lane,cell_area_um2,3927.15
+lane,cell_area_um2,3889.51
 lane,core_area_um2,11524
 lane,die_area_um2,11524
 lane,excepted_endpoints,0
 lane,exceptions,1
-lane,hold_slack_ns,0.010649
+lane,hold_slack_ns,0.010136
 lane,period_ns,1.176
-lane,power_mw,21.9394
-lane,setup_slack_ns,0.053376
+lane,power_mw,21.8774
+lane,setup_slack_ns,0.052665
 lane,synth_cells,18730
 lane,timed_endpoints,20068
-lane,wire_length_um,176841
+lane,wire_length_um,176082
 lane_eco,bench_single_step_cycles,548
 lane_eco,bench_step_cycles,512
 lane_eco,cell_area_um2,3891.66

@@ -64,28 +64,56 @@ extraction reads 118.7 ps. Its net is driven by the slew stage's own buffer acro
 the east lanes. Run ``engine-closure-slew`` has the cause (a buffer that could not join its
 loads' region) and the fix that run 2 carries.
 
+Run 3, main at dedf8ab
+----------------------
+
+Run 2 (main at 6f73937, six slew rounds) was stopped during the lane's sign-off, because its
+slew stage showed that more rounds only stacked buffers by the same driver. Run 3 carries the
+slew stage's two fixes of run ``engine-closure-slew`` (buffers join their loads' region, and the
+final report reads the constraints again). It ran in a clone beside the lock, started 23:36:41,
+ended 00:28:49, 3,128 s of wall time, exit 0. Lane and gate were byte-identical to run 1's, and
+the top differs only from its slew stage on, which now leaves no net over 105 ps by the flow's
+extraction (90, 20 and 5 nets over three rounds, 153 cells resized, 12 buffers added)::
+
+    SIGNOFF PASS lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gate: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... cell_area_um2=3083.7 power_mw=125.03 setup_slack_ns=0.065668 hold_slack_ns=0.009629 ...
+    PASS slew engine: 0 pins over the limit
+    PASS timing engine: every mode and corner, parasitics routed (56 s)
+    checks passed: checks-lane checks-gate checks-engine check-slvt check-outline check-targets
+
+Every check of ``make checks`` passed. ``runs/signoff.csv`` holds this run's figures.
+
 Figures by class
 ----------------
 
 Before is the top's whole sign-off run of the previous release tree (``engine-signoff``) and
-that tree's project checks (``checks-release``), after is run 1.
+that tree's project checks (``checks-release``), then runs 1 and 3.
 
-==========================================  ======================  ======================
-figure                                      before                  run 1
-==========================================  ======================  ======================
-slew at SS, top (pins over 120 ps, worst)   12, 143.6 ps            0, 118.7 ps
-slew at TT / FF, top (worst)                under 120               112.7 / 110.0 ps
-port skew core_clk SS / TT / FF, top        90.3 / 60.0 / 42.2 ps   33.2 / 30.5 / 28.3 ps
-port skew net_clk SS / TT / FF, top         35.2 / 29.8 / 26.2 ps   34.6 / 29.4 / 25.5 ps
-flat skew core_clk SS / TT / FF             132.9 / - / 58.4 ps     81.7 / 62.8 / 55.0 ps
-flat skew net_clk SS / TT / FF              53.0 / - / 40.6 ps      61.5 / 47.7 / 39.6 ps
-IR drop VDD / VSS, top                      1.91% / 1.71%           0.79% / 0.85%
-stacked drop VDD / VSS                      2.19% / 2.36%           0.97% / 1.50%
-lane SRAM lead at FF, least                 16.7 ps                 30.8 ps
-setup / hold, lane (sign-off)               +53.4 / +10.6 ps        +52.7 / +10.1 ps
-setup / hold, gate (sign-off)               +22.9 / +9.4 ps         +22.3 / +8.9 ps
-setup / hold, top (sign-off)                +73.0 / +16.7 ps        +64.2 / +9.6 ps
-flat check of the top                       failed (skew, slew)     failed (1 slew pin)
-==========================================  ======================  ======================
+==========================================  ======================  ======================  ======================
+figure                                      before                  run 1                   run 3
+==========================================  ======================  ======================  ======================
+slew at SS, top (pins over 120 ps, worst)   12, 143.6 ps            0, 118.7 ps             0, 104.0 ps
+slew at TT / FF, top (worst)                under 120               112.7 / 110.0 ps        97.5 / 95.5 ps
+port skew core_clk SS / TT / FF, top        90.3 / 60.0 / 42.2 ps   33.2 / 30.5 / 28.3 ps   33.2 / 30.5 / 28.2 ps
+port skew net_clk SS / TT / FF, top         35.2 / 29.8 / 26.2 ps   34.6 / 29.4 / 25.5 ps   34.6 / 29.5 / 25.5 ps
+flat skew core_clk SS / TT / FF             132.9 / - / 58.4 ps     81.7 / 62.8 / 55.0 ps   81.8 / 62.7 / 54.9 ps
+flat skew net_clk SS / TT / FF              53.0 / - / 40.6 ps      61.5 / 47.7 / 39.6 ps   61.5 / 47.7 / 39.6 ps
+IR drop VDD / VSS, top                      1.91% / 1.71%           0.79% / 0.85%           0.79% / 0.85%
+stacked drop VDD / VSS                      2.19% / 2.36%           0.97% / 1.50%           0.97% / 1.50%
+lane SRAM lead at FF, least                 16.7 ps                 30.8 ps                 30.8 ps
+setup / hold, lane (sign-off)               +53.4 / +10.6 ps        +52.7 / +10.1 ps        +52.7 / +10.1 ps
+setup / hold, gate (sign-off)               +22.9 / +9.4 ps         +22.3 / +8.9 ps         +22.3 / +8.9 ps
+setup / hold, top (sign-off)                +73.0 / +16.7 ps        +64.2 / +9.6 ps         +65.7 / +9.6 ps
+flat check of the top                       failed (skew, slew)     failed (1 slew pin)     passed
+==========================================  ======================  ======================  ======================
 
 The TT flat skew was not measured before, because the flat check had no typical corner then.
+
+For the ECO revision, the closed base's starting point (``eco-measure``, measured on run 1's
+layouts, whose lane and gate run 3 repeats exactly): hold with 10 ps of uncertainty at FF is
++5.1 ps in the lane, +3.9 ps in the gate and +4.6 ps in the top (sign-off's hold slack less the
+added 5 ps), and nets over 90 ps at SS are 10 in the lane, 1 in the gate and 121 of the top's
+own, with 1 to 8 top-driven port nets per lane copy and 2 into the gate. Run 3's top has not
+been measured so, and its worst slew at SS fell from 118.7 to 104.0 ps.

@@ -77,3 +77,5 @@ eco-engine-closed-0,engine,6d63c32 main (closed base top),ECO 6 rounds (failed: 
 eco-engine-closed-1,engine,6d63c32 main (closed base top),ECO 11_final + views (3 rounds; halfway buffers legalized beside their drivers),76.0 (flow),0.0,6.3 (FF flow at 10 ps),,0,,,eco-closed-base.rst
 eco-engine-closed-2,engine,6d63c32 main (closed base top),ECO 11_final + views (5 rounds) + signoff placement/frozen/slack/electrical (frozen fails; slew 19 pins over),53.0 (sign-off),0.0,11.7 (FF sign-off at 10 ps),,0,3095.1,,eco-closed-base.rst
 eco-engine-closed-3,engine,6d63c32 main (closed base top),ECO 11_final + views (4 rounds) + whole engine_eco sign-off (FAIL: slew 1 pin over; record),52.1 (sign-off),0.0,11.2 (FF sign-off at 10 ps),,0,3094.3,94.8,eco-closed-base.rst
+release-base-3,all,dedf8ab main,make signoff from an empty build: SIGNOFF PASS lane/gate/engine + make checks pass (3128 s),65.7 (top sign-off),0.0,9.6 (top FF sign-off),0,0,3083.7 (top),channels,release-base.rst
+release-base-1,all,6d63c32 main,make signoff from an empty build: SIGNOFF PASS lane/gate/engine; make checks failed the top's flat slew (1 pin) (2730 s),64.2 (top sign-off),0.0,9.6 (top FF sign-off),0,0,3084.6 (top),channels,release-base.rst

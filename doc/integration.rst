@@ -114,7 +114,7 @@ holds to 5% of the period (58.8 ps on ``core_clk``). Inside the engine, the top'
 partitions' insertion, so skew across the hierarchy stays within the specification's
 100 ps per domain.
 
-.. list-table:: Clock figures, from the records, and the closed base's still to be entered
+.. list-table:: Clock figures, from the records and from the closed base (run ``release-base``)
    :header-rows: 1
 
    * - Level and clock
@@ -126,42 +126,42 @@ partitions' insertion, so skew across the hierarchy stays within the specificati
      - insertion SS / FF, extracted
      - 262.6 / 139.9
      - ``lane-sram-lead``
-     - to be filled
+     - 260.8 / 139.3
    * - lane, ``core_clk``
      - latency / port skew, sign-off
      - 260.8 / 34.1
      - ``lane-sram-lead``
-     - to be filled
+     - 260.8 / 34.1
    * - gate, ``core_clk``
      - latency / port skew, sign-off
      - 292.2 / 20.0
      - ``gate-signoff``
-     - to be filled
+     - 292.0 / 20.8
    * - top, ``core_clk``
      - insertion SS, estimate
      - 475 to 507
      - ``engine-closure-clock``
-     - to be filled (sign-off latency)
+     - 472.0 (sign-off latency)
    * - top, ``core_clk``
      - port skew SS / TT / FF, sign-off
      - 12.5 / 7.0 / 9.3
      - ``engine-closure-clock``
-     - to be filled
+     - 33.2 / 30.5 / 28.2
    * - top, ``net_clk``
      - port skew SS / TT / FF, sign-off
      - 32.0 / 23.5 / 19.4
      - ``engine-closure-clock``
-     - to be filled
+     - 34.6 / 29.5 / 25.5
    * - top, ``core_clk``
      - flat skew SS / FF
      - 74.9 / 35.9
      - ``engine-closure-clock``
-     - to be filled
+     - 81.8 / 54.9 (62.7 at TT)
    * - top, ``net_clk``
      - flat skew SS / FF
      - 55.3 / 32.7
      - ``engine-closure-clock``
-     - to be filled
+     - 61.5 / 39.6 (47.7 at TT)
 
 The closed base's figures come from its sign-off reports (``clock_latency_ns`` and
 ``port_skew_ns`` of each level) and from ``make check-timing-engine``. The eco revision keeps
@@ -271,8 +271,8 @@ eco revision keeps every flop and chain.
      - 787 or 788 each, 6,301 in all
 
 The engine has 27,180 scan flops (run ``checks-release``). The lengths of single chains are
-from the flow's chain lists, whose totals agree. The closed base's counts are to be filled
-from its ``make checks`` run.
+from the flow's chain lists, whose totals agree. The closed base's scan check passed with the
+same 40 chains and 27,180 flops (run ``release-base``).
 
 Power
 -----
@@ -302,9 +302,9 @@ its own drop out of that budget.
      - 29.0
      - ``gate-signoff``
    * - closed base, every level
-     - to be filled
-     - to be filled
-     - release sign-off
+     - top 0.79% VDD, 0.85% VSS; lane 0.18%, 0.45%; gate 0.16%, 0.64%
+     - top 125.0 with the partitions, lane 21.9, gate 29.0
+     - ``release-base``
 
 The powers are the workload power of each level's sign-off run at TT. Together they are
 about 125 mW an engine (8 + 4 x 21.9 + 29.0), or 180 mA at 0.7 V. In the IR analysis every

@@ -80,7 +80,7 @@ target writes one SPEF a corner (``MODULE.REV.ss.spef`` and so on), set by
 
 The constraints in ``constraints/`` cannot be read outside this repository. They choose
 mode and revision from variables, and they compute each port budget from the layout's mean
-clock arrival through a helper of the sign-off installation. So the hand-off SDC is what
+clock arrival through a procedure of the sign-off installation. So the hand-off SDC is what
 the timer writes (``write_sdc``) after reading those constraints on the routed database
 and its SPEF. It holds plain commands with every number resolved, in ps and fF, the units
 of the ASAP7 libraries (there is no ``set_units`` line). A port budget counts from the

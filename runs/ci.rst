@@ -102,6 +102,15 @@ clone with ``CI_CHECKS=lock,design`` and the same CPU variables, and passed in 6
 The run at 207a453 failed two steps (the gate's mutants and the floorplan utilization, both
 fixed since). One at a0b39fb, before the mutants were added, passed in 6.0 minutes.
 
+Runs with the flow steps beside the checks
+-----------------------------------------
+
+``.ci/run`` from a fresh clone with an empty ``HOME`` and the default CPU sets, on the whole
+machine beside other runs, passed twice: at 1a962c4 in 12 min 52 s (CI's steps pinned to CPUs
+8 to 11) and at 85646fb, the release commit's successor with only records and the ECO's
+configurations added, in 12 min 41 s (``CI passed``, exit 0). The later commits change
+documents and run records only.
+
 Checks on bad inputs
 --------------------
 

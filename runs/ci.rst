@@ -107,8 +107,8 @@ Runs with the flow steps beside the checks
 
 ``.ci/run`` from a fresh clone with an empty ``HOME`` and the default CPU sets, on the whole
 machine beside other runs, passed twice: at 1a962c4 in 12 min 52 s (CI's steps pinned to CPUs
-8 to 11) and at 85646fb, the release commit's successor with only records and the ECO's
-configurations added, in 12 min 41 s (``CI passed``, exit 0). The later commits change
+8 to 11) and at 85646fb, which adds run records and the ECO revision's scripts and
+configurations to the release commit, in 12 min 41 s (``CI passed``, exit 0). The later commits change
 documents and run records only.
 
 Checks on bad inputs

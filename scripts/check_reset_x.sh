@@ -1,17 +1,26 @@
 #!/usr/bin/env bash
 # Four-state run of a level after reset with idle inputs, in which no control output may be unknown
 # check_reset_x.sh LEVEL SOURCE, with SOURCE rtl, synth or a netlist name such as placed or final
+# REVISION=eco takes the netlists of the ECO under BUILD/eco.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 level=$1
 source=${2:-rtl}
 build=${BUILD:-build}
-out=$build/$level/checks/reset_x_$source
+revision=${REVISION:-base}
+label=$level
+layout=$build
+if [[ $revision == eco ]]; then
+  label="$level eco"
+  layout=$build/eco
+fi
+out=$layout/$level/checks/reset_x_$source
 fail() {
-  echo "FAIL reset_x $level $source: $*"
+  echo "FAIL reset_x $label $source: $*"
   exit 1
 }
+[[ $revision == base || $revision == eco ]] || fail "no revision $revision"
 
 case $level in
   lane) top=lstm_lane; design=designs/lane.json; controls="pre_valid cfg_read_valid" ;;
@@ -29,7 +38,7 @@ rtl=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))[
 netlists=""
 if [[ $source != rtl ]]; then
   for part in $level $([[ $level == engine ]] && echo lane gate); do
-    netlist=$build/$part/$source.v
+    netlist=$layout/$part/$source.v
     [[ -s $netlist ]] || fail "no netlist $netlist"
     netlists="$netlists $netlist"
   done
@@ -92,7 +101,7 @@ if [[ $status -ne 0 || -z $summary ]] || grep -q '^FAIL' "$out/sim.log"; then
   grep -m 3 -E "ERROR|error" "$out/sim.log"
   fail "see $out/sim.log (${seconds} s)"
 fi
-echo "PASS reset_x $level $source: $summary, ${seconds} s"
+echo "PASS reset_x $label $source: $summary, ${seconds} s"
 
 # The top's smoke test, four-state on the same sources: registers, memories, one step, network bus
 if [[ $level == engine ]]; then
@@ -104,5 +113,5 @@ if [[ $level == engine ]]; then
     grep -m 5 '^FAIL' "$out/smoke.log" | sed 's/^/  /'
     fail "smoke test ${summary:-did not finish}, see $out/smoke.log"
   fi
-  echo "PASS reset_x $level $source: smoke test $summary"
+  echo "PASS reset_x $label $source: smoke test $summary"
 fi

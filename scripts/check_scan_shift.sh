@@ -2,22 +2,31 @@
 # Scan shift simulation through every chain of a level's stitched netlist: check_scan_shift.sh LEVEL
 # BUILD holds the levels' layout folders. NETLIST names the level's netlist, by default its final
 # one, else the placed one. The top also shifts through the partitions' chains.
+# REVISION=eco takes the final netlists of the ECO under BUILD/eco, and nothing else.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 level=$1
 build=${BUILD:-build}
-out=$build/$level/checks/scan
+revision=${REVISION:-base}
+label=$level
+layout=$build
+if [[ $revision == eco ]]; then
+  label="$level eco"
+  layout=$build/eco
+fi
+out=$layout/$level/checks/scan
 fail() {
-  echo "FAIL scan_shift $level: $*"
+  echo "FAIL scan_shift $label: $*"
   exit 1
 }
+[[ $revision == base || $revision == eco ]] || fail "no revision $revision"
 
 netlist_of() {
   local name
-  for name in final.v placed.v; do
-    if [[ -s $build/$1/$name ]]; then
-      echo "$build/$1/$name"
+  for name in final.v $([[ $revision == base ]] && echo placed.v); do
+    if [[ -s $layout/$1/$name ]]; then
+      echo "$layout/$1/$name"
       return
     fi
   done
@@ -33,11 +42,12 @@ esac
 rm -rf "$out"
 mkdir -p "$out"
 netlist=${NETLIST:-$(netlist_of "$level")}
-[[ -s $netlist ]] || fail "no stitched netlist of $level in $build/$level"
+[[ -s $netlist ]] || fail "no stitched netlist of $level in $layout/$level"
 [[ -s $build/$level/chains.txt ]] || fail "no chain list $build/$level/chains.txt"
-echo "scan_shift $level: $netlist"
+echo "scan_shift $label: $netlist"
 
 # Chain list: the level's own chains first, then each partition's in the order of the top's scan ports
+# The ECO neither moves nor restitches a flop, so its chains are the base's.
 {
   awk '!/^#/ && NF { print $1, $2, $3 }' "$build/$level/chains.txt"
   offset=$(awk '!/^#/ && NF { print $1 }' "$build/$level/chains.txt" | sort -un | wc -l)
@@ -127,4 +137,4 @@ if [[ $status -ne 0 || -z $summary ]] || grep -q '^FAIL' "$out/sim.log"; then
   grep -m 3 -E "ERROR|error" "$out/sim.log"
   fail "see $out/sim.log (${seconds} s)"
 fi
-echo "PASS scan_shift $level: $summary, ${seconds} s"
+echo "PASS scan_shift $label: $summary, ${seconds} s"

@@ -2,16 +2,26 @@
 # Flat timing and clock skew of a level with its partitions: check_timing.sh LEVEL
 # Routed levels are timed from final.v and their extracted SPEF. Before routing, each level's latest
 # placed DEF gives the netlist and parasitics estimated from placement. ROUTER runs the Tcl.
+# REVISION=eco times the ECO's final netlists and SPEFs under BUILD/eco with the eco constraints,
+# and fails when any of them is missing.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 level=$1
 build=${BUILD:-build}
-out=$build/$level/checks/timing
+revision=${REVISION:-base}
+label=$level
+layout=$build
+if [[ $revision == eco ]]; then
+  label="$level eco"
+  layout=$build/eco
+fi
+out=$layout/$level/checks/timing
 fail() {
-  echo "FAIL timing $level: $*"
+  echo "FAIL timing $label: $*"
   exit 1
 }
+[[ $revision == base || $revision == eco ]] || fail "no revision $revision"
 [[ -n ${ROUTER:-} ]] || fail "ROUTER is not set"
 case $level in
   lane|gate) names=$level ;;
@@ -24,8 +34,8 @@ mkdir -p "$out"
 spef_of() {
   local name
   for name in ${SPEF_NAMES:-final.slow.spef final.spef}; do
-    if [[ -s $build/$1/$name ]]; then
-      echo "$build/$1/$name"
+    if [[ -s $layout/$1/$name ]]; then
+      echo "$layout/$1/$name"
       return
     fi
   done
@@ -34,14 +44,20 @@ spef_of() {
 # Routed when every level has its final netlist and parasitics
 parasitics=routed
 for name in $names; do
-  [[ -s $build/$name/final.v && -n $(spef_of "$name") ]] || parasitics=estimated
+  [[ -s $layout/$name/final.v && -n $(spef_of "$name") ]] || parasitics=estimated
 done
+if [[ $revision == eco && $parasitics != routed ]]; then
+  for name in $names; do
+    [[ -s $layout/$name/final.v ]] || fail "no ECO netlist $layout/$name/final.v"
+    [[ -n $(spef_of "$name") ]] || fail "no ECO parasitics of $name in $layout/$name"
+  done
+fi
 clock_tree=1
 for name in $names; do
   if [[ $parasitics == routed ]]; then
-    ln -s "$(realpath "$build/$name/final.v")" "$out/$name.v"
+    ln -s "$(realpath "$layout/$name/final.v")" "$out/$name.v"
     ln -s "$(realpath "$(spef_of "$name")")" "$out/$name.spef"
-    echo "timing $level: $name routed, $build/$name/final.v"
+    echo "timing $label: $name routed, $layout/$name/final.v"
     continue
   fi
   stage=""
@@ -64,7 +80,7 @@ if [[ $clock_tree == 0 ]]; then
 fi
 
 start=$(date +%s)
-LEVEL=$level TIMING_DIR=$out CLOCK_TREE=$clock_tree PARASITICS=$parasitics \
+LEVEL=$level DESIGN_REVISION=$revision TIMING_DIR=$out CLOCK_TREE=$clock_tree PARASITICS=$parasitics \
   $ROUTER scripts/flat_timing.tcl > "$out/flat.log" 2>&1
 status=$?
 grep -E '^(PASS|FAIL|parasitics|note)' "$out/flat.log"
@@ -72,4 +88,4 @@ if [[ $status -ne 0 ]] || ! grep -q '^PASS timing' "$out/flat.log" || grep -q '^
   grep -m 3 -E '^\[ERROR|^Error' "$out/flat.log"
   fail "see $out/flat.log and $out/paths.rpt ($(($(date +%s) - start)) s, parasitics $parasitics)"
 fi
-echo "PASS timing $level: every mode and corner, parasitics $parasitics ($(($(date +%s) - start)) s)"
+echo "PASS timing $label: every mode and corner, parasitics $parasitics ($(($(date +%s) - start)) s)"

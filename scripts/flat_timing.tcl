@@ -1,8 +1,14 @@
 # Flat timing of a level with its partitions: both modes at the slow and fast corners, then skew at every corner
 # LEVEL names the level. TIMING_DIR holds each level's netlist and parasitics as LEVEL.v and
 # LEVEL.spef. CLOCK_TREE is 1 once every level has its clock tree, else clocks stay ideal.
+# DESIGN_REVISION picks the constraints' revision, base by default.
 
 set level $::env(LEVEL)
+set revision base
+if {[info exists ::env(DESIGN_REVISION)]} {
+  set revision $::env(DESIGN_REVISION)
+}
+set label [expr {$revision eq "base" ? $level : "$level $revision"}]
 set work $::env(TIMING_DIR)
 set clock_tree $::env(CLOCK_TREE)
 set platform_dir /opt/orfs/flow/platforms/asap7
@@ -84,7 +90,7 @@ puts "parasitics: [expr {$::env(PARASITICS) eq "routed" ? "extracted from the ro
   for [join $annotated {, }]"
 foreach name [concat $partitions $level] {
   if {$name ni $annotated} {
-    result FAIL "timing $level: $name has no parasitics"
+    result FAIL "timing $label: $name has no parasitics"
   }
 }
 
@@ -100,7 +106,7 @@ foreach mode {func shift} {
     set hold_total [total_negative_slack -min -scene $scene]
     set verdict [expr {$setup >= 0 && $hold >= 0 ? "PASS" : "FAIL"}]
     result $verdict [format "timing %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
-      $level $scene $setup $setup_total $hold $hold_total]
+      $label $scene $setup $setup_total $hold $hold_total]
     with_output_to_variable paths {
       report_checks -scenes $scene -path_delay max -group_path_count 3 -format full_clock_expanded
       report_checks -scenes $scene -path_delay min -group_path_count 3 -format full_clock_expanded
@@ -108,6 +114,20 @@ foreach mode {func shift} {
     set handle [open $report a]
     puts $handle "==== $scene\n$paths"
     close $handle
+  }
+}
+
+# The hold uncertainty that the revision's constraints gave, as the reported hold paths carry it
+if {$revision ne "base"} {
+  set handle [open $report]
+  set uncertainties [lsort -unique -real [regexp -all -inline -line {^\s+[0-9.]+(?=\s+[-0-9.]+\s+clock uncertainty)} \
+    [read $handle]]]
+  close $handle
+  if {[llength $uncertainties] == 0} {
+    result FAIL "timing $label: no hold path with a clock uncertainty in $report"
+  } else {
+    puts "note: revision $revision, hold uncertainty [join [lmap value $uncertainties {string trim $value}] {, }] ps\
+      on the reported hold paths"
   }
 }
 
@@ -144,7 +164,7 @@ foreach corner {slow fast typical} {
       }
     }
     if {[llength $flops] == 0} {
-      result FAIL "skew $level $name $corner: no flop clock pin has an arrival"
+      result FAIL "skew $label $name $corner: no flop clock pin has an arrival"
       continue
     }
     set flops [lsort -real -index 0 $flops]
@@ -158,11 +178,11 @@ foreach corner {slow fast typical} {
       append figures [format ", %d SRAMs at %.1f to %.1f" [llength $srams] [lindex $srams 0] [lindex $srams end]]
     }
     if {!$clock_tree} {
-      result FAIL "skew $level $name $corner: clocks are ideal, no tree built yet"
+      result FAIL "skew $label $name $corner: clocks are ideal, no tree built yet"
     } elseif {$skew > $skew_limit} {
-      result FAIL "skew $level $name $corner: $figures"
+      result FAIL "skew $label $name $corner: $figures"
     } else {
-      result PASS "skew $level $name $corner: $figures"
+      result PASS "skew $label $name $corner: $figures"
     }
   }
 }
@@ -192,11 +212,11 @@ foreach sram $srams {
   }
 }
 if {[llength $srams] == 0} {
-  result FAIL "clocking $level: no SRAM found"
+  result FAIL "clocking $label: no SRAM found"
 } elseif {[llength $ungated] > 0} {
-  result FAIL "clocking $level: [llength $ungated] of [llength $srams] SRAMs without a clock gate, first [lindex $ungated 0]"
+  result FAIL "clocking $label: [llength $ungated] of [llength $srams] SRAMs without a clock gate, first [lindex $ungated 0]"
 } else {
-  result PASS "clocking $level: [llength $srams] SRAMs, each behind a clock gate"
+  result PASS "clocking $label: [llength $srams] SRAMs, each behind a clock gate"
 }
 if {$level eq "engine"} {
   set stray {}
@@ -213,10 +233,10 @@ if {$level eq "engine"} {
   }
   set net_registers [llength [all_registers -clock [get_clocks net_clk] -cells]]
   if {[llength $stray] > 0 || $net_registers != $stage_registers} {
-    result FAIL "clocking engine: net_clk registers $net_registers, network stage registers $stage_registers,\
+    result FAIL "clocking $label: net_clk registers $net_registers, network stage registers $stage_registers,\
       [llength $stray] outside the stages, first [lindex $stray 0]"
   } else {
-    result PASS "clocking engine: net_clk clocks $net_registers registers, all in the network stages"
+    result PASS "clocking $label: net_clk clocks $net_registers registers, all in the network stages"
   }
 }
 
@@ -228,7 +248,18 @@ set handle [open $work/slew.rpt w]
 puts $handle $violations
 close $handle
 set slew_count [regexp -all -line {VIOLATED} $violations]
-result [expr {$slew_count == 0 ? "PASS" : "FAIL"}] "slew $level: $slew_count pins over the limit"
+set slew_text "slew $label: $slew_count pins over the limit"
+if {$revision ne "base"} {
+  with_output_to_variable worst {
+    report_check_types -max_slew
+  }
+  if {[regexp -line {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\((MET|VIOLATED)\)} $worst -> pin limit slew]} {
+    append slew_text [format " of %.0f ps, worst %.1f ps at %s" $limit $slew $pin]
+  } else {
+    result FAIL "slew $label: no transition figure in the report"
+  }
+}
+result [expr {$slew_count == 0 ? "PASS" : "FAIL"}] $slew_text
 
 if {$failures > 0} {
   exit 1

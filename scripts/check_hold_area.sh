@@ -2,15 +2,19 @@
 # Area of the cells that hold repair added, against 10% of a partition's cell area: check_hold_area.sh LEVEL
 # The flow lists them in hold_cells.list. Their area is taken from the final netlist, or before it
 # from the latest DEF, so later resizing counts, over every standard cell but taps, fill and decap.
+# REVISION=eco judges the ECO's final netlist under BUILD/eco.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 level=$1
 build=${BUILD:-build}
+revision=${REVISION:-base}
+label=$level
+[[ $revision == eco ]] && label="$level eco"
 limit=10
 lef_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
 fail() {
-  echo "FAIL hold_area $level: $*"
+  echo "FAIL hold_area $label: $*"
   exit 1
 }
 
@@ -23,11 +27,28 @@ for name in final.v 10_route.def 9_grt.def 8_cts.def; do
   fi
 done
 [[ -s $list ]] || fail "no list of hold cells $list"
+
+# The ECO's hold buffers are not told apart from its transition buffers in its list of changes, so
+# every cell that it added counts as a hold cell, beside the base's, and the share is an upper bound.
+case $revision in
+  base) ;;
+  eco)
+    changes=$build/eco/$level/eco_cells.txt
+    netlist=$build/eco/$level/final.v
+    [[ -s $netlist ]] || fail "no ECO netlist $netlist"
+    [[ -s $changes ]] || fail "no list of the ECO's changes $changes"
+    mkdir -p "$build/eco/$level/checks"
+    { cat "$list"; echo; awk '$1 == "added" { print $2 }' "$changes"; } > "$build/eco/$level/checks/hold_cells.list"
+    echo "hold_area $label: $(grep -c . "$list") base hold cells and $(awk '$1 == "added"' "$changes" | wc -l) added by the ECO"
+    list=$build/eco/$level/checks/hold_cells.list
+    ;;
+  *) fail "no revision $revision" ;;
+esac
 [[ -n $netlist ]] || fail "no final netlist or clock-tree DEF in $build/$level"
 lefs=$(ls "$lef_dir"/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef 2> /dev/null)
 [[ $(echo "$lefs" | wc -w) -eq 3 ]] || fail "missing cell LEFs in $lef_dir"
 
-awk -v limit="$limit" -v level="$level" -v netlist="$netlist" '
+awk -v limit="$limit" -v level="$label" -v netlist="$netlist" '
   FILENAME ~ /\.lef$/ {
     if ($1 == "MACRO") master = $2
     if ($1 == "SIZE") area[master] = $2 * $4

@@ -1,6 +1,13 @@
 # SRAM clock lead and SRAM-input hold of a routed partition at FF, with 5 and 10 ps of hold uncertainty
+# The eco revision's constraints already hold 10 ps, so it is judged at 10 ps alone.
 
 set level $::env(LEVEL)
+set revision base
+if {[info exists ::env(DESIGN_REVISION)]} {
+  set revision $::env(DESIGN_REVISION)
+}
+set label [expr {$revision eq "base" ? $level : "$level $revision"}]
+set uncertainties [dict get {base {5 10} eco {10}} $revision]
 set platform_dir /opt/orfs/flow/platforms/asap7
 if {[info exists ::env(PLATFORM_DIR)]} {
   set platform_dir $::env(PLATFORM_DIR)
@@ -74,18 +81,18 @@ proc worst_hold {pins} {
 set classes {address addr_in* data wd_in* enable {ce_in we_in}}
 set srams [lsort [lmap cell [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {get_full_name $cell}]]
 if {[llength $srams] == 0} {
-  result FAIL "sram $level: no SRAM found"
+  result FAIL "sram $label: no SRAM found"
 }
 
 # Lead and hold with the SDC's uncertainty, then with 10 ps
 set figures {}
-foreach uncertainty {5 10} {
-  if {$uncertainty != 5} {
+foreach uncertainty $uncertainties {
+  if {$uncertainty != [lindex $uncertainties 0]} {
     set_clock_uncertainty -hold $uncertainty [get_clocks core_clk]
   }
   foreach sram $srams {
     set cell [get_cells $sram]
-    if {$uncertainty == 5} {
+    if {$uncertainty == [lindex $uncertainties 0]} {
       set launch [launch_arrival $cell]
       set clock_pin [rise_arrival [get_pins $sram/clk]]
       dict set figures $sram lead [list $launch $clock_pin [expr {$launch - $clock_pin}]]
@@ -97,7 +104,7 @@ foreach uncertainty {5 10} {
       }
       set slack [expr {[llength $pins] ? [worst_hold $pins] : ""}]
       if {$slack eq ""} {
-        result FAIL "sram $level $sram: no hold check at its $class pins"
+        result FAIL "sram $label $sram: no hold check at its $class pins"
         set slack NaN
       }
       dict set figures $sram $uncertainty $class $slack
@@ -108,7 +115,8 @@ foreach uncertainty {5 10} {
 # Verdicts and report
 set report [open $::env(REPORT) w]
 puts $report "# FF, func mode. lead_ps = earliest launching register - SRAM clock pin (mean of early and late)"
-puts $report "# sram launch_ps clock_pin_ps lead_ps hold5_address hold5_data hold5_enable hold10_address hold10_data hold10_enable"
+puts $report "# sram launch_ps clock_pin_ps lead_ps [join [lmap uncertainty $uncertainties {
+  format "hold%s_address hold%s_data hold%s_enable" $uncertainty $uncertainty $uncertainty}]]"
 set worst {}
 foreach sram $srams {
   lassign [dict get $figures $sram lead] launch clock_pin lead
@@ -118,7 +126,7 @@ foreach sram $srams {
   if {$lead < $least_lead} {
     set verdict FAIL
   }
-  foreach uncertainty {5 10} {
+  foreach uncertainty $uncertainties {
     set parts {}
     foreach {class patterns} $classes {
       set slack [dict get $figures $sram $uncertainty $class]
@@ -134,19 +142,19 @@ foreach sram $srams {
     append text ", hold at ${uncertainty} ps: [join $parts {, }]"
   }
   puts $report $row
-  result $verdict "sram $level $sram: $text"
+  result $verdict "sram $label $sram: $text"
 }
 close $report
-foreach uncertainty {5 10} {
+foreach uncertainty $uncertainties {
   set parts {}
   dict for {class slack} [dict get $worst $uncertainty] {
     lappend parts [format "%s %+.1f ps" $class $slack]
   }
-  puts "worst $level SRAM-input hold at FF with $uncertainty ps of uncertainty: [join $parts {, }]"
+  puts "worst $label SRAM-input hold at FF with $uncertainty ps of uncertainty: [join $parts {, }]"
 }
 if {$failures == 0} {
-  puts "PASS sram $level: every SRAM leads its launching registers by $least_lead ps or more at FF, and its inputs\
-    hold at 5 and 10 ps of uncertainty"
+  puts "PASS sram $label: every SRAM leads its launching registers by $least_lead ps or more at FF, and its inputs\
+    hold at [join $uncertainties { and }] ps of uncertainty"
 }
 if {$failures > 0} {
   exit 1

@@ -2,6 +2,17 @@
 
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
+set label $level
+if {[info exists ::env(REVISION)] && $::env(REVISION) ne "base"} {
+  set label "$level $::env(REVISION)"
+}
+
+# An ECO's folder has its final DEF alone, so the floorplan log and the chains are the base's,
+# which the ECO keeps.
+set base_dir $build_dir
+if {[info exists ::env(BASE_DIR)]} {
+  set base_dir $::env(BASE_DIR)
+}
 set platform_dir /opt/orfs/flow/platforms/asap7
 if {[info exists ::env(PLATFORM_DIR)]} {
   set platform_dir $::env(PLATFORM_DIR)
@@ -100,7 +111,7 @@ if {$partitions ne {}} {
     pass [format "die %.3f x %.3f um, %.3f:1" $core_width $core_height $aspect_found]
   }
 } else {
-  set handle [open $build_dir/floorplan.log]
+  set handle [open $base_dir/floorplan.log]
   set log [read $handle]
   close $handle
   if {[regexp {outline ([0-9.]+) x ([0-9.]+) um, cells ([0-9.]+) um2, macros ([0-9.]+) um2} $log -> width height cells sram_area]} {
@@ -458,7 +469,7 @@ if {[info exists logic_regions]} {
 # Every scan flop in exactly one chain, at most 1000 flops and one clock a chain, joined QN to SI from
 # the chain's scan_in to its scan_out, and no chain ending on a synchronizer's first stage.
 set chains {}
-set handle [open $build_dir/chains.txt]
+set handle [open $base_dir/chains.txt]
 foreach line [split [read $handle] \n] {
   if {$line eq "" || [string index $line 0] eq "#"} {
     continue
@@ -540,7 +551,7 @@ if {$unenabled > 0} {
 }
 
 if {$failures > 0} {
-  puts "check_floorplan $level: $failures failed"
+  puts "check_floorplan $label: $failures failed"
   exit 1
 }
-puts "check_floorplan $level: all passed"
+puts "check_floorplan $label: all passed"

@@ -1,8 +1,15 @@
 # Outline, channels and starting utilization against the specification
 # BUILD holds the levels. The top's latest DEF gives the die and the partitions' places, and each
-# partition's floorplan log its starting utilization.
+# partition's floorplan log its starting utilization. REVISION=eco judges the outline and channels
+# of the ECO's final DEF under BUILD/eco.
 
 set build $::env(BUILD)
+set revision base
+if {[info exists ::env(REVISION)]} {
+  set revision $::env(REVISION)
+}
+set label [expr {$revision eq "base" ? "engine" : "engine $revision"}]
+set layout [expr {$revision eq "base" ? $build : "$build/$revision"}]
 set platform_dir /opt/orfs/flow/platforms/asap7
 if {[info exists ::env(PLATFORM_DIR)]} {
   set platform_dir $::env(PLATFORM_DIR)
@@ -21,8 +28,9 @@ proc result {verdict text} {
 }
 
 # Partitions at the floorplan
-# The log's cell area is the synthesized netlist's, over the core less the SRAMs.
-foreach level {lane gate} {
+# The log's cell area is the synthesized netlist's, over the core less the SRAMs. An ECO starts from
+# the base's floorplan, so its starting utilization is the base's.
+foreach level [expr {$revision eq "base" ? {lane gate} : {}}] {
   set log $build/$level/floorplan.log
   if {![file exists $log]} {
     result FAIL "utilization $level: no $log"
@@ -42,17 +50,20 @@ foreach level {lane gate} {
   result [expr {abs($utilization - $utilization_target) <= $utilization_tolerance ? "PASS" : "FAIL"}] \
     "utilization $level: $figures"
 }
+if {$revision ne "base"} {
+  puts "note: utilization at the floorplan is the base's, which the base's check judges"
+}
 
 # Top outline and channels
 set def ""
-foreach stage {final 8_cts 7_detail placed 1_floorplan} {
-  if {[file exists $build/engine/$stage.def]} {
-    set def $build/engine/$stage.def
+foreach stage [expr {$revision eq "base" ? {final 8_cts 7_detail placed 1_floorplan} : {final}}] {
+  if {[file exists $layout/engine/$stage.def]} {
+    set def $layout/engine/$stage.def
     break
   }
 }
 if {$def eq ""} {
-  result FAIL "outline engine: no DEF in $build/engine"
+  result FAIL "outline $label: no DEF in $layout/engine"
   exit 1
 }
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -63,7 +74,7 @@ foreach master {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
   read_lef $platform_dir/lef/$master.lef
 }
 foreach level {lane gate} {
-  read_lef $build/$level/abstract/$level.lef
+  read_lef $layout/$level/abstract/$level.lef
 }
 read_def $def
 set block [ord::get_db_block]
@@ -74,7 +85,7 @@ set die_height [expr {[$die dy] / $dbu}]
 set aspect [expr {$die_width / $die_height}]
 set figures [format "%.3f x %.3f um, %.4f:1 east-west, target %.2f:1 from %s" $die_width $die_height $aspect \
   $aspect_target [file tail $def]]
-result [expr {abs($aspect - $aspect_target) <= $aspect_tolerance * $aspect_target ? "PASS" : "FAIL"}] "outline engine: $figures"
+result [expr {abs($aspect - $aspect_target) <= $aspect_tolerance * $aspect_target ? "PASS" : "FAIL"}] "outline $label: $figures"
 
 # A channel is the free strip between two facing partitions, or between a partition and the die
 # edge, with no other partition in it.
@@ -87,7 +98,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $boxes] != 5} {
-  result FAIL "channels engine: [llength $boxes] partitions placed, 5 planned"
+  result FAIL "channels $label: [llength $boxes] partitions placed, 5 planned"
   exit 1
 }
 lappend boxes [list west -1e9 -1e9 0 1e9] [list east $die_width -1e9 1e9 1e9] \
@@ -171,7 +182,7 @@ foreach box [lrange $boxes 0 4] {
   }
 }
 set figures [format "%d channels, widest %.3f um (%s), limit %.0f um" $channels $widest $widest_name $channel_limit]
-result [expr {$widest <= $channel_limit ? "PASS" : "FAIL"}] "channels engine: $figures"
+result [expr {$widest <= $channel_limit ? "PASS" : "FAIL"}] "channels $label: $figures"
 
 if {$failures > 0} {
   exit 1

@@ -1,17 +1,27 @@
 #!/usr/bin/env bash
 # SLVT share of each level's latest netlist, and of the whole engine with its four lanes
 # The counting is scripts/check_vt.sh. A level that is not placed yet is counted from synthesis.
+# REVISION=eco counts the ECO's final netlists under BUILD/eco, and only those.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 build=${BUILD:-build}
-out=$build/engine/checks
+revision=${REVISION:-base}
+suffix=""
+layout=$build
+names="final.v placed.v synth.v"
+case $revision in
+  base) ;;
+  eco) suffix=" eco"; layout=$build/eco; names=final.v ;;
+  *) echo "FAIL slvt: no revision $revision"; exit 1 ;;
+esac
+out=$layout/engine/checks
 failures=0
 netlist_of() {
   local name
-  for name in final.v placed.v synth.v; do
-    if [[ -s $build/$1/$name ]]; then
-      echo "$build/$1/$name"
+  for name in $names; do
+    if [[ -s $layout/$1/$name ]]; then
+      echo "$layout/$1/$name"
       return
     fi
   done
@@ -20,14 +30,14 @@ netlist_of() {
 for level in lane gate engine; do
   netlist=$(netlist_of $level)
   if [[ -z $netlist ]]; then
-    echo "FAIL slvt $level: no netlist in $build/$level"
+    echo "FAIL slvt $level$suffix: no netlist in $layout/$level"
     failures=$((failures + 1))
     continue
   fi
   if line=$(scripts/check_vt.sh "$netlist" 2>&1); then
-    echo "PASS slvt $level: ${line#check_vt: }"
+    echo "PASS slvt $level$suffix: ${line#check_vt: }"
   else
-    echo "FAIL slvt $level: ${line#check_vt: }"
+    echo "FAIL slvt $level$suffix: ${line#check_vt: }"
     failures=$((failures + 1))
   fi
 done
@@ -40,14 +50,14 @@ if [[ -n $lane && -n $gate && -n $engine ]]; then
   mkdir -p "$out"
   cat "$lane" "$lane" "$lane" "$lane" "$gate" "$engine" > "$out/all_levels.v"
   if line=$(scripts/check_vt.sh "$out/all_levels.v" 2>&1); then
-    echo "PASS slvt all levels: ${line#check_vt: }"
+    echo "PASS slvt all levels$suffix: ${line#check_vt: }"
   else
-    echo "FAIL slvt all levels: ${line#check_vt: }"
+    echo "FAIL slvt all levels$suffix: ${line#check_vt: }"
     failures=$((failures + 1))
   fi
   rm -f "$out/all_levels.v"
 else
-  echo "FAIL slvt all levels: a level has no netlist"
+  echo "FAIL slvt all levels$suffix: a level has no netlist"
   failures=$((failures + 1))
 fi
 [[ $failures -eq 0 ]]

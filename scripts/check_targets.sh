@@ -1,12 +1,18 @@
 #!/usr/bin/env bash
 # Targets that no single level's sign-off judges: multipliers per lane, and the static drop of a
-# partition and the top together. SIGNOFF_DIR holds each level's sign-off run as LEVEL/report.json.
+# partition and the top together. SIGNOFF_DIR holds each level's sign-off run as LEVEL/report.json,
+# and REVISION=eco reads the ECO's runs in LEVEL_eco/report.json instead.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 build=${BUILD:-build}
 signoff_dir=${SIGNOFF_DIR:-$build/signoff}
+revision=${REVISION:-base}
 failures=0
+if [[ $revision != base && $revision != eco ]]; then
+  echo "FAIL targets: no revision $revision"
+  exit 1
+fi
 
 # Multipliers: 16 to 48 per lane, each row taking 256 products of 64 weights by 4 gates
 multipliers=$(sed -nE 's/^ *localparam int LANE_MULTIPLIERS = ([0-9]+);.*/\1/p' rtl/lstm_pkg.sv)
@@ -29,33 +35,40 @@ fi
 # is added to the worse partition's and the sum is held to 3% of the supply. The figures are the
 # ir check's items drop/VDD and drop/VSS. The report's ir_drop_pct is only the worse rail of a
 # level, and adding those could pair the top's VDD with a partition's VSS.
-python3 - "$signoff_dir" <<'PYTHON'
+python3 - "$signoff_dir" "$revision" <<'PYTHON'
 import json
+import os
 import re
 import sys
 
-signoff_dir = sys.argv[1]
+signoff_dir, revision = sys.argv[1:3]
+suffix = "" if revision == "base" else f"_{revision}"
+label = "ir_drop" if revision == "base" else f"ir_drop {revision}"
 limit = 3.0
 drops = {}
 failed = False
 for level in ("lane", "gate", "engine"):
-    path = f"{signoff_dir}/{level}/report.json"
+    path = f"{signoff_dir}/{level}{suffix}/report.json"
+    if suffix and not os.path.exists(path):
+        print(f"FAIL {label}: no sign-off report of {level}{suffix} ({path}), make eco-signoff-{level} writes it")
+        failed = True
+        continue
     try:
         with open(path) as handle:
             items = json.load(handle)["checks"]["ir"]["items"]
     except (OSError, ValueError) as error:
-        print(f"FAIL ir_drop: cannot read {path}: {error}")
+        print(f"FAIL {label}: cannot read {path}: {error}")
         failed = True
         continue
     except (KeyError, TypeError):
-        print(f"FAIL ir_drop: no ir check in {path}")
+        print(f"FAIL {label}: no ir check in {path}")
         failed = True
         continue
     for rail in ("VDD", "VSS"):
         texts = [item.get("text", "") for item in items if item.get("name") == f"drop/{rail}"]
         found = re.match(r"\s*([0-9]+(?:\.[0-9]+)?(?:[eE][-+]?[0-9]+)?)\s*%", texts[0]) if texts else None
         if found is None:
-            print(f"FAIL ir_drop: no figure for drop/{rail} in {path}")
+            print(f"FAIL {label}: no figure for drop/{rail} in {path}")
             failed = True
             continue
         drops[level, rail] = float(found.group(1))
@@ -67,7 +80,7 @@ for rail in ("VDD", "VSS"):
     total = drops["engine", rail] + drops[partition, rail]
     verdict = "PASS" if total <= limit else "FAIL"
     failed = failed or total > limit
-    print(f"{verdict} ir_drop {rail}: top {drops['engine', rail]:g}% + {partition} {drops[partition, rail]:g}%"
+    print(f"{verdict} {label} {rail}: top {drops['engine', rail]:g}% + {partition} {drops[partition, rail]:g}%"
           f" = {total:.3f}%, limit {limit:g}%")
 sys.exit(1 if failed else 0)
 PYTHON

@@ -67,3 +67,62 @@ check-outline:
 
 check-targets:
 	BUILD=$(BUILD) scripts/check_targets.sh
+
+# ECO revision
+# The same checks on the ECO's final files under $(BUILD)/eco, timed with the eco constraints, with
+# their outputs beside them. A missing ECO file fails its check. RTL and synthesis are the same in
+# both revisions, so their reset runs are left to the base's checks.
+ECO_CHECKS := $(CHECK_LEVELS:%=checks-%-eco) check-slvt-eco check-outline-eco check-targets-eco
+
+.PHONY: checks-eco $(ECO_CHECKS) $(CHECK_LEVELS:%=check-scan-%-eco) $(CHECK_LEVELS:%=check-reset-%-eco) \
+  $(CHECK_LEVELS:%=check-timing-%-eco) $(PARTITION_LEVELS:%=check-hold-%-eco) $(PARTITION_LEVELS:%=check-sram-%-eco)
+
+checks-eco:
+	$(call run_checks,$(ECO_CHECKS))
+
+checks-lane-eco checks-gate-eco:
+	$(call run_checks,$(foreach check,scan reset timing hold sram,check-$(check)-$(@:checks-%-eco=%)-eco))
+
+checks-engine-eco:
+	$(call run_checks,check-scan-engine-eco check-reset-engine-eco check-timing-engine-eco)
+
+$(CHECK_LEVELS:%=check-scan-%-eco): check-scan-%-eco:
+	BUILD=$(BUILD) REVISION=eco scripts/check_scan_shift.sh $*
+
+$(CHECK_LEVELS:%=check-reset-%-eco): check-reset-%-eco:
+	@echo "note: reset_x $* eco judges the ECO's netlists, and check-reset-$* the RTL and synthesis of both revisions"
+	BUILD=$(BUILD) REVISION=eco scripts/check_reset_x.sh $* final
+
+$(CHECK_LEVELS:%=check-timing-%-eco): PNR_CPUS = $(CHECK_CPUS)
+$(CHECK_LEVELS:%=check-timing-%-eco): PNR_THREADS = 2
+$(CHECK_LEVELS:%=check-timing-%-eco): check-timing-%-eco:
+	BUILD=$(BUILD) REVISION=eco ROUTER="$(ROUTER)" PNR_THREADS=$(PNR_THREADS) scripts/check_timing.sh $*
+
+check-slvt-eco:
+	BUILD=$(BUILD) REVISION=eco scripts/check_slvt.sh
+
+$(PARTITION_LEVELS:%=check-hold-%-eco): check-hold-%-eco:
+	BUILD=$(BUILD) REVISION=eco scripts/check_hold_area.sh $*
+
+$(PARTITION_LEVELS:%=check-sram-%-eco): PNR_CPUS = $(CHECK_CPUS)
+$(PARTITION_LEVELS:%=check-sram-%-eco): PNR_THREADS = 2
+$(PARTITION_LEVELS:%=check-sram-%-eco): check-sram-%-eco:
+	BUILD=$(BUILD) REVISION=eco ROUTER="$(ROUTER)" PNR_THREADS=$(PNR_THREADS) scripts/check_sram_hold.sh $*
+
+# Floorplan and scan targets on each ECO's final DEF, with the base's floorplan log and chains, then
+# the outline and channels of the ECO'd top
+check-outline-eco: PNR_CPUS = $(CHECK_CPUS)
+check-outline-eco: PNR_THREADS = 2
+check-outline-eco:
+	@status=0; for level in $(CHECK_LEVELS); do \
+	  LEVEL=$$level BUILD_DIR=$(BUILD)/eco/$$level BASE_DIR=$(BUILD)/$$level CHECK_DEF=$(BUILD)/eco/$$level/final.def \
+	  REVISION=eco PNR_CPUS=$(PNR_CPUS) scripts/check_floorplan.sh || status=1; done; \
+	mkdir -p $(BUILD)/eco/engine; \
+	BUILD=$(BUILD) REVISION=eco $(ROUTER) scripts/check_outline.tcl > $(BUILD)/eco/engine/check_outline.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|note|  channel)' $(BUILD)/eco/engine/check_outline.log; \
+	grep -q -E '^(PASS|FAIL)' $(BUILD)/eco/engine/check_outline.log || { tail -5 $(BUILD)/eco/engine/check_outline.log; status=1; }; \
+	exit $$status
+
+# Stacked drop from the ECO's sign-off reports in $(BUILD)/signoff/LEVEL_eco
+check-targets-eco:
+	BUILD=$(BUILD) REVISION=eco scripts/check_targets.sh

@@ -79,3 +79,5 @@ eco-engine-closed-2,engine,6d63c32 main (closed base top),ECO 11_final + views (
 eco-engine-closed-3,engine,6d63c32 main (closed base top),ECO 11_final + views (4 rounds) + whole engine_eco sign-off (FAIL: slew 1 pin over; record),52.1 (sign-off),0.0,11.2 (FF sign-off at 10 ps),,0,3094.3,94.8,eco-closed-base.rst
 release-base-3,all,dedf8ab main,make signoff from an empty build: SIGNOFF PASS lane/gate/engine + make checks pass (3128 s),65.7 (top sign-off),0.0,9.6 (top FF sign-off),0,0,3083.7 (top),channels,release-base.rst
 release-base-1,all,6d63c32 main,make signoff from an empty build: SIGNOFF PASS lane/gate/engine; make checks failed the top's flat slew (1 pin) (2730 s),64.2 (top sign-off),0.0,9.6 (top FF sign-off),0,0,3084.6 (top),channels,release-base.rst
+checks-eco,all,eco2 tree (closed base and its ECO; top ECO third attempt),make checks-eco (pass; 108 s),14.4 (top flat),0.0,6.2 (top FF flat at 10 ps),,,,,checks-eco.rst
+checks-eco-bad,all,eco2 files with ECO files left out or taken from the base,make checks-eco on bad inputs (every group fails),,,,,,,,checks-eco.rst

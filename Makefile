@@ -72,18 +72,22 @@ $(LEVELS:%=check-%): check-%:
 .PHONY: layout
 layout: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/abstract/routed)
 
-# Whole sign-off
-# Every level is laid out first (lane and gate side by side under make -j), then each level's
-# sign-off runs alone, for memory. The partitions go first, because the top's check of levels
-# needs their passing runs on the same GDS and RTL. Every run goes on after a failure, and the
-# top's run never repeats a partition's. Alone, make signoff-engine first runs the partitions'
-# sign-off if their reports are missing.
+# Whole sign-off of both revisions
+# Every level of the base is laid out first (lane and gate side by side under make -j), then each
+# level's sign-off runs alone, for memory, and the project's checks follow. The ECO revision comes
+# next on the base's routed databases: the ECO of every level, its sign-off, the macro check and
+# the project's checks at the ECO's targets. The partitions go first in each revision, because the
+# top's check of levels needs their passing runs on the same GDS and RTL. Every step goes on after
+# a failure, and the top's run never repeats a partition's. Alone, make signoff-engine first runs
+# the partitions' sign-off if their reports are missing.
 PARTITION_REPORTS := $(BUILD)/signoff/lane/report.json $(BUILD)/signoff/gate/report.json
+SIGNOFF_STEPS := $(LEVELS:%=signoff-%) checks eco $(LEVELS:%=eco-signoff-%) eco-check-macros checks-eco
 
 signoff:
 	$(MAKE) layout $(LEVELS:%=%-routed-picture)
-	@failed=; for target in $(LEVELS:%=signoff-%) checks; do \
-	  $(MAKE) $(PARTITION_REPORTS:%=-o %) $$target || failed="$$failed $$target"; done; \
+	@failed=; for target in $(SIGNOFF_STEPS); do \
+	  $(MAKE) $(PARTITION_REPORTS:%=-o %) $(ECO_PARTITION_REPORTS:%=-o %) $$target || failed="$$failed $$target"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
 $(LEVELS:%=signoff-%): signoff-%: $(BUILD)/%/final.gds $(BUILD)/%/abstract/routed

@@ -14,10 +14,11 @@ define eco_stage
 	  $(2) > $(ECO)/$(1)/$(4).log 2>&1 || { tail -25 $(ECO)/$(1)/$(4).log; exit 1; }
 endef
 
-# What an ECO reads: its scripts and the flow scripts they source, and the base's routed database
-# with the ECO'd partitions' views
+# What an ECO reads: its scripts and the flow scripts they source, the extraction script that the
+# top's ECO runs in OpenROAD, and the base's routed database with the ECO'd partitions' views
 eco_sources = $(call flow_closure,,eco/$(1).tcl eco/repair.tcl flow/common.tcl flow/$(1).tcl) \
-  constraints/$(1).sdc $(LAYOUT_HOOKS:$(CURDIR)/%=%)
+  eco/extract.tcl constraints/$(1).sdc $(LAYOUT_HOOKS:$(CURDIR)/%=%)
+eco_header = $(call router_header,$(1)); echo "extractor $$(openroad -version 2>&1)"
 eco_reads = $(BUILD)/$(1)/11_final.odb $(BUILD)/$(1)/11_final.inputs $(BUILD)/$(1)/final.spef \
   $(foreach partition,$(PARTITIONS_$(1)),$(ECO)/$(partition)/views.inputs \
   $(addprefix $(ECO)/$(partition)/abstract/$(partition).,lef slow.lib fast.lib typical.lib))
@@ -26,7 +27,8 @@ eco_gds_reads = $(ECO)/$(1)/final.def $(ECO)/$(1)/eco.inputs $(foreach partition
 
 define eco_rules
 $(ECO)/$(1)/eco.inputs: $(BUILD)/$(1)/11_final.odb $(PARTITIONS_$(1):%=$(ECO)/%/abstract/routed) FORCE
-	$$(call stamp,$$(call router_header,$(1)),$$(call eco_sources,$(1)),$(call eco_reads,$(1)),$$(@D)/11_final.odb)
+	$$(call stamp,$$(call eco_header,$(1)),$$(call eco_sources,$(1)),$(call eco_reads,$(1)) \
+	  $(BUILD)/$(1)/final.def,$$(@D)/11_final.odb)
 
 $(ECO)/$(1)/11_final.odb: $(ECO)/$(1)/eco.inputs
 	$$(call eco_stage,$(1),eco/$(1).tcl,,eco)

@@ -1,19 +1,20 @@
 # Top ECO on the base's routed top, around the ECO'd partitions
 
 # Margins
-# The flow's extraction reads the worst nets a few ps slower than sign-off's (3 to 6 ps on the
-# lane), so 5% under the 90 ps limit is enough. Hold gets 6 ps past the 10 ps uncertainty, because
-# flat timing of the top can read a partition's hold a few ps worse than the partition alone.
+# Each layout is extracted as sign-off extracts it, so 5% under the 90 ps limit is enough. With
+# the router's extraction, sign-off read the network bus nets (115 um of M7 over a lane each) up to
+# 23% slower, and a 15% margin on them still left one pin at 91.0 ps. Hold gets 6 ps past the 10 ps
+# uncertainty, because flat timing of the top can read a partition's hold a few ps worse than the
+# partition alone.
 set eco_slew_margin 5
-
-# Sign-off's extraction reads the network bus nets (115 um of M7 over a lane each) 9 to 17% slower
-# than the flow's: bus_half212 at 96.7 ps where the flow reads 85.4. Those nets aim 15% under the
-# limit, every other net 5%.
-set eco_bus_margin 15
+set eco_open_extraction 1
 set eco_late_margin 20
 set eco_hold_margin 6
 set eco_change_share 3
-set eco_rounds 6
+
+# Each round's reroute detours some untouched neighbours past the limit, so new misses come up for
+# a few rounds. On the closed base the top took seven, the last one by threshold voltages alone.
+set eco_rounds 10
 
 # Repairs by driver
 # The general repair costs the top too much. Over and into the partitions it also buffers against
@@ -161,7 +162,6 @@ proc halfway_place {x y load_x load_y} {
 
 proc eco_level_repairs {} {
   set aim [expr {90.0 * (1.0 - $::eco_slew_margin / 100.0)}]
-  set bus_aim [expr {90.0 * (1.0 - $::eco_bus_margin / 100.0)}]
   set clock_names {}
   foreach net [clock_nets] {
     dict set clock_names [$net getName] 1
@@ -169,13 +169,7 @@ proc eco_level_repairs {} {
   free_scan_enable
   for {set pass 0} {$pass < 6} {incr pass} {
     set changed 0
-    set nets [failing_nets $aim]
-    foreach net [failing_nets $bus_aim] {
-      if {[regexp {^bus_(half|bit)[0-9]} [$net getName]] && [lsearch -exact $nets $net] < 0} {
-        lappend nets $net
-      }
-    }
-    foreach net $nets {
+    foreach net [failing_nets $aim] {
       if {[dict exists $clock_names [$net getName]]} {
         continue
       }

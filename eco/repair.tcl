@@ -13,8 +13,50 @@ set ::clock_tree_built 1
 read_physical
 read_libraries_by_corner
 read_db $base_dir/11_final.odb
-foreach corner {slow fast} {
-  read_spef -corner $corner $base_dir/final.spef
+
+# Parasitics of a written layout
+# A level that sets eco_open_extraction has each layout extracted by OpenROAD's extractor, which
+# sign-off runs, in place of the router's. The two part on long wires. The router's cuts every
+# wire into pieces of at most 50 ohms, while OpenROAD's keeps a straight wire whole and puts its
+# coupling on one node, so on the top's M7 bus it read bus_half508 at 91.0 ps where the router's
+# read 74.2 ps.
+if {![info exists eco_open_extraction]} {
+  set eco_open_extraction 0
+}
+
+proc open_extraction {def spef} {
+  set lefs [list $::platform_dir/lef/asap7_tech_1x_201209.lef]
+  foreach vt {R L SL} {
+    lappend lefs $::platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $::sram_masters {
+    lappend lefs $::platform_dir/lef/$master.lef
+  }
+  foreach partition $::partitions {
+    lappend lefs $::build_dir/../$partition/abstract/$partition.lef
+  }
+  set ::env(EXTRACT_LEFS) $lefs
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  set ::env(EXTRACTION_RULES) $::platform_dir/rcx_patterns.rules
+  set ::env(PLATFORM_DIR) $::platform_dir
+  set log [file rootname $spef]_extraction.log
+  if {[catch {exec openroad -no_splash -no_init -threads 1 -exit $::eco_dir/extract.tcl >& $log}]
+      || ![file exists $spef]} {
+    error "extraction of $def failed, see $log"
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set ::extracted 1
+}
+
+if {$eco_open_extraction} {
+  open_extraction $base_dir/final.def $build_dir/base.spef
+} else {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $base_dir/final.spef
+  }
 }
 read_constraints
 set_routing_layers -signal $routing_layers -clock $clock_layers
@@ -335,7 +377,11 @@ for {set round 1} {1} {incr round} {
   write_def $build_dir/eco.def
   write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_R] $build_dir/eco.v
 
-  read_corner_parasitics $build_dir/eco.spef
+  if {$eco_open_extraction} {
+    open_extraction $build_dir/eco.def $build_dir/eco.spef
+  } else {
+    read_corner_parasitics $build_dir/eco.spef
+  }
   set after_figures [eco_figures "round $round"]
   free_scan_enable
   report_check_types -max_slew -max_capacitance -violators > $build_dir/eco_electrical_$round.rpt

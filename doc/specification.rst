@@ -565,9 +565,10 @@ ECO'd lane's views and mends the nets that its own wiring adds at the lane pins.
    * - transition, later rounds
      - 20% (72 ps)
      - for the few nets that the router's detours push over, which then rarely miss again
-   * - transition, the top's network bus nets
-     - 15% (76.5 ps)
-     - sign-off's extraction reads these 115 um M7 nets 9 to 23% slower than the flow's
+   * - transition, the top
+     - 5% (85.5 ps), every net
+     - the top's ECO extracts with OpenROAD as sign-off does, because the flow's extraction
+       read its long M7 bus nets 14% faster to 23% slower than sign-off's
    * - hold past the 10 ps uncertainty
      - 6 ps
      - flat timing can read a partition's hold a few ps worse than the partition alone
@@ -583,7 +584,9 @@ In the top, a long net whose driver is already at its largest and fastest gets a
 buffer about halfway to its loads, and a buffer that stands in a middle channel joins the
 placement region of that channel's module.
 Cells that did not change are locked while new and larger ones are legalized, and only the
-nets on changed cells are rerouted. The SLVT share stays far under its 25% (the lane's ECO
+nets on changed cells are rerouted. The router detours some untouched neighbours of each
+change, which can put them over the limit, so the rounds go on while any pin is over 90 ps,
+up to ten at the top. The SLVT share stays far under its 25% (the lane's ECO
 swaps under 100 of its 18,730 cells). Each level has its own sign-off configuration (``signoff/LEVEL_eco.toml``) with
 the level's locked limits, the eco constraints, a ``[frozen]`` table against the base's
 routed DEF, a goal on the changed cells, and equivalence with the base's synthesized

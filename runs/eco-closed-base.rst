@@ -206,10 +206,8 @@ orientation).
 What is open
 ------------
 
-The top's ECO misses the limit on one network bus net by 1 ps at SS (``bus_half508``, 91.0 ps),
-because sign-off reads that net 23% slower than the flow's extraction and the bus margin allows
-for about 17%. The two extractions part most on these M7 nets over the lanes, so that gap is the
-cause to study before a fourth attempt. The attempts stopped at three. The lane and gate passed
-whole sign-off runs, and the top's run reached every check. The ECO ran on the base of main
-6d63c32 only. A top built by a later main with another slew stage is another base, and its ECO
-has to be run again.
+The top's ECO missed the limit on one network bus net by 1 ps at SS (``bus_half508``, 91.0 ps),
+because sign-off read that net 23% slower than the flow's extraction and the bus margin allowed
+for about 17%. The cause, the shape of the two extractions' RC networks, was traced afterwards,
+and the fourth attempt on the signed-off base, which extracts as sign-off does, closed the top
+(``runs/eco-release.rst``).

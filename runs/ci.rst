@@ -108,7 +108,9 @@ Runs with the flow steps beside the checks
 ``.ci/run`` from a fresh clone with an empty ``HOME`` and the default CPU sets, on the whole
 machine beside other runs, passed twice: at 1a962c4 in 12 min 52 s (CI's steps pinned to CPUs
 8 to 11) and at 85646fb, which adds run records and the ECO revision's scripts and
-configurations to the release commit, in 12 min 41 s (``CI passed``, exit 0). The later commits change
+configurations to the release commit, in 12 min 41 s (``CI passed``, exit 0). With the ECO
+revision's checks, the top ECO's extraction and ``make signoff`` over both revisions, it passed
+again at 9bcbeec in 13 min 5 s, the machine otherwise idle. The commits after 9bcbeec change
 documents and run records only.
 
 Checks on bad inputs

@@ -81,3 +81,6 @@ release-base-3,all,dedf8ab main,make signoff from an empty build: SIGNOFF PASS l
 release-base-1,all,6d63c32 main,make signoff from an empty build: SIGNOFF PASS lane/gate/engine; make checks failed the top's flat slew (1 pin) (2730 s),64.2 (top sign-off),0.0,9.6 (top FF sign-off),0,0,3084.6 (top),channels,release-base.rst
 checks-eco,all,eco2 tree (closed base and its ECO; top ECO third attempt),make checks-eco (pass; 108 s),14.4 (top flat),0.0,6.2 (top FF flat at 10 ps),,,,,checks-eco.rst
 checks-eco-bad,all,eco2 files with ECO files left out or taken from the base,make checks-eco on bad inputs (every group fails),,,,,,,,checks-eco.rst
+eco-release,engine,dedf8ab base (release-base) + 92ff306 ECO stage,ECO 11_final + views (7 rounds; 403 of 686 cells),66.6 (flow on sign-off's extraction),0.0,6.8 (FF flow at 10 ps),,0,3090.0,94.8,eco-release.rst
+eco-release-copy,all,dedf8ab base + 92ff306 ECO,whole lane_eco and gate_eco sign-off PASS; engine_eco 25 passed (pending rows and the gate report missing) then power/ir/electrical/levels PASS,66.5 (top sign-off),0.0,11.8 (top FF sign-off at 10 ps),0,0,3090.0 (top),94.8,eco-release.rst
+ci-9bcbeec,all,9bcbeec main,.ci/run from a clean clone with an empty HOME: CI passed (785 s),,,,,,,,ci.rst

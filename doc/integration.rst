@@ -72,9 +72,15 @@ timing model at TT.
 
 ASAP7 has one set of extraction rules for all corners, so each level gets one SPEF and it
 is read at SS, TT and FF alike. It is extracted afresh at hand-off from the routed
-database that the GDS, netlist and views come from. Sign-off extracts its own parasitics
-with the same rules, and on the worst top nets it read 1 to 3% slower than the flow's
-extraction (run ``engine-closure-clock``). With a kit that has rules per corner, the same
+database that the GDS, netlist and views come from, by the router's extractor. Sign-off
+extracts its own parasitics with the same rules but with OpenROAD's extractor, which keeps a
+straight wire whole and puts its coupling on one node, while the router's cuts every wire
+into pieces of at most 50 ohms. The totals agree within 1%, but on the top's long M7 nets
+the transition at a far load pin read from 14% faster to 23% slower with sign-off's SPEF
+(run ``eco-release``), and the worst top nets about 1 to 3% slower (run
+``engine-closure-clock``). The top's ECO judged its transitions on sign-off's extraction, so
+a chip team that times the top with the hand-off SPEF can read some top nets a few ps
+faster than sign-off did. With a kit that has rules per corner, the same
 target writes one SPEF a corner (``MODULE.REV.ss.spef`` and so on), set by
 ``EXTRACTION_RULES_ss``, ``_tt`` and ``_ff`` in ``flow/handoff.mk``.
 
@@ -95,9 +101,7 @@ it would count into every arc.
 The eco revision of a level exists only once that level's ECO has closed. While one has
 not, ``make handoff`` still copies every level that built, lists the missing files by name
 in the output and in ``MISSING``, and fails. A file of an older build is never copied in
-its place. The top's ECO has not closed yet: on the release top it leaves pins over 90 ps
-in the full west side channel (run ``eco-trial``), so ``build/handoff/eco/`` holds the lane
-and gate only until it does.
+its place. Every level's ECO closed in the release run, so both folders hold all 39 files.
 
 Clocks
 ------

@@ -170,7 +170,9 @@ partitions' insertion, so skew across the hierarchy stays within the specificati
 The closed base's figures come from its sign-off reports (``clock_latency_ns`` and
 ``port_skew_ns`` of each level) and from ``make check-timing-engine``. The eco revision keeps
 the base's trees, so its figures differ from the base's only by the rerouted wires near
-the clock tree's leaves.
+the clock tree's leaves. In run ``release-1.0`` its flat skew was 78.8 / 63.4 / 56.3 ps on
+``core_clk`` and 62.3 / 49.4 / 43.8 ps on ``net_clk`` at SS / TT / FF, and the top's port
+skew 34.5 ps at SS.
 
 Resets
 ------

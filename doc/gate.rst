@@ -60,7 +60,7 @@ units are named by letter as in the RTL.
    * - G + 3
      - adder C: d = sub(a, i), with a = -inf on a first step
    * - G + 5
-     - m chosen, exp(-|d|) starts, tanh of the cell sum starts
+     - m chosen, ``exp(-|d|)`` starts, tanh of the cell sum starts
    * - G + 6
      - sigmoid of the output sum starts in the same core
    * - G + 8

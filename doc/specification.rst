@@ -56,12 +56,12 @@ The gate partition adds the BF16 input projection p_g[r] and keeps a log-domain
 stabilizer m, so that the exponential gates cannot overflow:
 
 * a = pre_f + (p_f + m_prev), i = pre_i + p_i, m = max(a, i);
-* one of a - m and i - m is exactly zero, so a single exp(-|a - i|) gives both
+* one of a - m and i - m is exactly zero, so a single ``exp(-|a - i|)`` gives both
   i' = exp(i - m) and f' = exp(a - m);
 * z = tanh(pre_z + p_z), o = sigmoid(pre_o + p_o);
 * c = f' c_prev + i' z, n = f' n_prev + i', h = c x (o x recip(n)).
 
-hq = sat(round(127 h)) returns to the lane, since |c / n| <= 1 and 0 < o < 1. After the
+hq = sat(round(127 h)) returns to the lane, since ``|c / n| <= 1`` and 0 < o < 1. After the
 step, the 64 values of h of each head are normalized to zero mean and unit variance
 (group normalization, without affine, which the next layer's projection absorbs) and
 leave as BF16. The first step of a sequence uses hq = 0, c = n = 0 and a = -inf, so

@@ -103,7 +103,7 @@ The run at 207a453 failed two steps (the gate's mutants and the floorplan utiliz
 fixed since). One at a0b39fb, before the mutants were added, passed in 6.0 minutes.
 
 Runs with the flow steps beside the checks
------------------------------------------
+------------------------------------------
 
 ``.ci/run`` from a fresh clone with an empty ``HOME`` and the default CPU sets, on the whole
 machine beside other runs, passed twice: at 1a962c4 in 12 min 52 s (CI's steps pinned to CPUs

@@ -96,19 +96,18 @@ net without a new place or wire, so the stage now does that first at every level
 keep theirs. This is the stage as committed. On the lane it reroutes a quarter of the nets and
 closes in half the rounds:
 
-=============================  ============  ============  =========================
-run                            release lane  release lane  integration lane
-                               (first       (faster Vt    (faster Vt first,
-                               version)      first)        main 8cb666e)
-=============================  ============  ============  =========================
-rounds                         6             3             3
-nets rerouted, round 1         234           59            78
-cells added / resized / moved  98 / 79 / 0   29 / 81 / 0   31 / 70 / 4
-cells changed of allowed       177 of 849    110 of 849    105 of 846
-setup WNS at SS, flow (ps)     46.3 to 46.3  46.3 to 46.3  45.1 to 45.1
-worst transition, flow (ps)    106.1 to      106.1 to      116.8 to 86.8
-                               89.1          87.6
-=============================  ============  ============  =========================
+=============================  =============  =============  =========================
+run                            release lane   release lane   integration lane
+                               (first         (faster Vt     (faster Vt first,
+                               version)       first)         main 8cb666e)
+=============================  =============  =============  =========================
+rounds                         6              3              3
+nets rerouted, round 1         234            59             78
+cells added / resized / moved  98 / 79 / 0    29 / 81 / 0    31 / 70 / 4
+cells changed of allowed       177 of 849     110 of 849     105 of 846
+setup WNS at SS, flow (ps)     46.3 to 46.3   46.3 to 46.3   45.1 to 45.1
+worst transition, flow (ps)    106.1 to 89.1  106.1 to 87.6  116.8 to 86.8
+=============================  =============  =============  =========================
 
 Without the faster threshold voltages the integration lane had not closed after six rounds (one
 pin at 90.1 ps) and had lost 15 ps of setup to rerouted nets. Sign-off's partial run of

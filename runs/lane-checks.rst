@@ -37,7 +37,7 @@ keep-outs                      one cell moved beside u_weight_o            1 cel
 pin sides                      loop ports planned on the west edge         152 pins off their edge
 routing layers                 M2-M6                                       ``reach above M5``
 chain count                    seven chains planned                        ``6 chains, 7 planned``
-chain length and clocks        all flops listed as chain 0, one on net_clk 1,937 flops, mixed clocks
+chain length and clocks        all flops as chain 0, one on net_clk        1,937 flops, mixed clocks
 chain continuity               one flop dropped from the list              broken, 1 flop in no chain
 synchronizer at chain end      chain 3 ending on a named first stage       ``ends on synchronizer stage``
 clock-gate test enable         SE of one ICG taken off scan_en             1 of 5 clock gates

@@ -202,15 +202,15 @@ the same footprint and pins, so the cell keeps its place and its wires, and only
 size. That rerouted 140 nets in round one instead of 404 and left the bus repeaters where they
 stand:
 
-=====  ==============  ===============  =====================  =================
-round  nets rerouted   setup WNS at SS  worst transition (ps)  pins over 90 ps
-=====  ==============  ===============  =====================  =================
-base                   +21.1            143.9                  248
-1      140             +20.1            148.1                  24
-2      23              +18.9            149.4                  9
-3      6               +20.2            149.3                  4
-4 to 6 0               +20.2            149.3                  4
-=====  ==============  ===============  =====================  =================
+======  ==============  ===============  =====================  =================
+round   nets rerouted   setup WNS at SS  worst transition (ps)  pins over 90 ps
+======  ==============  ===============  =====================  =================
+base                    +21.1            143.9                  248
+1       140             +20.1            148.1                  24
+2       23              +18.9            149.4                  9
+3       6               +20.2            149.3                  4
+4 to 6  0               +20.2            149.3                  4
+======  ==============  ===============  =====================  =================
 
 It changed 268 of the 686 cells allowed (36 added, 195 resized, 37 moved), with hold at +12.8 ps
 at FF. The four pins left are on two nets whose drivers are registers in the full west side

@@ -110,8 +110,9 @@ machine beside other runs, passed twice: at 1a962c4 in 12 min 52 s (CI's steps p
 8 to 11) and at 85646fb, which adds run records and the ECO revision's scripts and
 configurations to the release commit, in 12 min 41 s (``CI passed``, exit 0). With the ECO
 revision's checks, the top ECO's extraction and ``make signoff`` over both revisions, it passed
-again at 9bcbeec in 13 min 5 s, the machine otherwise idle. The commits after 9bcbeec change
-documents and run records only.
+again at 9bcbeec in 13 min 5 s, the machine otherwise idle, and at 681e9ae, the release 1.0
+records on top of the release commit, in 13 min 14 s. The commits after 681e9ae change documents
+and run records only.
 
 Checks on bad inputs
 --------------------

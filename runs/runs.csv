@@ -84,4 +84,5 @@ checks-eco-bad,all,eco2 files with ECO files left out or taken from the base,mak
 eco-release,engine,dedf8ab base (release-base) + 92ff306 ECO stage,ECO 11_final + views (7 rounds; 403 of 686 cells),66.6 (flow on sign-off's extraction),0.0,6.8 (FF flow at 10 ps),,0,3090.0,94.8,eco-release.rst
 eco-release-copy,all,dedf8ab base + 92ff306 ECO,whole lane_eco and gate_eco sign-off PASS; engine_eco 25 passed (pending rows and the gate report missing) then power/ir/electrical/levels PASS,66.5 (top sign-off),0.0,11.8 (top FF sign-off at 10 ps),0,0,3090.0 (top),94.8,eco-release.rst
 ci-9bcbeec,all,9bcbeec main,.ci/run from a clean clone with an empty HOME: CI passed (785 s),,,,,,,,ci.rst
+ci-681e9ae,all,681e9ae main,.ci/run from a clean clone with an empty HOME: CI passed (794 s),,,,,,,,ci.rst
 release-1.0,all,92ff306 main,make signoff (both revisions; --release) from an empty build: SIGNOFF PASS lane/gate/engine and lane_eco/gate_eco/engine_eco; make checks and checks-eco pass; make handoff 39+39 files (5480 s + 58 s),66.5 (top ECO sign-off),0.0,11.8 (top ECO FF sign-off at 10 ps),0,0,3090.0 (top ECO),94.8,release-1.0.rst

@@ -305,8 +305,10 @@ for {set round 1} {1} {incr round} {
       lappend placed_clock_cells $inst
     }
   }
+  set hold_start [instance_names]
   repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_pin_swap -skip_gate_cloning \
     -skip_cell_moves -skip_last_gasp -max_buffer_percent $eco_change_share
+  record_hold_cells eco $hold_start
   foreach inst $placed_clock_cells {
     $inst setPlacementStatus PLACED
   }

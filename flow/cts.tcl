@@ -278,7 +278,9 @@ foreach corner {slow fast} {
 close $insertion
 
 # Setup, then hold at both corners
+set hold_start [instance_names]
 repair_timing -setup -skip_pin_swap
+record_hold_cells 8_cts $hold_start hold*
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
@@ -296,6 +298,7 @@ set ::SIGNOFF_MODE shift
 read_constraints
 estimate_parasitics -placement
 repair_timing -hold {*}$hold_options
+record_hold_cells 8_cts $before
 set ::SIGNOFF_MODE func
 read_constraints
 detailed_placement
@@ -318,13 +321,6 @@ foreach inst [$block getInsts] {
   }
 }
 set hold_share [expr {100.0 * $hold_area / $cell_area}]
-set handle [open $build_dir/hold_cells.list w]
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock]} {
-    puts $handle [$inst getName]
-  }
-}
-close $handle
 set handle [open $build_dir/hold_cells.txt w]
 puts $handle [format "hold_cells %d\nhold_area_um2 %.1f\ncell_area_um2 %.1f\nhold_share_pct %.2f" \
   $hold_count $hold_area $cell_area $hold_share]

@@ -337,7 +337,9 @@ check_clock_slew $clock_slew_limit $build_dir/clock_slew.rpt
 # repair changes only the cells of failing paths: sizing the whole top for area took 5,277 drivers
 # down and left long channel nets slow once routed.
 repair_design -slew_margin $repair_slew_margin
+set hold_start [instance_names]
 repair_timing -setup -skip_pin_swap -few_cells
+record_hold_cells 8_cts $hold_start hold*
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
@@ -349,22 +351,11 @@ set ::SIGNOFF_MODE shift
 read_constraints
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
+record_hold_cells 8_cts $before
 set ::SIGNOFF_MODE func
 read_constraints
 detailed_placement
 check_placement -verbose
-
-# Hold cells
-set hold_cells {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    lappend hold_cells [$inst getName]
-  }
-}
-set handle [open $build_dir/hold_cells.list w]
-puts $handle [join $hold_cells \n]
-close $handle
-puts "hold repair: [llength $hold_cells] cells"
 
 # Checks and reports
 check_scan_enable_tree $scan_enable_fanout $build_dir/scan_enable.rpt

@@ -172,9 +172,13 @@ proc sharpen_nets {clock_limit signal_limit} {
 for {set round 0} {$round < 2} {incr round} {
   global_route -start_incremental
   if {[worst_slack -max] < 0} {
+    set hold_start [instance_names]
     repair_timing -setup -skip_pin_swap
+    record_hold_cells 9_grt $hold_start hold*
   }
+  set hold_start [instance_names]
   repair_timing -hold -hold_margin $route_hold_margin
+  record_hold_cells 9_grt $hold_start
   sharpen_nets [expr {$clock_slew_limit - 5}] $signal_slew_aim
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/congestion_repaired.rpt

@@ -25,8 +25,12 @@ report_worst_slack -min
 # Repair on the routes
 global_route -start_incremental
 repair_design
+set hold_start [instance_names]
 repair_timing -setup -skip_pin_swap
+record_hold_cells 9_grt $hold_start hold*
+set hold_start [instance_names]
 repair_timing -hold -hold_margin $hold_margin
+record_hold_cells 9_grt $hold_start
 split_scan_enable_nets $scan_enable_slew
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repaired.rpt

@@ -42,12 +42,18 @@ set setup_target 0
 if {[info exists route_setup_target]} {
   set setup_target $route_setup_target
 }
+# An empty list of hold cells when the round does not run
+close [open $build_dir/hold_cells.10_route.list w]
 if {[worst_slack -max] < $setup_target || [worst_slack -min] < $hold_margin} {
   puts [format "extracted: setup %.1f ps, hold %.1f ps, repairing" [worst_slack -max] [worst_slack -min]]
   global_route -start_incremental
   repair_design
+  set hold_start [instance_names]
   repair_timing -setup -skip_pin_swap -setup_margin $setup_target
+  record_hold_cells 10_route $hold_start hold*
+  set hold_start [instance_names]
   repair_timing -hold -hold_margin $hold_margin
+  record_hold_cells 10_route $hold_start
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $bottom_layer \

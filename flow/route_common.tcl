@@ -483,6 +483,36 @@ proc corner_slacks {} {
   return $slacks
 }
 
+# Hold cells by stage
+# Each stage lists the cells that its hold repairs added in hold_cells.STAGE.list, and the hold
+# check adds up every stage's list. A session starts a list anew at its first record, so a stage
+# that runs again leaves no stale names. Setup repair pads hold too where its own changes break it,
+# with buffers named hold like the hold repair's, so around a setup repair only those are listed
+# (pattern hold*).
+proc instance_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+proc record_hold_cells {stage before {pattern *}} {
+  set list $::build_dir/hold_cells.$stage.list
+  set handle [open $list [expr {[info exists ::hold_lists_begun($stage)] ? "a" : "w"}]]
+  set ::hold_lists_begun($stage) 1
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] && [string match $pattern $name]} {
+      puts $handle $name
+      incr count
+    }
+  }
+  close $handle
+  puts "hold cells: $count added to [file tail $list]"
+}
+
 # Violations that the router's report lists
 proc route_violations {report} {
   set handle [open $report]

@@ -7,7 +7,7 @@ export SIM_CPUS := $(CHECK_CPUS)
 
 .PHONY: checks check-slvt check-outline check-targets $(CHECK_LEVELS:%=checks-%) \
   $(CHECK_LEVELS:%=check-scan-%) $(CHECK_LEVELS:%=check-reset-%) $(CHECK_LEVELS:%=check-timing-%) \
-  $(PARTITION_LEVELS:%=check-hold-%) $(PARTITION_LEVELS:%=check-sram-%)
+  $(CHECK_LEVELS:%=check-hold-%) $(PARTITION_LEVELS:%=check-sram-%)
 
 # Every check, each run whatever the others gave
 define run_checks
@@ -24,7 +24,7 @@ checks-lane checks-gate:
 	  check-hold-$(@:checks-%=%) check-sram-$(@:checks-%=%))
 
 checks-engine:
-	$(call run_checks,check-scan-engine check-reset-engine check-timing-engine)
+	$(call run_checks,check-scan-engine check-reset-engine check-timing-engine check-hold-engine)
 
 # Scan shift through every chain, the top through the partitions' too
 $(CHECK_LEVELS:%=check-scan-%): check-scan-%:
@@ -45,7 +45,7 @@ $(CHECK_LEVELS:%=check-timing-%): check-timing-%:
 check-slvt:
 	BUILD=$(BUILD) scripts/check_slvt.sh
 
-$(PARTITION_LEVELS:%=check-hold-%): check-hold-%:
+$(CHECK_LEVELS:%=check-hold-%): check-hold-%:
 	BUILD=$(BUILD) scripts/check_hold_area.sh $*
 
 # SRAM clock lead and SRAM-input hold at FF, with the SDC's hold uncertainty and with the ECO's 10 ps
@@ -75,7 +75,7 @@ check-targets:
 ECO_CHECKS := $(CHECK_LEVELS:%=checks-%-eco) check-slvt-eco check-outline-eco check-targets-eco
 
 .PHONY: checks-eco $(ECO_CHECKS) $(CHECK_LEVELS:%=check-scan-%-eco) $(CHECK_LEVELS:%=check-reset-%-eco) \
-  $(CHECK_LEVELS:%=check-timing-%-eco) $(PARTITION_LEVELS:%=check-hold-%-eco) $(PARTITION_LEVELS:%=check-sram-%-eco)
+  $(CHECK_LEVELS:%=check-timing-%-eco) $(CHECK_LEVELS:%=check-hold-%-eco) $(PARTITION_LEVELS:%=check-sram-%-eco)
 
 checks-eco:
 	$(call run_checks,$(ECO_CHECKS))
@@ -84,7 +84,7 @@ checks-lane-eco checks-gate-eco:
 	$(call run_checks,$(foreach check,scan reset timing hold sram,check-$(check)-$(@:checks-%-eco=%)-eco))
 
 checks-engine-eco:
-	$(call run_checks,check-scan-engine-eco check-reset-engine-eco check-timing-engine-eco)
+	$(call run_checks,check-scan-engine-eco check-reset-engine-eco check-timing-engine-eco check-hold-engine-eco)
 
 $(CHECK_LEVELS:%=check-scan-%-eco): check-scan-%-eco:
 	BUILD=$(BUILD) REVISION=eco scripts/check_scan_shift.sh $*
@@ -101,7 +101,7 @@ $(CHECK_LEVELS:%=check-timing-%-eco): check-timing-%-eco:
 check-slvt-eco:
 	BUILD=$(BUILD) REVISION=eco scripts/check_slvt.sh
 
-$(PARTITION_LEVELS:%=check-hold-%-eco): check-hold-%-eco:
+$(CHECK_LEVELS:%=check-hold-%-eco): check-hold-%-eco:
 	BUILD=$(BUILD) REVISION=eco scripts/check_hold_area.sh $*
 
 $(PARTITION_LEVELS:%=check-sram-%-eco): PNR_CPUS = $(CHECK_CPUS)

@@ -1,0 +1,2 @@
+# Written by tests/cases/hold_area/make_cases.sh
+hold8

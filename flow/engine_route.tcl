@@ -95,6 +95,12 @@ proc strengthen_drivers {nets limit} {
         set reach [expr {max($reach, $distance)}]
       }
     }
+    # A level that sets split_min_reach cuts no repeater's own net and no net shorter than that,
+    # since rounds chained sixteen BUFx12f behind one full adder this way, for -89 ps.
+    if {[info exists ::split_min_reach] && ([string match route_repeater* [[$driver getInst] getName]]
+        || $reach < $::split_min_reach * $dbu)} {
+      continue
+    }
     set far {}
     foreach load $loads {
       if {[lindex $load 1] > $reach / 2} {

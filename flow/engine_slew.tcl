@@ -351,10 +351,10 @@ for {set eco_round 0} {$eco_round < 6} {incr eco_round} {
   puts "detailed route after slew round $eco_round: $violations violations"
 
   # The router can stop a few markers short, and a further call goes on from its wires. Extraction
-  # refuses a layout with a short, so the stage stops if that call does not close the route.
-  if {$violations > 0} {
+  # refuses a layout with a short, so the stage stops if three further calls do not close the route.
+  for {set call 2} {$violations > 0 && $call <= 4} {incr call} {
     set violations [route_detail]
-    puts "detailed route after slew round $eco_round, second call: $violations violations"
+    puts "detailed route after slew round $eco_round, call $call: $violations violations"
   }
 
   # Extraction drops the router's patches, so the stage is saved first

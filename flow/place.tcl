@@ -96,7 +96,15 @@ foreach domain $scan_domains {
 close $chain_file
 
 # Timed placement that also spreads cells out of crowded gcells
-global_placement -timing_driven -routability_driven -density $place_density
+# The placer's timing iterations repair the netlist as they go. A level that sets
+# place_keep_resize_overflow to 0 has each of those repairs undone, so that only the repair stage
+# after placement adds cells. In the gate the kept repairs grew the cell area by a seventh and left
+# about 11,800 rebuffer cells in the routed layout, most of them on paths with slack.
+set keep_options {}
+if {[info exists place_keep_resize_overflow]} {
+  set keep_options [list -keep_resize_below_overflow $place_keep_resize_overflow]
+}
+global_placement -timing_driven -routability_driven -density $place_density {*}$keep_options
 
 # Regions
 # A level may let its regions go once the cells stand. The legalizer keeps every cell that is not a

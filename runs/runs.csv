@@ -87,3 +87,4 @@ ci-9bcbeec,all,9bcbeec main,.ci/run from a clean clone with an empty HOME: CI pa
 ci-681e9ae,all,681e9ae main,.ci/run from a clean clone with an empty HOME: CI passed (794 s),,,,,,,,ci.rst
 release-1.0,all,92ff306 main,make signoff (both revisions; --release) from an empty build: SIGNOFF PASS lane/gate/engine and lane_eco/gate_eco/engine_eco; make checks and checks-eco pass; make handoff 39+39 files (5480 s + 58 s),66.5 (top ECO sign-off),0.0,11.8 (top ECO FF sign-off at 10 ps),0,0,3090.0 (top ECO),94.8,release-1.0.rst
 hold-count-rebuild,all,92ff306 layouts + 4b67637 flow,8_cts to 11_final of every level and every ECO on a copy of release-1.0 (same final.v and final.def); hold cells counted: lane 2.53% / gate 1.85% / top 11.84% (over 10%),67.1 (top flow SS),,8.8 (top flow FF),,,3083.7 (top),,hold-count.rst
+release-1.1-trial,lane+gate+top,c6cd934 main + trial settings,lane and gate to GDS; gate sign-off FAIL (structure: scan_out drivers; record); top stopped at 8_cts (core_clk register 53.1 ps off the mean; limit 40),22.6 (gate sign-off SS),0.0,8.6 (gate sign-off FF),0,0,6441.7 (gate),,release-1.1-trial.rst

@@ -57,3 +57,14 @@ scheme = "synchroniser"
 from = ["core_rst_n", "net_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each caught by a two-flop synchronizer in its own clock domain"
+
+# Area and power recovery of release 1.1: placed standard cells (taps, fill and macros aside) and
+# standard-cell power, each below release 1.0's figures
+[[goal]]
+figure = "placed_cells"
+max = 18000
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 8.57

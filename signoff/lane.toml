@@ -53,3 +53,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Area and power recovery of release 1.1: placed standard cells (taps, fill and macros aside) and
+# standard-cell power, each below release 1.0's figures
+[[goal]]
+figure = "placed_cells"
+max = 25000
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 4.80

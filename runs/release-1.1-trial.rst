@@ -45,9 +45,17 @@ which is expected before ``runs/signoff.csv`` is recorded again. The structure c
 
     fail drivers: 8 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
 
-Release 1.0's gate passes this check with the same scan stitching, so the cause lies in what
-the placement without kept repair leaves on the scan output nets. It was not analysed in this
-run.
+Release 1.0's gate passes this check with the same scan stitching. The placed database shows
+the cause. Stitching moves each scan_out port onto its chain's last net, and the port's old
+net keeps its loads and its name::
+
+    - scan_out[0] + NET _05109_ + DIRECTION OUTPUT + USE SIGNAL
+    - scan_out[0] ( _70337_ Y ) + USE SIGNAL ;
+
+The netlist written from that database then gives the port two drivers, the chain's last flop
+and buffer _70337_, since a net named scan_out[0] is the port in Verilog. The next run renames
+the old net as the port leaves it. Release 1.0's lane and gate were not examined for the same
+name after stitching, so whether the rename moves their layouts is not known.
 
 The lane was built with release 1.0's settings and came out at 28,218 placed cells with 1,219
 hold cells (2.53%), the same counts as release 1.0.

@@ -52,8 +52,9 @@ net keeps its loads and its name::
     - scan_out[0] + NET _05109_ + DIRECTION OUTPUT + USE SIGNAL
     - scan_out[0] ( _70337_ Y ) + USE SIGNAL ;
 
-The netlist written from that database then gives the port two drivers, the chain's last flop
-and buffer _70337_, since a net named scan_out[0] is the port in Verilog. The next run renames
+The routed DEF, which sign-off reads, still holds both (the port on net51611, and a net named
+scan_out[0] driven by buffer _70337_), and sign-off takes the net of the port's name as the
+port's, so the port has two drivers. The flow's own Verilog names that net net_scan_out_0_. The next run renames
 the old net as the port leaves it. Release 1.0's lane and gate were not examined for the same
 name after stitching, so whether the rename moves their layouts is not known.
 

@@ -69,9 +69,8 @@ The top's clock tree stage ran with the trial gate's views and stopped on its ow
     top registers at the slow corner: 439.4 to 535.4 ps, mean 482.2 ps
     Error: engine_cts.tcl, 441 a partition's flops or a top register are clocked 53.1 ps off the top's mean
 
-The builder left core_clk's tree at 237.4 ps of skew by its estimate, and evening out did not
-bring it down (``Round 1 kept: skew of core_clk 237.4 ps``), against 40 ps allowed around the
-mean. The partitions' offsets were within 14.3 ps. The gate's view gives a slow-corner
+The tree builder left core_clk's tree at 237.4 ps of skew by its estimate, and evening out
+the tree did not bring it down, against 40 ps allowed around the mean. The partitions' offsets were within 14.3 ps. The gate's view gives a slow-corner
 insertion of 296.0 ps, and the top's tree is built against it, so the next step is to compare
 the trees built against release 1.0's gate view and against this one.
 

@@ -87,6 +87,10 @@ foreach domain $scan_domains {
       }
       if {[llength [$old getITerms]] == 0} {
         odb::dbNet_destroy $old
+      } elseif {[$old getName] eq [$scan_out getName]} {
+        # A net that keeps other loads must not keep the port's name, since a reader of the
+        # DEF takes a net of that name for the port's and then sees two drivers on it.
+        $old rename "scan_out_${chain}_tie"
       }
     }
     $scan_out connect $net

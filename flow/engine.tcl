@@ -153,12 +153,14 @@ set estimate_by_rules 1
 set repair_slew_margin 25
 
 # Routing
-# Hold is repaired on the global routes with a wide margin, 25 ps, which left sign-off's hold at
-# +19.7 ps after detailed routing. It costs about 4,000 hold buffers on the bus and port paths.
-set route_hold_margin 25
+# Hold is repaired on the global routes with 16 ps of margin. Release 1.0 used 25 ps there, five
+# times the hold uncertainty, and that repair alone added 2,412 of its 4,518 hold buffers.
+set route_hold_margin 16
 # Signal nets over this edge on the global routes get a stronger driver. A 120 ps limit met on the
 # placement let repeaters of setup repair drive 90 um at 155 ps once extracted.
 set signal_slew_aim 85
+# Nets shorter than this, and the repeaters' own nets, are not cut by the slew repair on the routes.
+set split_min_reach 20
 set strong_repeater BUFx12f_ASAP7_75t_R
 set bus_layers M6-M7
 set route_adjustments {M2-M5 0.25}

@@ -83,12 +83,17 @@ proc size_driver {net aim changed_name} {
     return 0
   }
   set inst [$driver getInst]
-  # The bus repeaters are fixed in their rows, and the partitions are not ours to size
-  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+  # The partitions are not ours to size. The bus repeaters are fixed in their rows, so they take
+  # only a faster threshold of the same footprint, which neither moves them nor their wires.
+  if {[[$inst getMaster] isBlock]} {
     return 0
   }
+  set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
   set held [$inst isDoNotTouch]
   foreach candidate [drive_ladder [$inst getMaster]] {
+    if {$fixed && [$candidate getWidth] != [[$inst getMaster] getWidth]} {
+      continue
+    }
     if {![dict exists $changed [$inst getName]]} {
       dict set changed [$inst getName] [[$inst getMaster] getName]
     }

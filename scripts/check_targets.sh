@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Targets that no single level's sign-off judges: multipliers per lane, and the static drop of a
-# partition and the top together. SIGNOFF_DIR holds each level's sign-off run as LEVEL/report.json,
-# and REVISION=eco reads the ECO's runs in LEVEL_eco/report.json instead.
+# Targets that no single level's sign-off judges: multipliers per lane, the static drop of a
+# partition and the top together, and the placed cells of the whole engine. SIGNOFF_DIR holds
+# each level's sign-off run as LEVEL/report.json, and REVISION=eco reads the ECO's runs in
+# LEVEL_eco/report.json instead.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -82,6 +83,47 @@ for rail in ("VDD", "VSS"):
     failed = failed or total > limit
     print(f"{verdict} {label} {rail}: top {drops['engine', rail]:g}% + {partition} {drops[partition, rail]:g}%"
           f" = {total:.3f}%, limit {limit:g}%")
+sys.exit(1 if failed else 0)
+PYTHON
+(($?)) && failures=$((failures + 1))
+
+# Placed standard cells of the whole engine: four lanes, the gate and the top, each level's
+# placed_cells figure (taps, fill and macros aside), held to 165,000
+python3 - "$signoff_dir" "$revision" <<'PYTHON'
+import json
+import sys
+
+signoff_dir, revision = sys.argv[1:3]
+suffix = "" if revision == "base" else f"_{revision}"
+label = "engine_cells" if revision == "base" else f"engine_cells {revision}"
+limit = 165000
+copies = {"lane": 4, "gate": 1, "engine": 1}
+counts = {}
+failed = False
+for level in copies:
+    path = f"{signoff_dir}/{level}{suffix}/report.json"
+    try:
+        with open(path) as handle:
+            value = json.load(handle)["figures"]["placed_cells"]
+    except (OSError, ValueError) as error:
+        print(f"FAIL {label}: cannot read {path}: {error}")
+        failed = True
+        continue
+    except (KeyError, TypeError):
+        print(f"FAIL {label}: no placed_cells figure in {path}")
+        failed = True
+        continue
+    if not isinstance(value, (int, float)) or value <= 0:
+        print(f"FAIL {label}: placed_cells of {level} is {value!r} in {path}")
+        failed = True
+        continue
+    counts[level] = int(value)
+if not failed:
+    total = sum(copies[level] * counts[level] for level in copies)
+    verdict = "PASS" if total <= limit else "FAIL"
+    failed = total > limit
+    print(f"{verdict} {label}: 4 x lane {counts['lane']} + gate {counts['gate']} + top {counts['engine']}"
+          f" = {total} placed cells, limit {limit}")
 sys.exit(1 if failed else 0)
 PYTHON
 (($?)) && failures=$((failures + 1))

@@ -305,6 +305,14 @@ planned 52 x 222 um: the gate column spans the die from north to south, so its h
 two lane heights, a middle channel and two edge strips, and its width follows from its
 area at 52%. The outline joins the limits at RTL freeze.
 
+The estimates are of placed cells, and the layout adds buffers, hold cells, clock and
+scan-enable trees and port buffers to the synthesized netlists. Counted without taps, fill and
+macros, the base of run ``release-1.1-base`` places 28,218 cells in a lane, 52,358 in the gate
+partition and 21,707 in the top, 186,937 in the engine. Most of what the partitions add are the
+placer's own timing repairs (6,802 cells in a lane, 11,804 in the gate), which release 1.1 set
+out to remove. It has not yet done so, for the reasons in ``runs/release-1.1-lane.rst`` and
+``runs/release-1.1-top.rst``.
+
 The gate's middle band alone is too small for its datapath, so the update logic also fills
 the gaps between its SRAMs. The die is two lane widths, the gate column and two
 channels wide, and two lane heights and a channel high.
@@ -574,7 +582,7 @@ ECO'd lane's views and mends the nets that its own wiring adds at the lane pins.
      - flat timing can read a partition's hold a few ps worse than the partition alone
    * - changed cells
      - 3% of the base's placed cells
-     - lane 846 of 28,218, gate 1,570 of 52,358, top 686 of 22,892 on the closed base
+     - lane 846 of 28,218, gate 1,570 of 52,358, top 651 of 21,707 on the base of run ``release-1.1-base``
 
 Hold at 10 ps passes on the base already, since the base repairs hold with 5 ps of
 margin and the SRAMs lead their launching registers, so the ECO is mostly a transition

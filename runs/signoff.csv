@@ -1,19 +1,20 @@
 name,figure,value
 engine,bench_single_step_cycles,548
 engine,bench_step_cycles,512
-engine,cell_area_um2,3083.68
+engine,cell_area_um2,2989.6
+engine,cell_power_mw,8.34834
 engine,core_area_um2,69290
 engine,die_area_um2,69290
 engine,excepted_endpoints,8
 engine,exceptions,3
-engine,hold_slack_ns,0.009629
+engine,hold_slack_ns,0.008916
 engine,max_delays_ns,0.5
 engine,period_ns,1.176
-engine,power_mw,125.034
-engine,setup_slack_ns,0.065668
+engine,power_mw,124.811
+engine,setup_slack_ns,0.063487
 engine,synth_cells,9111
 engine,timed_endpoints,17008
-engine,wire_length_um,451993
+engine,wire_length_um,450994
 engine_eco,bench_single_step_cycles,548
 engine_eco,bench_step_cycles,512
 engine_eco,cell_area_um2,3089.97
@@ -33,6 +34,7 @@ engine_eco,wire_length_um,452286
 gate,bench_single_step_cycles,548
 gate,bench_step_cycles,512
 gate,cell_area_um2,6732.2
+gate,cell_power_mw,9.12463
 gate,core_area_um2,16375.3
 gate,die_area_um2,16375.3
 gate,excepted_endpoints,0
@@ -62,6 +64,7 @@ gate_eco,wire_length_um,283589
 lane,bench_single_step_cycles,548
 lane,bench_step_cycles,512
 lane,cell_area_um2,3889.51
+lane,cell_power_mw,4.80282
 lane,core_area_um2,11524
 lane,die_area_um2,11524
 lane,excepted_endpoints,0

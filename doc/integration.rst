@@ -118,14 +118,14 @@ holds to 5% of the period (58.8 ps on ``core_clk``). Inside the engine, the top'
 partitions' insertion, so skew across the hierarchy stays within the specification's
 100 ps per domain.
 
-.. list-table:: Clock figures, from the records and from the closed base (run ``release-base``)
+.. list-table:: Clock figures, from the records and from the base of run ``release-1.1-base``
    :header-rows: 1
 
    * - Level and clock
      - Figure
      - Value (ps)
      - Run
-     - Closed base (ps)
+     - Base (ps)
    * - lane, ``core_clk``
      - insertion SS / FF, extracted
      - 262.6 / 139.9
@@ -145,34 +145,34 @@ partitions' insertion, so skew across the hierarchy stays within the specificati
      - insertion SS, estimate
      - 475 to 507
      - ``engine-closure-clock``
-     - 472.0 (sign-off latency)
+     - 473.6 (sign-off latency)
    * - top, ``core_clk``
      - port skew SS / TT / FF, sign-off
      - 12.5 / 7.0 / 9.3
      - ``engine-closure-clock``
-     - 33.2 / 30.5 / 28.2
+     - 33.0 / 30.4 / 28.3
    * - top, ``net_clk``
      - port skew SS / TT / FF, sign-off
      - 32.0 / 23.5 / 19.4
      - ``engine-closure-clock``
-     - 34.6 / 29.5 / 25.5
+     - 35.2 / 30.0 / 26.0
    * - top, ``core_clk``
      - flat skew SS / FF
      - 74.9 / 35.9
      - ``engine-closure-clock``
-     - 81.8 / 54.9 (62.7 at TT)
+     - 81.9 / 55.2 (63.1 at TT)
    * - top, ``net_clk``
      - flat skew SS / FF
      - 55.3 / 32.7
      - ``engine-closure-clock``
-     - 61.5 / 39.6 (47.7 at TT)
+     - 63.0 / 41.2 (49.4 at TT)
 
-The closed base's figures come from its sign-off reports (``clock_latency_ns`` and
+The base's figures come from its sign-off reports (``clock_latency_ns`` and
 ``port_skew_ns`` of each level) and from ``make check-timing-engine``. The eco revision keeps
 the base's trees, so its figures differ from the base's only by the rerouted wires near
-the clock tree's leaves. In run ``release-1.0`` its flat skew was 78.8 / 63.4 / 56.3 ps on
-``core_clk`` and 62.3 / 49.4 / 43.8 ps on ``net_clk`` at SS / TT / FF, and the top's port
-skew 34.5 ps at SS.
+the clock tree's leaves. In run ``release-1.0``, on release 1.0's top, its flat skew was
+78.8 / 63.4 / 56.3 ps on ``core_clk`` and 62.3 / 49.4 / 43.8 ps on ``net_clk`` at SS / TT /
+FF, and the top's port skew 34.5 ps at SS.
 
 Resets
 ------
@@ -307,10 +307,10 @@ its own drop out of that budget.
      - 0.64%
      - 29.0
      - ``gate-signoff``
-   * - closed base, every level
+   * - base, every level
      - top 0.79% VDD, 0.85% VSS; lane 0.18%, 0.45%; gate 0.16%, 0.64%
-     - top 125.0 with the partitions, lane 21.9, gate 29.0
-     - ``release-base``
+     - top 124.8 with the partitions, lane 21.9, gate 29.0
+     - ``release-1.1-base``
 
 The powers are the workload power of each level's sign-off run at TT. Together they are
 about 125 mW an engine (8 + 4 x 21.9 + 29.0), or 180 mA at 0.7 V. In the IR analysis every

@@ -110,7 +110,12 @@ The top's ECO on the new base closed in five rounds within its allowance, which
 
 ``make eco-check-macros-engine`` passed (5 macros keep their master, place and orientation).
 A first sign-off of the top's ECO started before the gate's ECO report existed, so its power
-and IR checks could not read it and it was stopped; it is being run again.
+and IR checks could not read it and it was stopped. The second, with ``--record``, passed::
+
+    SIGNOFF PASS engine_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+Its setup is +63.6 ps at SS and its hold +3.9 ps at FF with 10 ps of uncertainty (release
+1.0's top ECO: +66.5 and +11.8 ps).
 
 Open
 ----
@@ -118,3 +123,5 @@ Open
 The lane's, the gate's and the top's placed cells and the lane's and the gate's standard-cell
 power miss their goals, and so does the engine's total; each is listed in ``signoff/pending``
 with its figure. ``make checks-eco`` and a release run from a clean checkout were not run.
+The top ECO's hold at FF, +3.9 ps, is 7.9 ps below release 1.0's, because the base's hold
+padding now keeps 16 ps instead of 25 ps on the global routes.

@@ -17,3 +17,17 @@ proc estimate_from_rules {rules} {
 proc even_out_clock_tree {skew} {
   repair_clock_tree -max_skew $skew -no_timing -rounds 4
 }
+
+# Setup repair that changes only the cells of failing paths. The router's default also sizes and
+# buffers paths that meet, for area, and on the lane's global routes it added 1,636 buffers and
+# removed 252 to mend 15 endpoints.
+proc repair_failing_setup {} {
+  repair_timing -setup -skip_pin_swap -few_cells
+}
+
+# Setup repair of failing paths by sizing in place, for the ECO on a routed database: no buffers,
+# no cell moves and no change to the clock tree, which the frozen revision keeps.
+proc repair_setup_in_place {} {
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning -few_cells -skip_buffering -skip_buffer_removal \
+    -skip_cell_moves -skip_last_gasp
+}

@@ -295,6 +295,13 @@ for {set round 1} {1} {incr round} {
     }
     hold_scan_enable
   }
+  # Setup that the last round's routes lost is won back on the failing paths, by sizing in place.
+  # On the lane of release 1.1 the first round's transition buffers on the reset fan-out into a
+  # tree's operands took setup from +48.0 to -4.8 ps once routed.
+  if {[worst_slack -max -corner slow] < min(0.0, [dict get $before_figures setup_wns])} {
+    repair_setup_in_place
+  }
+
   # The hold repair makes room for its buffers by moving neighbours, dont_touch or not, and it
   # moved a top clock buffer by 0.43 um, which the frozen tree forbids. The tree's cells are locked
   # for it.
@@ -390,7 +397,8 @@ for {set round 1} {1} {incr round} {
   hold_scan_enable
   if {$round >= $eco_rounds || ([dict get $after_figures slew_pins] == 0 \
       && [dict get $after_figures cap_pins] == 0 && [dict get $after_figures hold_fast] >= 0 \
-      && [dict get $after_figures hold_slow] >= 0)} {
+      && [dict get $after_figures hold_slow] >= 0 \
+      && [dict get $after_figures setup_wns] >= min(0.0, [dict get $before_figures setup_wns]))} {
     break
   }
 }

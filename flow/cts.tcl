@@ -278,8 +278,15 @@ foreach corner {slow fast} {
 close $insertion
 
 # Setup, then hold at both corners
+# A level that sets setup_repair_failing_only has setup repaired on failing paths alone. Sizing the
+# whole lane for area here, with no path failing, resized 7,370 cells, added 944 buffers net and
+# took it from +39.9 to +21.4 ps once the placer's inverter pairs were gone.
 set hold_start [instance_names]
-repair_timing -setup -skip_pin_swap
+if {[info exists setup_repair_failing_only] && $setup_repair_failing_only} {
+  repair_failing_setup
+} else {
+  repair_timing -setup -skip_pin_swap
+}
 record_hold_cells 8_cts $hold_start hold*
 set before {}
 foreach inst [$block getInsts] {

@@ -449,7 +449,7 @@ check_clock_slew $clock_slew_limit $build_dir/clock_slew.rpt
 # down and left long channel nets slow once routed.
 repair_design -slew_margin $repair_slew_margin
 set hold_start [instance_names]
-repair_timing -setup -skip_pin_swap -few_cells
+repair_failing_setup
 record_hold_cells 8_cts $hold_start hold*
 set before {}
 foreach inst [$block getInsts] {

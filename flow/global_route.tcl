@@ -26,7 +26,11 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 set hold_start [instance_names]
-repair_timing -setup -skip_pin_swap
+if {[info exists setup_repair_failing_only] && $setup_repair_failing_only} {
+  repair_failing_setup
+} else {
+  repair_timing -setup -skip_pin_swap
+}
 record_hold_cells 9_grt $hold_start hold*
 set hold_start [instance_names]
 repair_timing -hold -hold_margin $hold_margin

@@ -309,14 +309,32 @@ proc split_scan_enable_nets {aim} {
     lassign [scan_enable_sinks] port_net sinks cells
     foreach inst $cells {
       set net [[$inst findITerm Y] getNet]
-      if {[lindex [net_worst_slew $net] 0] <= $aim} {
-        continue
-      }
       set loads {}
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
           lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
         }
+      }
+
+      # A net whose loads spread wider than scan_enable_strong_reach gets the strong buffer,
+      # whatever its estimate. In the lane such a net runs along the strip under the SRAMs, where
+      # the router took 53 um between two loads round to 99 um, and a BUFx3 then drove it at
+      # 149 ps once extracted, against the estimate's 69 ps.
+      if {[info exists ::scan_enable_strong_reach] && [llength $loads] >= 2} {
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set reach [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+          + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+        set strong [[ord::get_db] findMaster $::scan_enable_strong_buffer]
+        if {$reach > $::scan_enable_strong_reach && [[$inst getMaster] getWidth] < [$strong getWidth]} {
+          replace_cell [get_cells [$inst getName]] [get_lib_cells $::scan_enable_strong_buffer]
+          incr split
+          continue
+        }
+      }
+
+      if {[lindex [net_worst_slew $net] 0] <= $aim} {
+        continue
       }
       # A lone far load gets a stronger driver instead, since repair chains weak buffers there.
       if {[llength $loads] < 2} {

@@ -93,3 +93,4 @@ top-1.1-attempts,top,9116 cells (release 1.0 RTL),tk: 8_cts stopped (53.1 ps off
 release-1.1-base,all,main (this record's commit),every level to GDS on a build tree; SIGNOFF OPEN lane/gate/engine (goals in signoff/pending); make checks parts pass but engine_cells; top ECO 382 of 651 cells with SIGNOFF PASS (lane_eco and gate_eco and engine_eco),63.5 (top sign-off SS),0.0,8.9 (top sign-off FF),,0,2989.6 (top),,release-1.1-base.rst
 recovery-partitions-1.1,lane+gate,18735 / 36983 cells (release 1.0 RTL),ip1 to ip6 to GDS; ip6: lane 24633 cells (goal met) and gate 45872 cells (goal met); lane cell power 4.79 mW (goal met) and gate 9.13 mW (missed); lane ECO 435 of 738 cells at +7.1 ps once the ECO sized failing paths in place,53.1 (lane ip6 sign-off SS),0.0,8.4 (lane ip6 sign-off FF),0,0,3788.0 (lane ip6),,release-1.1-recovery.rst
 recovery-top-1.1,top,9116 cells (release 1.0 RTL),T1 to T4 against the recovered partitions: T2 global route overflow in the east side channel; T3/T4 finished but two pins over 120 ps (129.85 / 124.77 ps; 121.98 ps in T4) in the flow; 21466 cells,84.4 (T3 flow SS),0.0,11.2 (T3 flow FF),,0,3062.1 (T3),,release-1.1-recovery.rst
+release-1.1,all,8cbe418 (clean clone),both revisions to GDS and hand-off; --release: lane/gate/engine SIGNOFF FAIL on the pending goals only (and levels at the top); lane_eco/gate_eco/engine_eco SIGNOFF PASS; make checks and checks-eco pass but engine_cells (186937 / 187129); base DEFs equal to release-1.1-base,63.5 (top sign-off SS),0.0,8.9 (top sign-off FF),,0,2989.6 (top),,release-1.1.rst

@@ -372,7 +372,7 @@ for {set round 1} {1} {incr round} {
   }
   puts "eco round $round: [dict size $touched] nets to route again"
   # Overflow left by the incremental route is accepted, since the adjusted capacity that it counts
-  # still leaves free tracks on every such edge (GRT-9010), which the detailed router uses.
+  # still leaves free tracks on every such edge, which the detailed router uses.
   global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/congestion.rpt
   detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1

@@ -35,6 +35,7 @@ record_hold_cells 9_grt $hold_start hold*
 set hold_start [instance_names]
 repair_timing -hold -hold_margin $hold_margin
 record_hold_cells 9_grt $hold_start
+strengthen_port_drivers
 split_scan_enable_nets $scan_enable_slew
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repaired.rpt

@@ -54,6 +54,7 @@ if {[worst_slack -max] < $setup_target || [worst_slack -min] < $hold_margin} {
   set hold_start [instance_names]
   repair_timing -hold -hold_margin $hold_margin
   record_hold_cells 10_route $hold_start
+  strengthen_port_drivers
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $bottom_layer \

@@ -501,6 +501,35 @@ proc corner_slacks {} {
   return $slacks
 }
 
+# Port drivers
+# Hold repair on an output port puts its buffer between the port buffer and the pin, where it
+# drives the top's wire. A level that sets strong_port_drivers gives such a buffer the port
+# buffer's master after each hold repair.
+proc strengthen_port_drivers {} {
+  if {![info exists ::strong_port_drivers] || !$::strong_port_drivers} {
+    return
+  }
+  set strong [[ord::get_db] findMaster $::port_buffer]
+  regexp {x([0-9]+)} [$strong getName] -> strong_drive
+  set count 0
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {[$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$port getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[string match hold* [$inst getName]] && [regexp {^BUFx([0-9]+)} [[$inst getMaster] getName] -> drive]
+        && $drive < $strong_drive} {
+      $inst swapMaster $strong
+      incr count
+    }
+  }
+  puts "port drivers: $count hold buffers take $::port_buffer"
+}
+
 # Hold cells by stage
 # Each stage lists the cells that its hold repairs added in hold_cells.STAGE.list, and the hold
 # check adds up every stage's list. A session starts a list anew at its first record, so a stage

@@ -310,8 +310,10 @@ scan-enable trees and port buffers to the synthesized netlists. Counted without 
 macros, the base of run ``release-1.1-base`` places 28,218 cells in a lane, 52,358 in the gate
 partition and 21,707 in the top, 186,937 in the engine. Most of what the partitions add are the
 placer's own timing repairs (6,802 cells in a lane, 11,804 in the gate), which release 1.1 set
-out to remove. It has not yet done so, for the reasons in ``runs/release-1.1-lane.rst`` and
-``runs/release-1.1-top.rst``.
+out to remove. Without the repairs' inverter pairs a lane held 24,614 cells and the gate 45,872,
+and both passed their own sign-off but for the record and the gate's power goal (run
+``release-1.1-integration``), but no top against them kept its wires across the gate column
+under the 120 ps limit, so release 1.1 keeps release 1.0's partitions (``runs/release-1.1-recovery.rst`` and ``runs/release-1.1-integration.rst``).
 
 The gate's middle band alone is too small for its datapath, so the update logic also fills
 the gaps between its SRAMs. The die is two lane widths, the gate column and two

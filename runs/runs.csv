@@ -94,3 +94,5 @@ release-1.1-base,all,main (this record's commit),every level to GDS on a build t
 recovery-partitions-1.1,lane+gate,18735 / 36983 cells (release 1.0 RTL),ip1 to ip6 to GDS; ip6: lane 24633 cells (goal met) and gate 45872 cells (goal met); lane cell power 4.79 mW (goal met) and gate 9.13 mW (missed); lane ECO 435 of 738 cells at +7.1 ps once the ECO sized failing paths in place,53.1 (lane ip6 sign-off SS),0.0,8.4 (lane ip6 sign-off FF),0,0,3788.0 (lane ip6),,release-1.1-recovery.rst
 recovery-top-1.1,top,9116 cells (release 1.0 RTL),T1 to T4 against the recovered partitions: T2 global route overflow in the east side channel; T3/T4 finished but two pins over 120 ps (129.85 / 124.77 ps; 121.98 ps in T4) in the flow; 21466 cells,84.4 (T3 flow SS),0.0,11.2 (T3 flow FF),,0,3062.1 (T3),,release-1.1-recovery.rst
 release-1.1,all,8cbe418 (clean clone),both revisions to GDS and hand-off; --release: lane/gate/engine SIGNOFF FAIL on the pending goals only (and levels at the top); lane_eco/gate_eco/engine_eco SIGNOFF PASS; make checks and checks-eco pass but engine_cells (186937 / 187129); base DEFs equal to release-1.1-base,63.5 (top sign-off SS),0.0,8.9 (top sign-off FF),,0,2989.6 (top),,release-1.1.rst
+release-1.1-integration-parts,lane+gate,18735 / 36983 cells (release 1.0 RTL),ip7 lane (strong port drivers) and ip6 gate to GDS with whole sign-off and ECO: every check but record passed except the gate's cell power goal (9.128 mW); lane 24614 cells and 4.787 mW (goals met); ECO 430 of 738 and 477 of 1376 cells,51.2 (lane sign-off SS),0.0,8.7 (lane sign-off FF),0,0,3787.0 (lane),85.1 (lane),release-1.1-integration.rst
+release-1.1-integration-top,top,9116 cells (release 1.0 RTL),T5 to T7 against ip7 and ip6: T5 and T6 left 4 and 3 pins over 120 ps (worst 167.9 ps); T7 stopped on hold at FF (-2.8 ps) with one pin at 130.6 ps; 20946 cells (T5),85.2 (T5 flow SS),0.0,1.4 (T5 flow FF),,0,2944.2 (T5),,release-1.1-integration.rst

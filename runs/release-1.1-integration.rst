@@ -101,21 +101,20 @@ T7     eight rounds: 144, 55, 6, 5, 4, 2,   2 nets left, 130.6 and 116.0 ps; the
        taken out again                      from +6.5 to -2.8 ps
 =====  ===================================  ================================================
 
-T5 and T6 are the same up to round 5, since the stage is repeatable at a fixed thread count. The
-pins left over 120 ps were the inputs of slew buffers that round 5 added to nets of the
-configuration bus from the ingress unit to the east lanes. Their drivers, BUFx24 buffers of the
-placer's repairs in the west side channel, could not be sized further. The stage plans a buffer
-halfway between the driver and the far loads, which for these nets lies over the gate column,
-and the legalizer then moved it to the far side::
+T5 and T6 are the same up to round 5, since the stage is repeatable at a fixed thread count.
+Three of the four pins over 120 ps were the inputs of slew buffers that round 5 added to nets
+from the ingress unit's configuration registers to logic by the east lanes. Their drivers,
+BUFx24 buffers of the placer's repairs in the west side channel, could not be sized further.
+The stage plans a buffer halfway between the driver and the far loads, which for these nets lies
+over the gate column, and the legalizer found no free site nearer than the far side: the
+placement log of round 5 gives slew_buffer16786 a move of 47.4 um, and every earlier round moved
+one of its buffers 39 to 47 um. On the routed database::
 
-    [WARNING DPL-9537] On the routed layout 7 cell(s) moved over 12 rows, slew_buffer16786 by 47.4 um,
-    since no place was free nearer. Check the timing after the route.
-    net net1882 driver rebuffer1882 BUFx24_ASAP7_75t_SL at 109.492 132.705 loads 1 wire 186.295 um
-       slew_buffer16786 188.604 119.205
+    net net1882, driver rebuffer1882 BUFx24_ASAP7_75t_SL at (109.5, 132.7 um), one load, 186.3 um of wire
+    load slew_buffer16786 at (188.6, 119.2 um)
 
-The driver's wire, 79 um across and 13 um up, was routed on M7 up to y = 150 um and over lane 2
-and back, 186 um in all. Every round of T5 moved one of its buffers 39 to 47 um so. In T7 such a
-buffer is taken out again and its net left to sizing.
+The driver's wire, 79 um across and 13 um up, was routed on M7 up to y = 150 um, over lane 2 and
+back. In T7 a buffer moved so is taken out again and its net left to sizing.
 
 With the displaced buffers taken out (T7), far fewer nets were left after the first rounds, but
 the same driver was left with its load, a gate in the east side channel at (191.1, 120.5 um),

@@ -268,14 +268,27 @@ estimate_parasitics -placement
 check_clock_slew $clock_slew_limit $build_dir/clock_slew.rpt
 
 # Insertion delay, for the top's tree
+# A level with a clock_insertion_budget stops here if its tree misses it, since the top's tree is
+# balanced against the budget and a partition rebuilt for another reason must not move it.
 set insertion [open $build_dir/insertion.txt w]
 puts $insertion "# corner mean_ps"
+set missed {}
 foreach corner {slow fast} {
   set mean [mean_clock_arrival core_clk $corner]
   puts $insertion [format "%s %.1f" $corner $mean]
   puts [format "insertion delay at the %s corner: %.1f ps" $corner $mean]
+  if {[info exists clock_insertion_budget]} {
+    set target [dict get $clock_insertion_budget $corner]
+    set tolerance [dict get $clock_insertion_tolerance $corner]
+    if {abs($mean - $target) > $tolerance} {
+      lappend missed [format "%.1f ps at the %s corner against %.0f +/- %.0f ps" $mean $corner $target $tolerance]
+    }
+  }
 }
 close $insertion
+if {[llength $missed] > 0} {
+  error "insertion delay off its budget: [join $missed {, }]"
+}
 
 # Setup, then hold at both corners
 # A level that sets setup_repair_failing_only has setup repaired on failing paths alone. Sizing the
@@ -288,6 +301,31 @@ if {[info exists setup_repair_failing_only] && $setup_repair_failing_only} {
   repair_timing -setup -skip_pin_swap
 }
 record_hold_cells 8_cts $hold_start hold*
+
+# Power recovery
+# A level that sets power_recovery_margin gives the setup slack above that margin back as power,
+# by smaller cells and slower thresholds, ahead of hold repair. The step changes nothing unless
+# every path keeps the margin. Pins are not swapped, so the logic and its reset gates keep their
+# form for the equivalence proof, and the clock network's buffers and gates are held meanwhile.
+# The footprint option was given while the north state SRAM's clock was being cured and is kept,
+# since the layouts were built with it, although 848 cells still went to a smaller size.
+if {[info exists power_recovery_margin]} {
+  set held {}
+  foreach net [clock_nets] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        dict set held [$inst getName] $inst
+      }
+    }
+  }
+  repair_timing -recover_power 100 -setup_margin $power_recovery_margin -skip_pin_swap -match_cell_footprint
+  foreach inst [dict values $held] {
+    $inst setDoNotTouch 0
+  }
+}
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1

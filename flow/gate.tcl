@@ -59,4 +59,24 @@ set sync_first_stage *first_stage*
 
 # Placement
 set place_density 0.62
+set collapse_inverter_pairs 1
+set setup_repair_failing_only 1
+
+# Clock insertion budget
+# Clock pin to the mean of the flops at the tree stage, ps at SS and FF, with the tolerance
+# either way (304.0 and 165.5 ps on the gate with power recovery, 303.9 and 161.8 ps on release 1.0's). The
+# top's tree is balanced against it.
+set clock_insertion_budget {slow 305 fast 165}
+set clock_insertion_tolerance {slow 10 fast 6}
+
+# SRAM clock taps
+# A gate hangs straight on a tree net only if the placement reads it under 55 ps. The north state
+# SRAM's gate hung 80 um from its tap at 60.9 ps on the placement, which read 83.0 to 86.6 ps on the
+# global routes, against the tree's 85 ps.
+set sram_tap_slew 55
+
+# Power recovery after the tree
+# Paths keep 20 ps of setup at SS on the placement, where the gate stands at about 31 ps after the
+# tree. Its sign-off setup has run about 5 ps above that figure.
+set power_recovery_margin 20
 set routing_layers M2-M5

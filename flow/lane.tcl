@@ -69,7 +69,9 @@ set sync_first_stage *first_stage*
 # Scan enable tree
 # The upper buffers serve one half of the lane each, split at the f and z SRAMs, since a buffer
 # whose loads lay in both tree columns stood in the strip between them and drove both halves.
-set scan_enable_levels {{BUFx4_ASAP7_75t_R 10} {BUFx8_ASAP7_75t_R 30} {BUFx16f_ASAP7_75t_R 53.5}
+# The leaves are BUFx6f: a BUFx4 with 16 loads missed the tree's aim, and 281 of 323 leaves were
+# then split in two.
+set scan_enable_levels {{BUFx6f_ASAP7_75t_R 10} {BUFx8_ASAP7_75t_R 30} {BUFx16f_ASAP7_75t_R 53.5}
   {BUFx24_ASAP7_75t_R 1000}}
 
 # The root stands by the port, and the nets between the tree's buffers run on M4-M5. The root
@@ -77,6 +79,10 @@ set scan_enable_levels {{BUFx4_ASAP7_75t_R 10} {BUFx8_ASAP7_75t_R 30} {BUFx16f_A
 # 105 ps (release layout) to 177 ps at the next buffer's input once extracted, against the 120 ps
 # limit, while the placement estimate read 68 ps.
 set scan_enable_trunk_layers M4-M5
+
+# A tree net whose loads spread wider than this gets a BUFx12f, since the strip's detours can
+# double its length once routed.
+set scan_enable_strong_reach 40
 
 # SRAM clocks
 # The SRAMs' clock pins are at the lane's north edge, about 85 um up the columns from the tree's
@@ -94,6 +100,13 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_tap_buffer BUFx12f_ASAP7_75t_L
 set sram_lead 25
 
+# Clock insertion budget
+# Clock pin to the mean of the flops at the tree stage, ps at SS and FF, with the tolerance
+# either way (268.6 and 142.8 ps on the recovered lane, 267.1 and 141.4 ps on release 1.0's). The
+# top's tree is balanced against it.
+set clock_insertion_budget {slow 270 fast 145}
+set clock_insertion_tolerance {slow 10 fast 6}
+
 # Hold repair after the tree
 # Hold padding keeps 60 ps of setup in hand. The reset fan-out from core_rst_n also carries the
 # ports' hold padding, and it reads about 36 ps worse on global routes than on the placement
@@ -102,10 +115,23 @@ set hold_setup_margin 60
 
 # Placement
 set place_density 0.62
+set collapse_inverter_pairs 1
 set routing_layers M2-M5
+
+# Setup repair after the tree and on the global routes
+# Only failing paths are repaired. With every path open to it, the repair after the tree resized
+# 7,370 cells and added 944 buffers net, and took setup from +39.9 to +21.4 ps.
+set setup_repair_failing_only 1
 
 # Routing
 # On the extracted wires, setup is repaired until the lane keeps 45 ps at SS, as its release layout
 # did, because the ECO's hold cells are paid from that slack. A change in the tree moves the lane's
 # routed setup by 20 to 30 ps either way, mostly on the reset's fan-out from core_rst_n.
 set route_setup_target 45
+
+# Output port drivers
+# Hold repair on an output port puts its BUFx2 between the port buffer and the pin (29 ports of
+# the lane with failing-path repair), and that cell then drives the top's wire, 48 um to a slew
+# buffer on one cfg_read_data bit, which read 112 ps at the pin. Such a cell takes the port buffer's
+# strength.
+set strong_port_drivers 1

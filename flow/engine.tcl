@@ -42,12 +42,41 @@ set logic_regions {
     {$die_height - $edge_strip - $lane_height}}
 }
 
+# Sides of the gate column
+# The top has no sites over the gate, so each unit keeps to one side, and the nets between the sides
+# cross on bridges. A bridge's driver stands in its side channel and its receiver in the other, in
+# one of two bands that lie bridge_band_offset um north and south of the middle channels, clear of
+# the lane-to-gate pins (89.4 to 146.1 um). The wire between them, about 76 um on M6 over the gate,
+# is held and never buffered, and the wires to and from the bands run on M7 over the lanes, whose
+# columns keep 1,255 of their 1,667 tracks free. The bus stages run over both sides bit by bit,
+# and their cells take the side where the first placement puts them.
+set unit_sides {
+  {west {u_core_reset_sync u_net_reset_sync u_ingress u_registers u_sequencer u_forward0 u_return0 u_forward1
+    u_return1}}
+  {east {u_egress u_forward2 u_return2 u_forward3 u_return3}}
+}
+if {[info exists flow_dir]} {
+  source $flow_dir/engine_bridges.tcl
+}
+set bridge_band_offset 26.0
+set bridge_band_height 30.0
+set bridge_driver_buffer BUFx8_ASAP7_75t_R
+set bridge_receiver_buffer BUFx4_ASAP7_75t_R
+set bridge_layers M6-M7
+
+# Utilization ceilings of the channels, judged on the legal placement in windows of channel_window
+# um along each channel, cells by their centre
+set channel_window 12.0
+set channel_ceilings {middle 0.70 side 0.80 strip 0.80}
+
 # Network bus
 # Each bit runs straight from its stage 1 register to its stage 2 register on M7 over a lane, with a
 # driver in stage 1's strip and a repeater in the middle channel, so no bit crosses the gate.
+# The repeater is a BUFx6f: a BUFx4 took a half run over the east lanes, jogged between M7 tracks
+# to 132 um, to 122 ps at the slow corner, with no free site beside it to grow into.
 set bus_repeater_rows 2
 set bus_driver_buffer BUFx4_ASAP7_75t_R
-set bus_repeater_buffer BUFx4_ASAP7_75t_R
+set bus_repeater_buffer BUFx6f_ASAP7_75t_R
 
 # Pins
 # The partitions fill the edges up to M5, so the top's pins are on M6 (east and west) and M7 (north
@@ -115,6 +144,11 @@ set asynchronous_inputs {core_rst_n net_rst_n}
 set clock_ports {core_clk net_clk}
 set clock_layers M6-M7
 set clock_wire_layers {M6 M7}
+# Latency budget of the top's registers, mean arrival at SS and FF in ps and its tolerance. The
+# partitions' own budgets (their clock_insertion_budget) and the offset limit below place their
+# clock pins from it: the gate's about 165 ps and the lanes' about 200 ps from core_clk at SS.
+set top_clock_budget {slow 465 fast 250}
+set top_clock_tolerance {slow 20 fast 12}
 set partition_offset_aim 15
 set partition_offset_limit 40
 set partition_delay_buffer BUFx4_ASAP7_75t_R
@@ -128,6 +162,10 @@ set clock_cluster_diameter 15
 # Skew among the top's own registers, aimed at once the tree is built. A partition's flops and every
 # top register must then be within partition_offset_limit of the top's mean.
 set clock_register_skew 30
+
+# A clock buffer whose loads all lie in one region joins it. A trunk buffer of a port's tree does
+# so only if that moves it less than this.
+set clock_join_reach 30
 
 # Scan enable tree
 # Its loads spread over the whole die, so the tree gets a level more than a partition's, and the

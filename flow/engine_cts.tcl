@@ -80,6 +80,7 @@ proc join_regions {} {
     }
   }
   set joined 0
+  set kept_names {}
   set changed 1
   while {$changed} {
     set changed 0
@@ -91,8 +92,12 @@ proc join_regions {} {
       set sum_x 0
       set sum_y 0
       set loads 0
+      set trunk 0
       foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
         if {[$iterm isInputSignal]} {
+          if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set trunk 1
+          }
           set group [[$iterm getInst] getGroup]
           dict set groups [expr {$group eq "NULL" ? "none" : [$group getName]}] $group
           lassign [$iterm getAvgXY] found x y
@@ -102,14 +107,33 @@ proc join_regions {} {
         }
       }
       if {[dict size $groups] == 1 && ![dict exists $groups none]} {
+        # A trunk buffer of a clock port's own tree, one that drives other clock buffers, stays
+        # where the tree put it if the move would take it further than clock_join_reach. Once the
+        # bridges kept every other load off the south strip's branch, the trunk buffer of net_clk
+        # that splits its north-south run joined the strip, 88 um south, and its driver then
+        # reached it over 167 um at 101.9 ps. Trees behind clock gates start at the gate, which
+        # stands at its registers' centre, so their buffers always join.
+        lassign [$inst getLocation] x y
+        set centre_x [expr {$sum_x / $loads}]
+        set centre_y [expr {$sum_y / $loads}]
+        set shift [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+        if {$trunk && [regexp {_(core|net)_clk$} [$inst getName]] \
+            && $shift > $::clock_join_reach * [$block getDbUnitsPerMicron]} {
+          if {![dict exists $kept_names [$inst getName]]} {
+            puts [format "regions: %s stays, %.1f um from its loads' centre" [$inst getName] \
+              [expr {double($shift) / [$block getDbUnitsPerMicron]}]]
+          }
+          dict set kept_names [$inst getName] 1
+          continue
+        }
         [lindex [dict values $groups] 0] addInst $inst
-        $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+        $inst setLocation $centre_x $centre_y
         incr joined
         set changed 1
       }
     }
   }
-  puts "regions: $joined clock buffers joined the group of their loads"
+  puts "regions: $joined clock buffers joined the group of their loads, [llength [dict keys $kept_names]] kept in place"
 }
 
 # Clock gates at their registers
@@ -241,117 +265,6 @@ estimate_parasitics -placement
 read_constraints
 estimate_parasitics -placement
 
-# Bus stage 1 ahead of its clock
-# net_in has a minimum input delay of 0 against net_clk's mean register arrival, and the tree
-# clocked stage 1's 512 registers about 20 ps after that mean at the fast corner, so hold repair
-# padded about 2,000 of their inputs. A gate in early_clock_gates has its clock pin moved up the
-# tree one buffer at a time until its registers lead the clock's mean by the aim at the fast
-# corner. A move that takes the slow corner's lead past early_clock_cap is undone, since stage 1's
-# own input budget and the other registers' port paths pay for the lead.
-proc gate_registers {icg} {
-  set found {}
-  set queue [list [[$icg findITerm GCLK] getNet]]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend queue [[$inst findITerm Y] getNet]
-      } else {
-        dict set found [get_full_name [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]] 1
-      }
-    }
-  }
-  return $found
-}
-
-# Returns {slow_lead fast_lead} in ps of the registers against the clock's mean arrival
-proc gate_lead {clock registers} {
-  set sinks [::clock_arrival::sinks $clock]
-  set leads {}
-  foreach corner {slow fast} {
-    set all_sum 0.0
-    set all_count 0
-    set own_sum 0.0
-    set own_count 0
-    dict for {pin time} [dict get $sinks $corner] {
-      set all_sum [expr {$all_sum + $time}]
-      incr all_count
-      if {[dict exists $registers [get_full_name $pin]]} {
-        set own_sum [expr {$own_sum + $time}]
-        incr own_count
-      }
-    }
-    if {$own_count == 0} {
-      error "no registers of the gate among $clock's sinks"
-    }
-    lappend leads [expr {$all_sum / $all_count - $own_sum / $own_count}]
-  }
-  return $leads
-}
-
-if {[info exists early_clock_gates]} {
-  foreach entry $early_clock_gates {
-    lassign $entry gate_name clock aim
-    set icg [$block findInst $gate_name]
-    if {$icg eq "NULL"} {
-      error "early clock gate $gate_name is not in the design"
-    }
-    set registers [gate_registers $icg]
-    set clock_pin [$icg findITerm CLK]
-    lassign [gate_lead $clock $registers] slow_lead fast_lead
-    puts [format "%s: %d registers, lead %.1f ps slow, %.1f ps fast" $gate_name [dict size $registers] \
-      $slow_lead $fast_lead]
-    set emptied {}
-    while {$fast_lead < $aim} {
-      set net [$clock_pin getNet]
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        break
-      }
-      set upper [[[$driver getInst] findITerm A] getNet]
-      $clock_pin disconnect
-      $clock_pin connect $upper
-      estimate_parasitics -placement
-      lassign [gate_lead $clock $registers] new_slow new_fast
-      if {$new_slow > $early_clock_cap} {
-        $clock_pin disconnect
-        $clock_pin connect $net
-        estimate_parasitics -placement
-        puts [format "%s: a move up to %s would lead by %.1f ps slow, undone" $gate_name [$upper getName] $new_slow]
-        break
-      }
-      lappend emptied [$driver getInst]
-      set slow_lead $new_slow
-      set fast_lead $new_fast
-      puts [format "%s: clock moved up to %s, lead %.1f ps slow, %.1f ps fast" $gate_name [$upper getName] \
-        $slow_lead $fast_lead]
-    }
-
-    # Buffers that drove only the gate
-    foreach inst $emptied {
-      set output [[$inst findITerm Y] getNet]
-      set loads 0
-      foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr loads
-        }
-      }
-      if {$loads == 0} {
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-      }
-    }
-  }
-  detailed_placement
-  read_constraints
-  estimate_parasitics -placement
-}
-
 # Partitions against the top's registers
 # Each partition's flops are clocked at its pin's arrival plus its own mean insertion delay, from
 # its records. That sum must land within partition_offset_limit of the mean arrival at the top's
@@ -438,6 +351,21 @@ foreach corner {slow fast} {
 close $offsets
 if {$worst_offset > $partition_offset_limit} {
   error "a partition's flops or a top register are clocked [format %.1f $worst_offset] ps off the top's mean"
+}
+
+# Latency budget
+# The top's registers, and with them every partition's flops, are clocked within the budget's
+# tolerance of its figure at each corner. A tree that comes out later eats into the hold margin at
+# FF that the partitions' views were written for.
+foreach corner {slow fast} {
+  set mean [mean_clock_arrival core_clk $corner]
+  set target [dict get $top_clock_budget $corner]
+  set tolerance [dict get $top_clock_tolerance $corner]
+  puts [format "top registers at the %s corner: mean %.1f ps, budget %.0f +/- %.0f ps" $corner $mean $target $tolerance]
+  if {abs($mean - $target) > $tolerance} {
+    error [format "the top's tree clocks its registers at %.1f ps at the %s corner, off its budget of %.0f +/- %.0f ps" \
+      $mean $corner $target $tolerance]
+  }
 }
 
 check_clock_slew $clock_slew_limit $build_dir/clock_slew.rpt

@@ -181,6 +181,17 @@ foreach entry $logic_regions {
   puts "region $path: $members instances and $cone cells of their logic"
 }
 
+# Bridge regions
+# Each side channel holds the drivers and receivers of the nets that cross the gate column in a
+# band north and a band south of the middle channels. The placement stage fills them.
+set north_band [expr {$channel_top + $bridge_band_offset}]
+set south_band [expr {$channel_bottom - $bridge_band_offset - $bridge_band_height}]
+foreach {side x1} [list west $lane_width east [expr {$die_width - $lane_width - $side_channel}]] {
+  foreach {band y1} [list north $north_band south $south_band] {
+    make_region bridge_${side}_${band} [list [list $x1 $y1 [expr {$x1 + $side_channel}] [expr {$y1 + $bridge_band_height}]]]
+  }
+}
+
 # Bus repeaters
 # Stage 1 drives each bit through a buffer beside its register, and a second buffer in the repeater
 # rows halves the 230 um run on M7. Both wires are held, since the repairs would price them at the

@@ -93,5 +93,15 @@ proc hold_upper_nets {} {
   set_net_routing -layers $::bus_layers [get_nets $bus]
   set scan [scan_path_nets]
   set_net_routing -layers $::scan_path_layers [get_nets $scan]
-  puts "upper layers: [llength $bus] bus nets on $::bus_layers, [llength $scan] scan path nets on $::scan_path_layers"
+  set bridges {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match bridge_driver* [$inst getName]]} {
+      lappend bridges [[[$inst findITerm Y] getNet] getName]
+    }
+  }
+  if {[llength $bridges] > 0} {
+    set_net_routing -layers $::bridge_layers [get_nets $bridges]
+  }
+  puts "upper layers: [llength $bus] bus nets on $::bus_layers, [llength $scan] scan path nets on $::scan_path_layers,\
+    [llength $bridges] bridges on $::bridge_layers"
 }

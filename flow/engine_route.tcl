@@ -175,11 +175,14 @@ proc sharpen_nets {clock_limit signal_limit} {
 # drivers among them, since hold repair sizes drivers down (775 in one round) and left channel nets
 # at 150 ps on the global routes. The constraints are read again after a clock driver changes,
 # because a larger one moves the clock gates' edges that the enables from the ports must meet.
+# Setup repair adds no buffers here. The misses are scan_out paths through chains of the placer's
+# buffers, which only buffer removal and sizing mend, and against the partitions of release 1.1 a
+# repair free to buffer removed 699 buffers, added 4,291 and overflowed the east side channel.
 for {set round 0} {$round < 2} {incr round} {
   global_route -start_incremental
   if {[worst_slack -max] < 0} {
     set hold_start [instance_names]
-    repair_timing -setup -skip_pin_swap
+    repair_timing -setup -skip_pin_swap -skip_buffering
     record_hold_cells 9_grt $hold_start hold*
   }
   set hold_start [instance_names]

@@ -74,6 +74,30 @@ proc drive_ladder {master} {
   return [concat $faster [lmap step [lsort -integer -index 0 [lsort -index 1 $ladder]] {lindex $step 2}]]
 }
 
+# A fixed cell may take a wider master where the sites that it grows into are free
+proc fits_in_place {inst master} {
+  set box [$inst getBBox]
+  set x_low [$box xMin]
+  set y_low [$box yMin]
+  set x_high [expr {$x_low + [$master getWidth]}]
+  set y_high [expr {$y_low + [$master getHeight]}]
+  set core [[ord::get_db_block] getCoreArea]
+  if {$x_high > [$core xMax]} {
+    return 0
+  }
+  foreach other [[ord::get_db_block] getInsts] {
+    if {$other eq $inst || ![$other isPlaced]} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < $x_high && [$other_box xMax] > $x_low && [$other_box yMin] < $y_high \
+        && [$other_box yMax] > $y_low} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Sizes a net's driver up one step at a time until the net meets the aim. The masters that the
 # driver had are recorded in changed, so a round can be undone.
 proc size_driver {net aim changed_name} {
@@ -83,15 +107,16 @@ proc size_driver {net aim changed_name} {
     return 0
   }
   set inst [$driver getInst]
-  # The partitions are not ours to size. The bus repeaters are fixed in their rows, so they take
-  # only a faster threshold of the same footprint, which neither moves them nor their wires.
+  # The partitions are not ours to size. The bus repeaters are fixed in their rows, so they take a
+  # faster threshold of the same footprint, or a wider master where the sites beside them are free,
+  # and never move.
   if {[[$inst getMaster] isBlock]} {
     return 0
   }
   set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
   set held [$inst isDoNotTouch]
   foreach candidate [drive_ladder [$inst getMaster]] {
-    if {$fixed && [$candidate getWidth] != [[$inst getMaster] getWidth]} {
+    if {$fixed && [$candidate getWidth] != [[$inst getMaster] getWidth] && ![fits_in_place $inst $candidate]} {
       continue
     }
     if {![dict exists $changed [$inst getName]]} {
@@ -183,6 +208,21 @@ proc destroy_wires {nets} {
   }
 }
 
+# Takes a buffer out and joins its loads to its input net, which is returned
+proc take_out_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return $input
+}
+
 # An ECO route can stop on a pin without access (DRT-1231) of a net that was not touched. Those
 # nets lose their wires too and the route runs once more.
 proc route_detail {} {
@@ -211,13 +251,19 @@ proc route_detail {} {
 # Sign-off reads 1 to 3% over the flow's extraction, and the router's second pass moves other
 # nets' wires, so nets are taken to 105 ps against the limit of 120. A reroute can detour nets
 # that were not touched, so each round extracts again and repairs what the last one left.
+# The last two rounds only size drivers. A buffer added in the last of six rounds was never judged
+# on its routes, and against the recovered partitions three such buffers' input nets detoured
+# around the centre to 160 to 187 um and read 121 to 168 ps.
 set slew_aim 105
 set sizing_aim 90
 set repeater_cell BUFx12f_ASAP7_75t_R
+set slew_rounds 8
+set buffer_rounds 6
+set max_buffer_shift 12.0
 set changed {}
 set buffers {}
 set violations 0
-for {set eco_round 0} {$eco_round < 6} {incr eco_round} {
+for {set eco_round 0} {$eco_round < $slew_rounds} {incr eco_round} {
   set nets [slow_nets $slew_aim $build_dir/slew_aim.rpt]
   if {$eco_round > 0 && [llength $nets] == 0} {
     break
@@ -239,7 +285,7 @@ for {set eco_round 0} {$eco_round < 6} {incr eco_round} {
       }
       if {[size_driver $net $slew_aim round_changed]} {
         incr sized
-      } elseif {[set buffer [buffer_far_loads $net $repeater_cell]] ne ""} {
+      } elseif {$eco_round < $buffer_rounds && [set buffer [buffer_far_loads $net $repeater_cell]] ne ""} {
         lappend round_buffers $buffer
         dict set buffered_nets [$net getName] 1
         dict set buffered_nets [[[$block findInst $buffer] findITerm Y] getNet] getName] 1
@@ -302,6 +348,28 @@ for {set eco_round 0} {$eco_round < 6} {incr eco_round} {
     }
   }
   detailed_placement
+
+  # A buffer that legalization moved further than a channel's width from its planned place is taken
+  # out again, and its net is left to sizing. Against the recovered partitions the buffers of nets
+  # that cross the gate column were moved up to 47 um, over to its far side, and the driver's wire
+  # then detoured round the crowded centre to 160 to 187 um and read 121 to 168 ps.
+  set dbu [$block getDbUnitsPerMicron]
+  set placed_buffers {}
+  set restored_nets {}
+  foreach name $round_buffers {
+    set inst [$block findInst $name]
+    lassign [dict get $locations $name] planned_x planned_y
+    lassign [$inst getLocation] x y
+    if {abs($x - $planned_x) + abs($y - $planned_y) > $max_buffer_shift * $dbu} {
+      lappend restored_nets [take_out_buffer $inst]
+    } else {
+      lappend placed_buffers $name
+    }
+  }
+  if {[llength $restored_nets] > 0} {
+    puts "slew round $eco_round: [llength $restored_nets] buffers taken out, moved over $max_buffer_shift um"
+  }
+  set round_buffers $placed_buffers
   set kept {}
   dict for {name master} $sizing_changed {
     set inst [$block findInst $name]
@@ -348,6 +416,9 @@ for {set eco_round 0} {$eco_round < 6} {incr eco_round} {
         dict set rerouted [$net getName] $net
       }
     }
+  }
+  foreach net $restored_nets {
+    dict set rerouted [$net getName] $net
   }
   destroy_wires [dict values $rerouted]
   puts "slew round $eco_round: [dict size $rerouted] nets rerouted"

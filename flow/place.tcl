@@ -20,6 +20,31 @@ if {[info exists chain_ends] && $chain_ends eq "west"} {
   set run_index 1
 }
 set block [ord::get_db_block]
+
+# A top that plans the sides of its gate column orders each flop of a sided unit as if it stood on
+# its side, so that a chain crosses the column only where it turns. Ordered by the first placement
+# alone, a chain crossed back and forth where a unit's flops stood off their side.
+proc chain_x {inst x} {
+  if {![info exists ::unit_sides]} {
+    return $x
+  }
+  set box [[[ord::get_db_block] findInst u_gate] getBBox]
+  foreach entry $::unit_sides {
+    lassign $entry side units
+    foreach unit $units {
+      if {[string match "${unit}.*" [$inst getName]]} {
+        if {$side eq "west" && $x > [$box xMin]} {
+          return [expr {[$box xMin] - 1}]
+        }
+        if {$side eq "east" && $x < [$box xMax]} {
+          return [expr {[$box xMax] + 1}]
+        }
+      }
+    }
+  }
+  return $x
+}
+
 set chain_file [open $build_dir/chains.txt w]
 puts $chain_file "# chain position flop clock"
 foreach domain $scan_domains {
@@ -35,7 +60,7 @@ foreach domain $scan_domains {
     }
     if {[get_full_name $clocks] eq $clock} {
       lassign [$inst getLocation] x y
-      lappend flops [list $inst $x $y]
+      lappend flops [list $inst [chain_x $inst $x] $y]
     }
   }
   set flops [lsort -integer -index $band_index $flops]
@@ -99,16 +124,14 @@ foreach domain $scan_domains {
 }
 close $chain_file
 
-# Timed placement that also spreads cells out of crowded gcells
-# The placer's timing iterations repair the netlist as they go. A level that sets
-# place_keep_resize_overflow to 0 has each of those repairs undone, so that only the repair stage
-# after placement adds cells. In the gate the kept repairs grew the cell area by a seventh and left
-# about 11,800 rebuffer cells in the routed layout, most of them on paths with slack.
-set keep_options {}
-if {[info exists place_keep_resize_overflow]} {
-  set keep_options [list -keep_resize_below_overflow $place_keep_resize_overflow]
+# Crossings of the gate column, at a top that plans them
+if {[info exists unit_sides]} {
+  build_bridges
 }
-global_placement -timing_driven -routability_driven -density $place_density {*}$keep_options
+
+# Timed placement that also spreads cells out of crowded gcells
+# The placer's timing iterations repair the netlist as they go, and those repairs are kept.
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Regions
 # A level may let its regions go once the cells stand. The legalizer keeps every cell that is not a

@@ -465,6 +465,355 @@ if {[info exists logic_regions]} {
   }
 }
 
+# Sides of the gate column
+# Each unit of unit_sides lies wholly on its side of the column, and every signal net that joins
+# the two sides is a bridge: a bridge driver in its side's bridge box, whose only load is a bridge
+# receiver in the other's. Clock and scan-enable nets, the scan ports' paths and the held bus are
+# planned apart and left out, found through any buffers on them.
+if {[info exists unit_sides]} {
+  set column [[$block findInst u_gate] getBBox]
+  set west_edge [$column xMin]
+  set east_edge [$column xMax]
+  proc cell_side {inst} {
+    set box [$inst getBBox]
+    if {[$box xMax] <= $::west_edge} {
+      return west
+    }
+    if {[$box xMin] >= $::east_edge} {
+      return east
+    }
+    return column
+  }
+  set wrong_side 0
+  set sided 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach entry $unit_sides {
+      lassign $entry side units
+      foreach unit $units {
+        if {[string match "${unit}.*" [$inst getName]]} {
+          incr sided
+          if {[cell_side $inst] ne $side} {
+            incr wrong_side
+            if {$wrong_side <= 5} {
+              puts "  [$inst getName] of $unit lies [cell_side $inst], planned $side"
+            }
+          }
+        }
+      }
+    }
+  }
+  if {$wrong_side > 0 || $sided == 0} {
+    fail "$wrong_side of $sided cells of the sided units lie off their side of the gate column"
+  } else {
+    pass "$sided cells of the sided units on their side of the gate column"
+  }
+
+  # Nets of the clock and scan-enable trees, the scan ports and the bus, through buffers
+  proc planned_apart {net} {
+    if {[$net getSigType] ne "SIGNAL"} {
+      return 1
+    }
+    set seen {}
+    set queue [list $net]
+    while {[llength $queue] && [dict size $seen] < 64} {
+      set current [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {[dict exists $seen [$current getName]]} {
+        continue
+      }
+      dict set seen [$current getName] 1
+      foreach bterm [$current getBTerms] {
+        if {[regexp {^(core_clk|net_clk|scan_)} [$bterm getName]]} {
+          return 1
+        }
+      }
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && [regexp {^(CLK|SE|core_clk|scan_en|scan_in)$} $pin]} {
+          return 1
+        }
+        if {[$iterm isOutputSignal] && [regexp {^(scan_out|GCLK)} $pin]} {
+          return 1
+        }
+        if {[regexp {^bus_(driver|repeater)} [$inst getName]]} {
+          return 1
+        }
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          foreach other [$inst getITerms] {
+            if {$other ne $iterm && [$other getNet] ne "NULL" && [$other getSigType] eq "SIGNAL"} {
+              lappend queue [$other getNet]
+            }
+          }
+        }
+      }
+    }
+    return 0
+  }
+  # Bands of the side channels, north and south of the middle channels
+  proc bridge_boxes {side} {
+    set dbu $::dbu
+    set x1 [expr {$side eq "west" ? $::lane_width : $::die_width - $::lane_width - $::side_channel}]
+    set north [expr {$::die_height - $::edge_strip - $::lane_height + $::bridge_band_offset}]
+    set south [expr {$::edge_strip + $::lane_height - $::bridge_band_offset - $::bridge_band_height}]
+    return [lmap y1 [list $north $south] {
+      list [expr {$x1 * $dbu}] [expr {$y1 * $dbu}] [expr {($x1 + $::side_channel) * $dbu}] \
+        [expr {($y1 + $::bridge_band_height) * $dbu}]
+    }]
+  }
+  proc in_box {inst box} {
+    lassign $box x1 y1 x2 y2
+    set cell [$inst getBBox]
+    return [expr {[$cell xMin] >= $x1 - 1 && [$cell xMax] <= $x2 + 1 && [$cell yMin] >= $y1 - 1 && [$cell yMax] <= $y2 + 1}]
+  }
+  set bridges 0
+  set loose 0
+  set misplaced 0
+  foreach net [$block getNets] {
+    set sides {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+        dict set sides [expr {2 * $x < $west_edge + $east_edge ? "west" : "east"}] 1
+      } else {
+        dict set sides [cell_side $inst] 1
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      dict set sides [expr {[$box xMax] <= $west_edge ? "west" : ([$box xMin] >= $east_edge ? "east" : "column")}] 1
+    }
+    if {!([dict exists $sides west] && [dict exists $sides east]) || [planned_apart $net]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    set receivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend receivers [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match bridge_driver* [[$driver getInst] getName]] || [llength $receivers] != 1 \
+        || ![string match bridge_receiver* [[lindex $receivers 0] getName]]} {
+      incr loose
+      if {$loose <= 5} {
+        puts "  net [$net getName] crosses the gate column without a bridge"
+      }
+      continue
+    }
+    incr bridges
+    set driver [$driver getInst]
+    set receiver [lindex $receivers 0]
+    set near [cell_side $driver]
+    set far [cell_side $receiver]
+    set boxed 0
+    if {$near ne "column" && $far ne "column"} {
+      foreach near_box [bridge_boxes $near] far_box [bridge_boxes $far] {
+        if {[in_box $driver $near_box] && [in_box $receiver $far_box]} {
+          set boxed 1
+        }
+      }
+    }
+    if {!$boxed} {
+      incr misplaced
+      if {$misplaced <= 5} {
+        puts "  bridge [$driver getName] to [$receiver getName] stands outside the bridge boxes"
+      }
+    }
+  }
+  if {$loose > 0} {
+    fail "$loose nets cross the gate column without a bridge"
+  } else {
+    pass "every net across the gate column is one of $bridges bridges"
+  }
+  if {$misplaced > 0} {
+    fail "$misplaced of $bridges bridges have a cell outside the bridge boxes"
+  } elseif {$bridges > 0} {
+    pass "bridge drivers and receivers in one band of their side channels"
+  }
+
+  # Held tracks
+  # Over the column a bridge is wired on bridge_layers alone. A placed DEF has no wires to judge.
+  proc layer_range {range} {
+    regexp {^M([0-9])-M([0-9])$} $range -> low high
+    set layers {}
+    for {set layer $low} {$layer <= $high} {incr layer} {
+      lappend layers M$layer
+    }
+    return $layers
+  }
+  set handle [open $def_file]
+  set in_nets 0
+  set in_bridge 0
+  set wired 0
+  set off_layer 0
+  while {[gets $handle line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [regexp {^NETS } $line]
+      continue
+    }
+    if {[regexp {^END NETS} $line]} {
+      break
+    }
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set in_bridge [string match bridge* $name]
+      continue
+    }
+    if {!$in_bridge} {
+      continue
+    }
+    foreach {match layer x1 y1 x2 y2} [regexp -all -inline \
+        {(?:ROUTED|NEW) (\S+) (?:\+ \S+ \S+ )?\( (\S+) (\S+)(?: \S+)? \) \( (\S+) (\S+)(?: \S+)? \)} $line] {
+      if {$x2 eq "*"} {
+        set x2 $x1
+      }
+      incr wired
+      if {max($x1, $x2) > $west_edge && min($x1, $x2) < $east_edge && [lsearch -exact [layer_range $bridge_layers] $layer] < 0} {
+        incr off_layer
+      }
+    }
+  }
+  close $handle
+  if {$off_layer > 0} {
+    fail "$off_layer bridge wires over the gate column lie off $bridge_layers"
+  } elseif {$wired > 0} {
+    pass "$wired bridge wires, on $bridge_layers over the gate column"
+  } else {
+    pass "no bridge wires in $def_file yet"
+  }
+
+  # Channel ceilings
+  # Cells by their centre, taps and fillers left out, against the area of each window of
+  # channel_window um along a channel. The fullest window counts.
+  set channels [dict create \
+    "west middle channel" [list middle 0 [expr {$edge_strip + $lane_height}] $lane_width [expr {$die_height - $edge_strip - $lane_height}]] \
+    "east middle channel" [list middle [expr {$die_width - $lane_width}] [expr {$edge_strip + $lane_height}] $die_width \
+      [expr {$die_height - $edge_strip - $lane_height}]] \
+    "west side channel" [list side $lane_width 0 [expr {$lane_width + $side_channel}] $die_height] \
+    "east side channel" [list side [expr {$die_width - $lane_width - $side_channel}] 0 [expr {$die_width - $lane_width}] $die_height] \
+    "north west strip" [list strip 0 [expr {$die_height - $edge_strip}] $lane_width $die_height] \
+    "north east strip" [list strip [expr {$die_width - $lane_width}] [expr {$die_height - $edge_strip}] $die_width $die_height] \
+    "south west strip" [list strip 0 0 $lane_width $edge_strip] \
+    "south east strip" [list strip [expr {$die_width - $lane_width}] 0 $die_width $edge_strip]]
+  set used {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILL* [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    dict for {name channel} $channels {
+      lassign $channel kind x1 y1 x2 y2
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        set along [expr {$kind eq "side" ? $y - $y1 : $x - $x1}]
+        set key [list $name [expr {int($along / $channel_window)}]]
+        if {![dict exists $used $key]} {
+          dict set used $key 0.0
+        }
+        dict set used $key [expr {[dict get $used $key] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        break
+      }
+    }
+  }
+  set over 0
+  dict for {name channel} $channels {
+    lassign $channel kind x1 y1 x2 y2
+    set length [expr {$kind eq "side" ? $y2 - $y1 : $x2 - $x1}]
+    set breadth [expr {$kind eq "side" ? $x2 - $x1 : $y2 - $y1}]
+    set fullest 0.0
+    set fullest_at 0
+    for {set window 0} {$window * $channel_window < $length - 1e-6} {incr window} {
+      set span [expr {min($channel_window, $length - $window * $channel_window)}]
+      set area [expr {[dict exists $used [list $name $window]] ? [dict get $used [list $name $window]] : 0.0}]
+      set share [expr {$area / ($span * $breadth)}]
+      if {$share > $fullest} {
+        set fullest $share
+        set fullest_at [expr {$window * $channel_window}]
+      }
+    }
+    set ceiling [dict get $channel_ceilings $kind]
+    puts [format "  %s: fullest window %.1f%% at %.0f um along it, ceiling %.0f%%" $name [expr {100 * $fullest}] \
+      $fullest_at [expr {100 * $ceiling}]]
+    if {$fullest > $ceiling} {
+      incr over
+    }
+  }
+  if {$over > 0} {
+    fail "$over channels over their utilization ceiling"
+  } else {
+    pass "every channel under its utilization ceiling"
+  }
+}
+
+# Clock latency budget
+# A partition's insertion delay at its tree stage, and the top's register mean and each partition's
+# offset from it, against the level's budget
+if {[info exists clock_insertion_budget]} {
+  set handle [open $base_dir/insertion.txt]
+  set text [read $handle]
+  close $handle
+  set off 0
+  foreach corner {slow fast} {
+    if {![regexp -line "^$corner (\[-0-9.\]+)$" $text -> mean]} {
+      fail "no $corner insertion delay in $base_dir/insertion.txt"
+      incr off
+      continue
+    }
+    set target [dict get $clock_insertion_budget $corner]
+    set tolerance [dict get $clock_insertion_tolerance $corner]
+    if {abs($mean - $target) > $tolerance} {
+      fail [format "insertion delay %.1f ps at the %s corner, budget %.0f +/- %.0f ps" $mean $corner $target $tolerance]
+      incr off
+    }
+  }
+  if {$off == 0} {
+    pass "insertion delay within its budget at both corners"
+  }
+}
+if {[info exists top_clock_budget]} {
+  set handle [open $base_dir/partition_clocks.rpt]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set means {}
+  set off 0
+  set rows 0
+  foreach line $lines {
+    if {[string match "#*" $line] || [llength $line] != 7} {
+      continue
+    }
+    lassign $line inst corner pin insertion flops mean offset
+    dict set means $corner $mean
+    incr rows
+    if {abs($offset) > $partition_offset_limit} {
+      fail [format "%s at the %s corner is clocked %.1f ps off the top registers' mean" $inst $corner $offset]
+      incr off
+    }
+  }
+  foreach corner {slow fast} {
+    if {![dict exists $means $corner]} {
+      fail "no $corner rows in $base_dir/partition_clocks.rpt"
+      incr off
+      continue
+    }
+    set target [dict get $top_clock_budget $corner]
+    set tolerance [dict get $top_clock_tolerance $corner]
+    if {abs([dict get $means $corner] - $target) > $tolerance} {
+      fail [format "top registers at %.1f ps at the %s corner, budget %.0f +/- %.0f ps" [dict get $means $corner] \
+        $corner $target $tolerance]
+      incr off
+    }
+  }
+  if {$off == 0} {
+    pass "top registers and $rows partition clocks within the latency budget"
+  }
+}
+
 # Scan chains
 # Every scan flop in exactly one chain, at most 1000 flops and one clock a chain, joined QN to SI from
 # the chain's scan_in to its scan_out, and no chain ending on a synchronizer's first stage.

@@ -223,6 +223,44 @@ skew rather than by buffers, and hold is repaired with 5 ps of margin at both co
 Every clock net is built to at most 85 ps of transition at the slow corner, since the
 tree is frozen before the ECO's 90 ps limit.
 
+Clock latency budget
+~~~~~~~~~~~~~~~~~~~~
+
+Each partition's tree is built to a fixed insertion delay from its clock pin to the mean of its
+flops, and its clock-tree stage stops if the tree misses it. The top's tree is built so that its
+own registers, and every partition's flops through the partition's budget, are clocked within a
+band of the top's figure. A partition rebuilt for another reason, such as power or cell count,
+therefore moves neither the top's tree nor the hold margins that the top was closed with.
+
+.. list-table:: Clock latency budget, ps (placement estimates at the clock-tree stage)
+   :header-rows: 1
+
+   * - Level
+     - SS
+     - FF
+     - Tolerance (SS, FF)
+   * - lane, pin to flops
+     - 270
+     - 145
+     - 10, 6
+   * - gate partition, pin to flops
+     - 305
+     - 165
+     - 10, 6
+   * - top registers, from ``core_clk``
+     - 465
+     - 250
+     - 20, 12
+
+The top's tree clocks the gate's pin and the lanes' pins earlier by their budgets, so the gate's
+pin is reached about 165 ps and the lanes' about 200 ps after ``core_clk`` at SS, and every
+partition's flops must land within 40 ps of the top registers' mean. Release 1.1's top stood at
+458.0 and 248.4 ps against release 1.0's partitions (run ``release-1.1``). Built against the
+recovered partitions without the crossing plan it came out at 499.3 and 264.7 ps (run
+``release-1.1-integration``), which this budget refuses. The partitions' figures hardly moved
+(lane 262.6 to 269.5 ps, gate 294.3 to 295.0 ps routed), so the late tree was the top's own, and
+came from trunk buffers legalized into the crowded centre of the side channels.
+
 Floorplan
 ---------
 
@@ -314,10 +352,82 @@ out to remove. Without the repairs' inverter pairs a lane held 24,614 cells and 
 and both passed their own sign-off but for the record and the gate's power goal (run
 ``release-1.1-integration``), but no top against them kept its wires across the gate column
 under the 120 ps limit, so release 1.1 keeps release 1.0's partitions (``runs/release-1.1-recovery.rst`` and ``runs/release-1.1-integration.rst``).
+With the crossing plan below, release 1.2's layouts hold 24,614 cells in a lane, 45,781 in the
+gate partition and 21,640 in the top, 165,877 in the engine (run ``release-1.2-top``).
 
 The gate's middle band alone is too small for its datapath, so the update logic also fills
 the gaps between its SRAMs. The die is two lane widths, the gate column and two
 channels wide, and two lane heights and a channel high.
+
+Crossings of the gate column
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top has no sites over the gate column, so its own logic lies in two halves 69.6 um apart,
+and every net between them crosses the gate. Each top unit keeps to one side. The bus stages are
+the exception, because each bit stays over its own lane (bits 0 to 255 in the west), so no bus net
+crosses.
+
+.. list-table:: Sides of the top's units (``unit_sides`` in ``flow/engine.tcl``)
+   :header-rows: 1
+
+   * - Side
+     - Units
+   * - west
+     - both reset synchronizers, ingress and decoder, registers, sequencer, loop stages of lanes
+       0 and 1
+   * - east
+     - egress, loop stages of lanes 2 and 3
+
+Logic that synthesis shares between units takes the side where the first placement puts it,
+except that a buffer or inverter takes its driver's side, so that a chain of them crosses once.
+The nets that must then cross, counted on the placement of run ``release-1.2-top`` (try B1), are
+these. The length is from the source pin to the farthest load on the other side.
+
+.. list-table:: Nets across the gate column (run ``release-1.2-top``, try B1)
+   :header-rows: 1
+
+   * - Class
+     - Nets
+     - Manhattan length (um)
+   * - configuration requests to lanes 2 and 3 (write data, address, memory, write, valid)
+     - 142
+     - 97 to 198
+   * - read data and valid of lanes 0 and 1 to the egress capture
+     - 259
+     - 108 to 185
+   * - response command from the decoder to egress
+     - 59
+     - 73 to 226
+   * - core and net reset fan-out
+     - 52
+     - 76 to 281
+   * - scan chain turns of the top's chains
+     - 16
+     - 46 to 145
+   * - step notice, status and other control of the sequencer, ingress and egress
+     - 79
+     - 74 to 234
+
+Each crossing is a bridge: a driver in the side channel of its own half and a receiver in the
+other's, the receiver driving every load on the far side. The wire between them runs about 76 um
+on M6 over the gate, is held to M6 and M7, and is never buffered, so no repair aims a buffer at a
+point over the column, where the legalizer used to move it 39 to 74 um away. Driver and receiver
+stand in one of two bands, 30 um tall, that start 26 um north and south of the middle channels
+(from 149.7 um up and from 85.8 um down), clear of the lane-to-gate pins between 89.4 and 146.1 um. A net
+whose pins lie north of the die's centre line takes the north band, one south of it the south
+band, and one on the line takes them in turn. The wires to and from the bands run on M7 over the
+lanes, whose columns keep 1,255 of their 1,667 tracks free (track budget below). Repairs may size
+the driver and the receiver and buffer the nets on either side. The plan is still broken in two
+places on run ``release-1.2-top``: the timing-driven placement leaves a few cells of a unit off
+its side and a few shared cells on the other side of where the first placement had them, so 12
+cells stand off their side and 46 nets cross without a bridge.
+
+Each channel has a utilization ceiling at placement, judged in windows of 12 um along it with
+cells counted by their centre: 70% in the middle channels, 80% in the side channels and 80% in
+the edge strips. Release 1.1's top filled the west side channel's window at the die centre to
+83% at placement (run ``release-1.1``), and its slew stage later to 94%. The floorplan check
+judges the sides, the bridges and their bands, the bridge wires' layers over the column and the
+ceilings.
 
 Partitions route on M1 to M5, with their pins on M4 (east and west edges) and M5 (north
 and south). The top routes on M6 and M7 over them. Partition grids run M1 and M2 rails

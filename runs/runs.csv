@@ -96,3 +96,5 @@ recovery-top-1.1,top,9116 cells (release 1.0 RTL),T1 to T4 against the recovered
 release-1.1,all,8cbe418 (clean clone),both revisions to GDS and hand-off; --release: lane/gate/engine SIGNOFF FAIL on the pending goals only (and levels at the top); lane_eco/gate_eco/engine_eco SIGNOFF PASS; make checks and checks-eco pass but engine_cells (186937 / 187129); base DEFs equal to release-1.1-base,63.5 (top sign-off SS),0.0,8.9 (top sign-off FF),,0,2989.6 (top),,release-1.1.rst
 release-1.1-integration-parts,lane+gate,18735 / 36983 cells (release 1.0 RTL),ip7 lane (strong port drivers) and ip6 gate to GDS with whole sign-off and ECO: every check but record passed except the gate's cell power goal (9.128 mW); lane 24614 cells and 4.787 mW (goals met); ECO 430 of 738 and 477 of 1376 cells,51.2 (lane sign-off SS),0.0,8.7 (lane sign-off FF),0,0,3787.0 (lane),85.1 (lane),release-1.1-integration.rst
 release-1.1-integration-top,top,9116 cells (release 1.0 RTL),T5 to T7 against ip7 and ip6: T5 and T6 left 4 and 3 pins over 120 ps (worst 167.9 ps); T7 stopped on hold at FF (-2.8 ps) with one pin at 130.6 ps; 20946 cells (T5),85.2 (T5 flow SS),0.0,1.4 (T5 flow FF),,0,2944.2 (T5),,release-1.1-integration.rst
+release-1.2-parts,lane+gate,18735 / 36983 cells (release 1.0 RTL),lane of ip7 (DEF byte-identical) and the gate with power recovery and a tap buffer on the north state SRAM's clock to GDS with whole sign-off: every check but record passed and the goals' pending rows can go; gate 45781 cells and 9.098 mW; lane 24614 cells and 4.787 mW,38.8 (gate sign-off SS),0.0,10.0 (gate sign-off FF),0,0,6493.9 (gate),,release-1.2-top.rst
+release-1.2-top,top,9116 cells (release 1.0 RTL),tries A1 to B2 of the crossing plan; B1 to GDS and whole sign-off: every check passed but levels (partitions not signed off) goals (21640 cells and 8.87 mW) and record; floorplan check fails 12 cells off side and 46 nets without bridge,73.6 (top sign-off SS),0.0,8.1 (top sign-off FF),0,0,3081.8 (top),,release-1.2-top.rst

@@ -16,11 +16,11 @@ gds = "$build/eco/gate/final.gds"
 start = "$build/gate/final.def"
 keep = ["clock_tree", "pins", "pin_order", "outline", "ports", "logic"]
 
-# Cells added, resized or moved, against 3% of the base's 52,358 placed cells (fill and taps aside)
+# Cells added, resized or moved, against 3% of the base's 45,781 placed cells (fill and taps aside)
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_resized + cells_moved"
-max = 1570
+max = 1373
 
 # Port budgets, derived in the partition's SDC
 [[timing.port]]

@@ -16,11 +16,11 @@ gds = "$build/eco/lane/final.gds"
 start = "$build/lane/final.def"
 keep = ["clock_tree", "pins", "pin_order", "outline", "ports", "logic"]
 
-# Cells added, resized or moved, against 3% of the base's 28,218 placed cells (fill and taps aside)
+# Cells added, resized or moved, against 3% of the base's 24,614 placed cells (fill and taps aside)
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_resized + cells_moved"
-max = 846
+max = 738
 
 # Port budgets, derived in the partition's SDC
 [[timing.port]]

@@ -198,7 +198,11 @@ recovery adds a hold buffer of its own, which the tree stage records with no lis
 
 Moving the record after the recovery was written and is not committed, since it would rebuild
 every level and that rebuild could not be checked before this record. The top's own checks and
-the targets check did not finish in the build tree before the record was written.
+the targets check did not finish in the build tree before the record was written, except the
+top's scan shift through its 40 chains and its reset check, which passed. The outline check ran
+the floorplan check on the final top and failed on the two plan misses above. The targets check
+failed at first because the sign-off reports stood beside the copy of the build tree and not in
+it.
 
 What was not run
 ----------------

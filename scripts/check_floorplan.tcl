@@ -753,8 +753,12 @@ if {[info exists unit_sides]} {
 
 # Clock latency budget
 # A partition's insertion delay at its tree stage, and the top's register mean and each partition's
-# offset from it, against the level's budget
-if {[info exists clock_insertion_budget]} {
+# offset from it, against the level's budget. A placement from before the tree has none to judge,
+# which is said.
+set tree_built [expr {[file tail $def_file] ni {placed.def 7_detail.def}}]
+if {!$tree_built && ([info exists clock_insertion_budget] || [info exists top_clock_budget])} {
+  puts "not judged: clock latency budget, since $def_file is from before the clock tree"
+} elseif {[info exists clock_insertion_budget]} {
   set handle [open $base_dir/insertion.txt]
   set text [read $handle]
   close $handle
@@ -776,7 +780,7 @@ if {[info exists clock_insertion_budget]} {
     pass "insertion delay within its budget at both corners"
   }
 }
-if {[info exists top_clock_budget]} {
+if {$tree_built && [info exists top_clock_budget]} {
   set handle [open $base_dir/partition_clocks.rpt]
   set lines [split [read $handle] "\n"]
   close $handle

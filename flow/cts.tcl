@@ -300,7 +300,6 @@ if {[info exists setup_repair_failing_only] && $setup_repair_failing_only} {
 } else {
   repair_timing -setup -skip_pin_swap
 }
-record_hold_cells 8_cts $hold_start hold*
 
 # Power recovery
 # A level that sets power_recovery_margin gives the setup slack above that margin back as power,
@@ -325,6 +324,10 @@ if {[info exists power_recovery_margin]} {
     $inst setDoNotTouch 0
   }
 }
+
+# Buffers named hold* come from setup repair and from the recovery, whose moves can leave a hold
+# buffer of their own, so they are recorded once both have run.
+record_hold_cells 8_cts $hold_start hold*
 
 set before {}
 foreach inst [$block getInsts] {

@@ -42,7 +42,25 @@ proc bterm_side {bterm} {
 # placement put them, except that a buffer or an inverter takes its driver's side. By placement
 # alone the reset's inverters stood on alternate sides, and its path to lane 2 crossed the column
 # three times. Letting every cell take the side of most of its nets flipped 264 cells and gave 765
-# bridges instead of 560.
+# bridges instead of 560. A cell in a logic region on one side takes that side: the region holds it
+# there, and planned from its driver, a reset inverter in egress's capture region had its input
+# cross the column without a bridge.
+proc region_side {inst} {
+  set group [$inst getGroup]
+  if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
+    return ""
+  }
+  lassign [column_bounds] west_edge east_edge
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  if {[$box xMax] <= $west_edge} {
+    return west
+  }
+  if {[$box xMin] >= $east_edge} {
+    return east
+  }
+  return ""
+}
+
 proc plan_cell_sides {} {
   set block [ord::get_db_block]
   set ::cell_sides {}
@@ -52,6 +70,9 @@ proc plan_cell_sides {} {
       continue
     }
     set side [planned_side [$inst getName]]
+    if {$side eq ""} {
+      set side [region_side $inst]
+    }
     if {$side eq ""} {
       set box [$inst getBBox]
       set side [x_side [expr {([$box xMin] + [$box xMax]) / 2}]]
@@ -126,11 +147,80 @@ proc bridge_exempt {net} {
   return 0
 }
 
+# Cells back to their side
+# The timed placement moves every cell again, and nothing holds a cell to its side but its nets, so
+# a cell that it put over the column or beyond it goes back to the column's edge on its own side,
+# where the legalizer finds it a site. In release 1.2's first top 12 cells of sided units and some
+# of synthesis's shared logic ended on the far side, and 46 nets crossed the column unbridged.
+# Buffers that the placer's repairs added take their driver's side, and a cell of an edge strip,
+# whose region spans the column, is held to its side like any other.
+proc keep_sides {} {
+  set block [ord::get_db_block]
+  lassign [column_bounds] west_edge east_edge
+  set site [expr {[[lindex [$block getRows] 0] getSpacing]}]
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && ![dict exists $::cell_sides [$inst getName]] && [region_side $inst] eq ""
+        && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend added $inst
+    }
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set waiting {}
+    foreach inst $added {
+      set net [[$inst findITerm A] getNet]
+      set side ""
+      if {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && ([[[$driver getInst] getMaster] isBlock]
+            || [dict exists $::cell_sides [[$driver getInst] getName]])} {
+          set side [iterm_side $driver]
+        } elseif {$driver ne "NULL"} {
+          set side [region_side [$driver getInst]]
+        } elseif {$driver eq "NULL" && [llength [$net getBTerms]] > 0} {
+          set side [bterm_side [lindex [$net getBTerms] 0]]
+        }
+      }
+      if {$side eq ""} {
+        lappend waiting $inst
+      } else {
+        dict set ::cell_sides [$inst getName] $side
+        set changed 1
+      }
+    }
+    set added $waiting
+  }
+  puts "bridges: [llength $added] of the placer's buffers without a driver's side"
+
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" || [region_side $inst] ne ""
+        || ![dict exists $::cell_sides [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    set side [dict get $::cell_sides [$inst getName]]
+    if {$side eq "west" && [$box xMax] > $west_edge} {
+      $inst setLocation [expr {$west_edge - [$box getDX] - $site}] $y
+      incr moved
+    } elseif {$side eq "east" && [$box xMin] < $east_edge} {
+      $inst setLocation [expr {$east_edge + $site}] $y
+      incr moved
+    }
+  }
+  puts "bridges: $moved cells moved back to their side of the column"
+}
+
 # Bridges
 # A net whose loads stand on both sides of the column keeps its near loads. Its far loads move to a
 # receiver in the far side channel, and a driver in the near one drives the receiver alone, both in
-# the same band. The wire between them is held, so no repair buffers it over the column, while
-# repairs may still size the two cells and buffer the nets on either side.
+# the same band. The wire between them is held, so no repair buffers it over the column, and the
+# two cells keep their size until the global routes put the wire on M6 and M7. Estimated from the
+# placement at the lower layers' resistance, the run looked slow, and the placer's repairs had sized
+# 498 of 607 drivers up to BUFx16f. Repairs may still buffer the nets on either side.
 proc build_bridges {} {
   set block [ord::get_db_block]
   set groups {}
@@ -207,6 +297,8 @@ proc build_bridges {} {
     [dict get $groups $driver_side $band] addInst $driver
     [dict get $groups $far_side $band] addInst $receiver
     [[$driver findITerm Y] getNet] setDoNotTouch 1
+    $driver setDoNotTouch 1
+    $receiver setDoNotTouch 1
     dict incr built $driver_side
   }
   puts "bridges: [dict get $built west] from west to east, [dict get $built east] from east to west"

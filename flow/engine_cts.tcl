@@ -162,7 +162,21 @@ foreach inst [$block getInsts] {
     }
   }
   if {$count > 0} {
-    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    set centre_x [expr {$sum_x / $count}]
+    # A gate keeps to its side of the gate column, where its enable's net ends. The net bus stage's
+    # gate clocks registers along the whole strip, and legalized from their centre over the column
+    # it went to the far side of the bridge that brings its enable.
+    if {[info exists unit_sides]} {
+      lassign [column_bounds] west_edge east_edge
+      set box [$inst getBBox]
+      set site [[lindex [$block getRows] 0] getSpacing]
+      if {[x_side [expr {([$box xMin] + [$box xMax]) / 2}]] eq "west"} {
+        set centre_x [expr {min($centre_x, $west_edge - [$box getDX] - $site)}]
+      } else {
+        set centre_x [expr {max($centre_x, $east_edge + $site)}]
+      }
+    }
+    $inst setLocation $centre_x [expr {$sum_y / $count}]
   }
 }
 detailed_placement

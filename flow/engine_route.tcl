@@ -29,6 +29,15 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# Bridge cells
+# Their size was held until the routes put the bridge wires on M6 and M7, and from here repair may
+# size them by the routed wire.
+foreach inst [$block getInsts] {
+  if {[string match bridge_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 # Drivers too weak for their routes
 # A net that the routes make slower than the aim gets its driver one drive larger a round, among
 # the cells of the same function and threshold, and a net that the largest one leaves slow is split.

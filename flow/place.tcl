@@ -132,6 +132,9 @@ if {[info exists unit_sides]} {
 # Timed placement that also spreads cells out of crowded gcells
 # The placer's timing iterations repair the netlist as they go, and those repairs are kept.
 global_placement -timing_driven -routability_driven -density $place_density
+if {[info exists unit_sides]} {
+  keep_sides
+}
 
 # Regions
 # A level may let its regions go once the cells stand. The legalizer keeps every cell that is not a

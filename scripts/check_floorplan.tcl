@@ -688,7 +688,42 @@ if {[info exists unit_sides]} {
 
   # Channel ceilings
   # Cells by their centre, taps and fillers left out, against the area of each window of
-  # channel_window um along a channel. The fullest window counts.
+  # channel_window um along a channel. The fullest window counts. The ceilings are the plan's for
+  # the legal placement, so a level judged from a later stage is measured on its 7_detail.def, whose
+  # components are read as text. The tree's and the repairs' cells come later and are not counted.
+  set placed_cells {}
+  set channel_def $def_file
+  if {[file tail $def_file] ni {placed.def 7_detail.def} && ![info exists ::env(CHECK_DEF)]} {
+    set channel_def $build_dir/7_detail.def
+    if {![file exists $channel_def]} {
+      fail "no legal placement $channel_def for the channel ceilings"
+    }
+    set handle [open $channel_def]
+    set in_components 0
+    while {[gets $handle line] >= 0} {
+      if {[regexp {^COMPONENTS } $line]} {
+        set in_components 1
+      } elseif {[regexp {^END COMPONENTS} $line]} {
+        break
+      } elseif {$in_components} {
+        if {[regexp {^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $line -> name master_name status x y]} {
+          lappend placed_cells [list $master_name $x $y]
+        } elseif {[regexp {^\s*-\s} $line]} {
+          fail "unread component line in $channel_def: $line"
+        }
+      }
+    }
+    close $handle
+    if {[llength $placed_cells] == 0} {
+      fail "no components read from $channel_def"
+    }
+  } else {
+    foreach inst [$block getInsts] {
+      lassign [$inst getLocation] x y
+      lappend placed_cells [list [[$inst getMaster] getName] $x $y]
+    }
+  }
+  puts "channel ceilings judged on $channel_def"
   set channels [dict create \
     "west middle channel" [list middle 0 [expr {$edge_strip + $lane_height}] $lane_width [expr {$die_height - $edge_strip - $lane_height}]] \
     "east middle channel" [list middle [expr {$die_width - $lane_width}] [expr {$edge_strip + $lane_height}] $die_width \
@@ -700,14 +735,19 @@ if {[info exists unit_sides]} {
     "south west strip" [list strip 0 0 $lane_width $edge_strip] \
     "south east strip" [list strip [expr {$die_width - $lane_width}] 0 $die_width $edge_strip]]
   set used {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
+  set db [ord::get_db]
+  foreach cell $placed_cells {
+    lassign $cell master_name x0 y0
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      fail "no view of $master_name, a cell of $channel_def"
+      continue
+    }
     if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILL* [$master getName]]} {
       continue
     }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set x [expr {($x0 + [$master getWidth] / 2.0) / $dbu}]
+    set y [expr {($y0 + [$master getHeight] / 2.0) / $dbu}]
     dict for {name channel} $channels {
       lassign $channel kind x1 y1 x2 y2
       if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {

@@ -152,52 +152,16 @@ proc bridge_exempt {net} {
 # a cell that it put over the column or beyond it goes back to the column's edge on its own side,
 # where the legalizer finds it a site. In release 1.2's first top 12 cells of sided units and some
 # of synthesis's shared logic ended on the far side, and 46 nets crossed the column unbridged.
-# Buffers that the placer's repairs added take their driver's side, and a cell of an edge strip,
-# whose region spans the column, is held to its side like any other.
+# Cells of a region stay where their region holds them, and the placer's own buffers where it put
+# them: holding those and the edge strips' cells to their sides as well left no net unbridged, but
+# the top's tree came out 22 ps later and its hold cells grew to 11.1% of its cell area.
 proc keep_sides {} {
   set block [ord::get_db_block]
   lassign [column_bounds] west_edge east_edge
   set site [expr {[[lindex [$block getRows] 0] getSpacing]}]
-  set added {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && ![dict exists $::cell_sides [$inst getName]] && [region_side $inst] eq ""
-        && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      lappend added $inst
-    }
-  }
-  set changed 1
-  while {$changed} {
-    set changed 0
-    set waiting {}
-    foreach inst $added {
-      set net [[$inst findITerm A] getNet]
-      set side ""
-      if {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL" && ([[[$driver getInst] getMaster] isBlock]
-            || [dict exists $::cell_sides [[$driver getInst] getName]])} {
-          set side [iterm_side $driver]
-        } elseif {$driver ne "NULL"} {
-          set side [region_side [$driver getInst]]
-        } elseif {$driver eq "NULL" && [llength [$net getBTerms]] > 0} {
-          set side [bterm_side [lindex [$net getBTerms] 0]]
-        }
-      }
-      if {$side eq ""} {
-        lappend waiting $inst
-      } else {
-        dict set ::cell_sides [$inst getName] $side
-        set changed 1
-      }
-    }
-    set added $waiting
-  }
-  puts "bridges: [llength $added] of the placer's buffers without a driver's side"
-
   set moved 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" || [region_side $inst] ne ""
-        || ![dict exists $::cell_sides [$inst getName]]} {
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL" || ![dict exists $::cell_sides [$inst getName]]} {
       continue
     }
     set box [$inst getBBox]

@@ -16,12 +16,12 @@ gds = "$build/eco/engine/final.gds"
 start = "$build/engine/final.def"
 keep = ["clock_tree", "pins", "pin_order", "outline", "ports", "logic"]
 
-# Cells added, resized or moved, against 3% of the base's 21,640 placed cells of the top's own
+# Cells added, resized or moved, against 3% of the base's 21,572 placed cells of the top's own
 # (fill and taps aside)
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_resized + cells_moved"
-max = 649
+max = 647
 
 # The constraints' eco revision: hold uncertainty 10 ps and a transition limit of 90 ps
 [[mode]]

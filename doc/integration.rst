@@ -118,6 +118,14 @@ holds to 5% of the period (58.8 ps on ``core_clk``). Inside the engine, the top'
 partitions' insertion, so skew across the hierarchy stays within the specification's
 100 ps per domain.
 
+Since release 1.2 each level's tree is built to a latency budget, and its clock-tree stage
+stops if the tree misses it: a lane's flops at 270 ps (SS) and 145 ps (FF) from its pin, the
+gate partition's at 305 and 165 ps, and the engine's own registers at 465 and 250 ps from
+``core_clk``, within 10, 6 and 20, 12 ps. A chip team that rebuilds a partition, for example for
+power, can therefore expect the engine's insertion delay and its hold margins to stay where the
+hand-off views put them. On run ``release-1.2`` the engine's registers stand at 449.8 and
+239.6 ps by the tree stage's estimate.
+
 .. list-table:: Clock figures, from the records and from the base of run ``release-1.1-base``
    :header-rows: 1
 

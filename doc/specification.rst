@@ -261,6 +261,13 @@ recovered partitions without the crossing plan it came out at 499.3 and 264.7 ps
 (lane 262.6 to 269.5 ps, gate 294.3 to 295.0 ps routed), so the late tree was the top's own, and
 came from trunk buffers legalized into the crowded centre of the side channels.
 
+Release 1.2's top (run ``release-1.2``, try B4) stands at 449.8 and 239.6 ps, with the registers
+from 426.3 to 480.1 ps at SS, the gate's pin at 160.7 ps and the lanes' at 194.0 to 197.8 ps, and
+every partition's flops within 4.4 to 17.6 ps after the top registers' mean. The mean moved by
+up to 22 ps between tries whose placements differed (449.8 to 477.1 ps at SS), and one try came
+out 0.5 ps over the fast corner's tolerance. A later tree costs hold cells at the ports, whose
+minimum input delay is 0, so the budget is kept and not widened.
+
 Floorplan
 ---------
 
@@ -353,7 +360,12 @@ and both passed their own sign-off but for the record and the gate's power goal 
 ``release-1.1-integration``), but no top against them kept its wires across the gate column
 under the 120 ps limit, so release 1.1 keeps release 1.0's partitions (``runs/release-1.1-recovery.rst`` and ``runs/release-1.1-integration.rst``).
 With the crossing plan below, release 1.2's layouts hold 24,614 cells in a lane, 45,781 in the
-gate partition and 21,640 in the top, 165,877 in the engine (run ``release-1.2-top``).
+gate partition and 21,572 in the top, 165,809 in the engine (run ``release-1.2``), 809 over the
+engine's goal of 165,000. The top's count is mostly repair: 3,134 hold cells (1,734 of them on
+bus stage 1's data inputs, whose minimum input delay is 0), 4,950 buffers of the placer's and the
+repair stage's repairs, 1,208 bridge cells and 1,264 port buffers. Undoing the placer's repairs
+did not lower it, because the repair stage after placement put the buffers back
+(``runs/release-1.2-sides.rst``).
 
 The gate's middle band alone is too small for its datapath, so the update logic also fills
 the gaps between its SRAMs. The die is two lane widths, the gate column and two
@@ -416,18 +428,29 @@ stand in one of two bands, 30 um tall, that start 26 um north and south of the m
 (from 149.7 um up and from 85.8 um down), clear of the lane-to-gate pins between 89.4 and 146.1 um. A net
 whose pins lie north of the die's centre line takes the north band, one south of it the south
 band, and one on the line takes them in turn. The wires to and from the bands run on M7 over the
-lanes, whose columns keep 1,255 of their 1,667 tracks free (track budget below). Repairs may size
-the driver and the receiver and buffer the nets on either side. The plan is still broken in two
-places on run ``release-1.2-top``: the timing-driven placement leaves a few cells of a unit off
-its side and a few shared cells on the other side of where the first placement had them, so 12
-cells stand off their side and 46 nets cross without a bridge.
+lanes, whose columns keep 1,255 of their 1,667 tracks free (track budget below). The driver and
+the receiver keep their size until the global routes have put the wire on M6 and M7, since
+estimated at the lower layers' resistance the run looked slow and repair sized most drivers up to
+BUFx16f. After that, repairs may size them and buffer the nets on either side.
+
+The timing-driven placement moves every cell again after the bridges are built, so a cell that
+it leaves over the column or on the wrong side goes back to the column's edge on its own side
+before legalization. A cell in a logic region that lies on one side takes that region's side,
+and a clock gate moved to the centre of its registers keeps to its side. One part of the plan is
+still open on run ``release-1.2`` (try B4): the bus stage 2 strip spans both halves, and five of
+its nets, carried by the placer's buffers and the stage's registers on either edge of the column,
+cross without a bridge. Holding those cells to their sides as well (try B5) left no net unbridged,
+but the top's tree came out 22 ps later and its hold cells rose to 11.06% of its cell area, over
+the specification's 10%, so it was not kept (``runs/release-1.2-sides.rst``).
 
 Each channel has a utilization ceiling at placement, judged in windows of 12 um along it with
 cells counted by their centre: 70% in the middle channels, 80% in the side channels and 80% in
 the edge strips. Release 1.1's top filled the west side channel's window at the die centre to
-83% at placement (run ``release-1.1``), and its slew stage later to 94%. The floorplan check
-judges the sides, the bridges and their bands, the bridge wires' layers over the column and the
-ceilings.
+83% at placement (run ``release-1.1``), and its slew stage later to 94%. On run ``release-1.2``
+the fullest windows at placement are 45.3% and 46.5% in the middle channels and 67.6% and 56.8%
+in the west and east side channels. The floorplan check judges the sides, the bridges and their
+bands, the bridge wires' layers over the column and the ceilings, the last always on the legal
+placement.
 
 Partitions route on M1 to M5, with their pins on M4 (east and west edges) and M5 (north
 and south). The top routes on M6 and M7 over them. Partition grids run M1 and M2 rails
@@ -694,7 +717,8 @@ ECO'd lane's views and mends the nets that its own wiring adds at the lane pins.
      - flat timing can read a partition's hold a few ps worse than the partition alone
    * - changed cells
      - 3% of the base's placed cells
-     - lane 846 of 28,218, gate 1,570 of 52,358, top 651 of 21,707 on the base of run ``release-1.1-base``
+     - lane 738 of 24,614, gate 1,373 of 45,781, top 647 of 21,572 on the base of run
+       ``release-1.2`` (846, 1,570 and 651 on release 1.1's)
 
 Hold at 10 ps passes on the base already, since the base repairs hold with 5 ps of
 margin and the SRAMs lead their launching registers, so the ECO is mostly a transition

@@ -1,5 +1,7 @@
 # Picture of the top's centre as placed. The bridges' bands are placement regions, so they show
-# as lighter boxes in the side channels.
+# as lighter boxes in the side channels. runs/engine_bands.png is made by
+#   BUILD_DIR=build/engine openroad -no_splash -exit flow/bands_picture.tcl
+#   klayout -zz -r flow/scale_picture.py -rd src=build/engine/bands.png -rd dst=runs/engine_bands.png -rd width=560
 
 set build_dir $::env(BUILD_DIR)
 set platform_dir /opt/orfs/flow/platforms/asap7
@@ -29,4 +31,6 @@ foreach layer $hidden {
 }
 set west [expr {double([[[$block findInst u_lane1] getBBox] xMax]) / $dbu}]
 set east [expr {double([[[$block findInst u_lane3] getBBox] xMin]) / $dbu}]
-save_image -area [list [expr {$west - 40}] 30 [expr {$east + 40}] 205] -width 500 {*}$options $build_dir/bands.png
+# The viewer leaves out cells of under a few pixels, so the picture is drawn 1600 px wide and
+# scaled down afterwards (flow/scale_picture.py).
+save_image -area [list [expr {$west - 40}] 30 [expr {$east + 40}] 205] -width 1600 {*}$options $build_dir/bands.png

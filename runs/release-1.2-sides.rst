@@ -91,6 +91,10 @@ of the column, and they routed without violations.
 The top of B4
 -------------
 
+``runs/engine_bands.png`` shows B4's legal placement between the lanes, with the bridge bands as
+lighter boxes in the side channels (generator ``flow/bands_picture.tcl``). The picture of B1 had
+been drawn too small for the viewer to show any cell.
+
 ===========================================  ==================  ==================
 figure                                       B1                  B4
 ===========================================  ==================  ==================
@@ -105,4 +109,13 @@ pins over 120 ps on the global routes        55                  18
 setup / hold at FF, finish (flow)            +69.6 / +13.9 ps    +62.3 / +14.9 ps
 placed cells                                 21,640              21,572
 hold cells                                   2,968               3,134
+standard-cell power, sign-off (mW)           8.87                9.16
+combinational / clock power (mW)             5.28 / 1.27         5.53 / 1.30
 ===========================================  ==================  ==================
+
+B4's power was measured by sign-off's power check alone on the build tree (``--only power,size``),
+B1's by its whole sign-off, with the same workload (18,559.6 ns). Holding the bridge drivers at
+BUFx8 did not lower the top's power. Its combinational power rose by 0.25 mW, with 166 more hold
+cells, and the rest of the cause was not traced, so the goal of 8.57 mW stays open with B4's
+figure. B1 is not taken instead, since it is further from the plan (58 misses of the floorplan
+check against 5) and misses the goal as well.

@@ -124,7 +124,12 @@ gate partition's at 305 and 165 ps, and the engine's own registers at 465 and 25
 ``core_clk``, within 10, 6 and 20, 12 ps. A chip team that rebuilds a partition, for example for
 power, can therefore expect the engine's insertion delay and its hold margins to stay where the
 hand-off views put them. On run ``release-1.2`` the engine's registers stand at 449.8 and
-239.6 ps by the tree stage's estimate.
+239.6 ps by the tree stage's estimate, and its sign-off reads a clock latency of 462.8 ps at SS,
+325.4 ps at TT and 248.2 ps at FF on ``core_clk`` (427.0, 307.1 and 239.0 ps on ``net_clk``), with
+a port skew of 33.4 ps at SS. The lane reads 268.0 / 188.7 / 145.2 ps with 26.5 ps of port skew,
+and the gate partition 291.9 / 207.4 / 160.3 ps with 20.6 ps. Flat skew through the hierarchy
+(``make check-timing-engine``) is 68.2 / 50.9 / 52.3 ps on ``core_clk`` and 55.9 / 46.0 / 39.4
+ps on ``net_clk`` at SS / TT / FF. The table below is release 1.1's.
 
 .. list-table:: Clock figures, from the records and from the base of run ``release-1.1-base``
    :header-rows: 1

@@ -98,3 +98,5 @@ release-1.1-integration-parts,lane+gate,18735 / 36983 cells (release 1.0 RTL),ip
 release-1.1-integration-top,top,9116 cells (release 1.0 RTL),T5 to T7 against ip7 and ip6: T5 and T6 left 4 and 3 pins over 120 ps (worst 167.9 ps); T7 stopped on hold at FF (-2.8 ps) with one pin at 130.6 ps; 20946 cells (T5),85.2 (T5 flow SS),0.0,1.4 (T5 flow FF),,0,2944.2 (T5),,release-1.1-integration.rst
 release-1.2-parts,lane+gate,18735 / 36983 cells (release 1.0 RTL),lane of ip7 (DEF byte-identical) and the gate with power recovery and a tap buffer on the north state SRAM's clock to GDS with whole sign-off: every check but record passed and the goals' pending rows can go; gate 45781 cells and 9.098 mW; lane 24614 cells and 4.787 mW,38.8 (gate sign-off SS),0.0,10.0 (gate sign-off FF),0,0,6493.9 (gate),,release-1.2-top.rst
 release-1.2-top,top,9116 cells (release 1.0 RTL),tries A1 to B2 of the crossing plan; B1 to GDS and whole sign-off: every check passed but levels (partitions not signed off) goals (21640 cells and 8.87 mW) and record; floorplan check fails 12 cells off side and 46 nets without bridge,73.6 (top sign-off SS),0.0,8.1 (top sign-off FF),0,0,3081.8 (top),,release-1.2-top.rst
+release-1.2-tries,top,9116 cells (release 1.0 RTL),tries B3 to B5 of holding cells to their sides: B3 stopped on the tree budget (262.5 ps at FF against 250 +/- 12); B3b (placer's repairs undone) had channels over their ceilings and 266 route violations after 7 iterations and was stopped; B4 routed and finished with 5 unbridged strip nets; B5 passed the floorplan check but its hold cells were 11.06% of its cell area,62.3 (B4 flow SS),0.0,14.9 (B4 flow FF),0,0,3029.7 (B4),,release-1.2-sides.rst
+release-1.2,all,18730 / 36975 / 9111 cells,make signoff --record from a clean clone of 53b92ca (not --release since sign-off refuses to record there): lane and gate SIGNOFF PASS; top SIGNOFF OPEN on its goals alone (21572 cells and 9.16 mW); make checks pass but the 5 unbridged strip nets and the engine's 165809 cells,55.2 (top sign-off SS),0.0,14.9 (top sign-off FF),0,0,3029.7 (top),,release-1.2.rst

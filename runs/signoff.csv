@@ -1,20 +1,20 @@
 name,figure,value
 engine,bench_single_step_cycles,548
 engine,bench_step_cycles,512
-engine,cell_area_um2,2989.6
-engine,cell_power_mw,8.34834
+engine,cell_area_um2,3029.72
+engine,cell_power_mw,9.16078
 engine,core_area_um2,69290
 engine,die_area_um2,69290
 engine,excepted_endpoints,8
 engine,exceptions,3
-engine,hold_slack_ns,0.008916
+engine,hold_slack_ns,0.014906
 engine,max_delays_ns,0.5
 engine,period_ns,1.176
-engine,power_mw,124.811
-engine,setup_slack_ns,0.063487
+engine,power_mw,125.54
+engine,setup_slack_ns,0.05523
 engine,synth_cells,9111
 engine,timed_endpoints,17008
-engine,wire_length_um,450994
+engine,wire_length_um,515041
 engine_eco,bench_single_step_cycles,548
 engine_eco,bench_step_cycles,512
 engine_eco,cell_area_um2,2999.08
@@ -33,19 +33,19 @@ engine_eco,timed_endpoints,17008
 engine_eco,wire_length_um,450847
 gate,bench_single_step_cycles,548
 gate,bench_step_cycles,512
-gate,cell_area_um2,6732.2
-gate,cell_power_mw,9.12463
+gate,cell_area_um2,6493.87
+gate,cell_power_mw,9.09785
 gate,core_area_um2,16375.3
 gate,die_area_um2,16375.3
 gate,excepted_endpoints,0
 gate,exceptions,1
-gate,hold_slack_ns,0.008917
+gate,hold_slack_ns,0.009982
 gate,period_ns,1.176
-gate,power_mw,28.9532
-gate,setup_slack_ns,0.022337
+gate,power_mw,28.9267
+gate,setup_slack_ns,0.038783
 gate,synth_cells,36975
 gate,timed_endpoints,27566
-gate,wire_length_um,283410
+gate,wire_length_um,284531
 gate_eco,bench_single_step_cycles,548
 gate_eco,bench_step_cycles,512
 gate_eco,cell_area_um2,6734.43
@@ -63,19 +63,19 @@ gate_eco,timed_endpoints,27566
 gate_eco,wire_length_um,283589
 lane,bench_single_step_cycles,548
 lane,bench_step_cycles,512
-lane,cell_area_um2,3889.51
-lane,cell_power_mw,4.80282
+lane,cell_area_um2,3787.04
+lane,cell_power_mw,4.78714
 lane,core_area_um2,11524
 lane,die_area_um2,11524
 lane,excepted_endpoints,0
 lane,exceptions,1
-lane,hold_slack_ns,0.010136
+lane,hold_slack_ns,0.008676
 lane,period_ns,1.176
-lane,power_mw,21.8774
-lane,setup_slack_ns,0.052665
+lane,power_mw,21.8632
+lane,setup_slack_ns,0.051181
 lane,synth_cells,18730
 lane,timed_endpoints,20068
-lane,wire_length_um,176082
+lane,wire_length_um,183539
 lane_eco,bench_single_step_cycles,548
 lane_eco,bench_step_cycles,512
 lane_eco,cell_area_um2,3891.66

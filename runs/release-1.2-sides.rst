@@ -114,8 +114,25 @@ combinational / clock power (mW)             5.28 / 1.27         5.53 / 1.30
 ===========================================  ==================  ==================
 
 B4's power was measured by sign-off's power check alone on the build tree (``--only power,size``),
-B1's by its whole sign-off, with the same workload (18,559.6 ns). Holding the bridge drivers at
-BUFx8 did not lower the top's power. Its combinational power rose by 0.25 mW, with 166 more hold
-cells, and the rest of the cause was not traced, so the goal of 8.57 mW stays open with B4's
+B1's by its whole sign-off, with the same workload (18,559.6 ns), and run ``release-1.2`` gave
+B4's figure again. Holding the bridge drivers at BUFx8 did not lower the top's power. Summed by
+class from sign-off's per-cell power, B4 against B1 and against release 1.1's top (8.35 mW):
+
+=====================  ==========  ==========  ==========
+class                  1.1 (mW)    B1 (mW)     B4 (mW)
+=====================  ==========  ==========  ==========
+bus drivers            0.975       1.112       1.194
+bus repeaters          0.946       1.099       1.116
+bridge drivers         (none)      0.203       0.169
+bridge receivers       (none)      0.060       0.073
+hold cells             0.853       0.800       0.973
+clock buffers          1.216       1.217       1.247
+load_slew buffers      0.331       0.245       0.262
+=====================  ==========  ==========  ==========
+
+The bus repeaters went from BUFx4 to BUFx6f in release 1.2 (one east half run had reached 122 ps
+with a BUFx4), and with them the bus drivers, which now drive a larger input, so the bus alone
+adds 0.39 mW to release 1.1's top. The bridges add 0.24 mW and B4's hold cells 0.17 mW over B1's.
+A BUFx6f only on the runs that need it was not tried. The goal of 8.57 mW stays open with B4's
 figure. B1 is not taken instead, since it is further from the plan (58 misses of the floorplan
 check against 5) and misses the goal as well.

@@ -53,3 +53,27 @@ Flat timing across the hierarchy gave setup +28.1 ps at SS and hold +9.7 ps at F
 (+7 ps of setup is the goal), and the flat skew was 68.2 / 50.9 / 52.3 ps on core_clk and 55.9 /
 46.0 / 39.4 ps on net_clk at SS / TT / FF, against 100 ps. SLVT cells are 8.3% of the engine's.
 The static drop of the top and its worse partition is 0.997% on VDD and 1.406% on VSS, against 3%.
+
+ECO revision
+------------
+
+The ECO of the lane (430 of 738 cells changed) and of the gate partition (497 of 1,373) passed
+their sign-off::
+
+    SIGNOFF PASS lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gate_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The top's ECO stopped on its own check after ten rounds (325 of 647 cells changed), with eight
+pins over the 90 ps limit, seven of them bus repeaters' inputs::
+
+    eco round 10: setup WNS 27.0 ps TNS 0.0 ps at SS, hold WNS 9.9 ps FF 31.0 ps SS, worst transition 98.2 ps, 8 pins over its limit
+    bus_repeater318/A                      90.00   98.17   -8.17 (VIOLATED)
+    bus_repeater358/A                      90.00   97.30   -7.30 (VIOLATED)
+    _14593_/A                              90.00   93.23   -3.23 (VIOLATED)
+
+The bus driver (BUFx4) and the repeater are held cells on held wires, so the ECO may not size
+them. Release 1.2 grew the repeaters from BUFx4 to BUFx6f, and the driver's half run now ends on
+the larger input, where release 1.1's ECO had closed the same runs. So the top's ECO revision,
+its sign-off and the ECO's project checks did not run to an end in this run, and
+``runs/signoff.csv`` keeps release 1.1's figures for ``engine_eco``. A stronger bus driver, or
+BUFx6f repeaters only where a run needs one, is the next step; either changes the base.

@@ -48,19 +48,19 @@ gate,timed_endpoints,27566
 gate,wire_length_um,284531
 gate_eco,bench_single_step_cycles,548
 gate_eco,bench_step_cycles,512
-gate_eco,cell_area_um2,6734.43
+gate_eco,cell_area_um2,6522.63
 gate_eco,core_area_um2,16375.3
 gate_eco,die_area_um2,16375.3
-gate_eco,eco_cells_changed,79
+gate_eco,eco_cells_changed,497
 gate_eco,excepted_endpoints,0
 gate_eco,exceptions,1
-gate_eco,hold_slack_ns,0.005012
+gate_eco,hold_slack_ns,0.006044
 gate_eco,period_ns,1.176
-gate_eco,power_mw,28.9562
-gate_eco,setup_slack_ns,0.022336
+gate_eco,power_mw,28.9619
+gate_eco,setup_slack_ns,0.038747
 gate_eco,synth_cells,36975
 gate_eco,timed_endpoints,27566
-gate_eco,wire_length_um,283589
+gate_eco,wire_length_um,284729
 lane,bench_single_step_cycles,548
 lane,bench_step_cycles,512
 lane,cell_area_um2,3787.04
@@ -78,16 +78,16 @@ lane,timed_endpoints,20068
 lane,wire_length_um,183539
 lane_eco,bench_single_step_cycles,548
 lane_eco,bench_step_cycles,512
-lane_eco,cell_area_um2,3891.66
+lane_eco,cell_area_um2,3796.27
 lane_eco,core_area_um2,11524
 lane_eco,die_area_um2,11524
-lane_eco,eco_cells_changed,105
+lane_eco,eco_cells_changed,430
 lane_eco,excepted_endpoints,0
 lane_eco,exceptions,1
-lane_eco,hold_slack_ns,0.005451
+lane_eco,hold_slack_ns,0.005567
 lane_eco,period_ns,1.176
-lane_eco,power_mw,21.884
-lane_eco,setup_slack_ns,0.052741
+lane_eco,power_mw,21.8826
+lane_eco,setup_slack_ns,0.020395
 lane_eco,synth_cells,18730
 lane_eco,timed_endpoints,20068
-lane_eco,wire_length_um,176114
+lane_eco,wire_length_um,183498

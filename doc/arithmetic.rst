@@ -227,7 +227,7 @@ recip
 For x = m x 2^E with m in [1, 2), the top 6 fraction bits select the segment and the
 remaining 17 are u. The piece gives 2/m in (1, 2], and the biased exponent is
 253 - e for the biased input exponent e, plus one when 2/m rounded to 2.0 (m = 1). A
-biased exponent of 0 or less gives a signed zero, so recip of 2^126 or more is zero.
+biased exponent of 0 or less gives a signed zero, so recip of more than 2^126 is zero.
 
 .. list-table:: recip special inputs
    :header-rows: 1
@@ -430,9 +430,9 @@ p_g and the state m_prev, c_prev and n_prev:
 #. hq(h) goes back to lane k, c, n and m are written back to the state, and h is kept
    for the normalization.
 
-For example, on a first step a = -inf, so d = -inf, m = i, i' = 1 and f' = exp_neg(-inf)
-= 0. Then c = z, n = 1 and h = mul(z, o), since recip(1) is exactly 1, whatever the state
-memory held.
+For example, on a first step a = -inf, so for any i other than -inf and NaN, d = -inf,
+m = i, i' = 1 and f' = exp_neg(-inf) = 0. Then c = z, n = 1 and h = mul(z, o), since
+recip(1) is exactly 1, whatever the state memory held.
 
 Group normalization
 -------------------

@@ -98,12 +98,13 @@ State SRAM accesses
 -------------------
 
 Each state bank is read only on even cycles and written only on odd cycles, counted by the
-parity flop from the end of reset. Every row makes two reads (G - 4 and G) and one write
-(G + 13) to the bank of its lane. With a row every two cycles the two lanes of a bank use
-all four even slots of a row period for reads and two odd slots for writes, so no bank
-ever sees two accesses in one cycle. The RTL asserts the parity of every step access and
-that a bank never gets a read and a write, or a step access and a configuration access,
-in the same cycle. Configuration accesses need a stopped engine and follow no parity.
+parity flop from the end of reset. The first cycle with ``core_rst_n`` high is even. Every
+row makes two reads (G - 4 and G) and one write (G + 13) to the bank of its lane. With a
+row every two cycles the two lanes of a bank use all four even slots of a row period for
+reads and two odd slots for writes, so no bank ever sees two accesses in one cycle. The
+RTL asserts the parity of every step access and that a bank never gets a read and a write,
+or a step access and a configuration access, in the same cycle. Configuration accesses
+need a stopped engine and follow no parity.
 
 Normalization and output
 ------------------------

@@ -165,7 +165,8 @@ Every packet starts with a header beat. The packet ends on the beat with
      - register write data
 
 The memory target is [119] unit (0 a lane, 1 the gate partition), [118:117] the lane
-number and [114:112] the memory. Bits [116:115] are 0.
+number and [114:112] the memory. Header bits that the opcode does not use, [116:115] and a
+gate target's lane bits among them, are ignored.
 
 .. list-table:: Memories by target
    :header-rows: 1
@@ -225,7 +226,9 @@ Memory read (05)
 An unknown opcode, a lane memory above 4, a register address above 6, or a packet whose
 length differs from its header's sets error bit ``bad_packet``. Beats past the expected
 length are discarded. A packet that ends early is used as far as it goes. A bad
-register read or memory read is answered with an error response.
+register read or memory read is answered with an error response. A register packet with
+surplus beats acts on its header. A read returns the register before the packet's own
+bad_packet is set, and a write of ERROR that clears bad_packet leaves it set.
 
 Egress packets
 --------------
@@ -265,7 +268,10 @@ Memory data (85)
 An error response is a single beat with bit 55 set and ``egress_last`` 1.
 
 The egress unit never interleaves two packets. When a response and an output packet
-are both waiting between packets, the response goes first.
+are both waiting between packets, the response goes first. A read is decoded in the cycle
+after its header beat is taken, unless the packet ahead is still being decoded, the engine
+is stopping or an earlier response has not yet been passed in full to the egress unit, and
+its response is waiting from the next cycle.
 
 Registers
 ---------
@@ -335,25 +341,28 @@ all of the following hold, on an even cycle counted from the end of reset:
    the egress unit (``norm_last`` with ``norm_ready``);
 #. the previous step of either stream started at least 512 cycles earlier.
 
-When both streams can start, the one that did not start last goes first.
+When both streams can start, the one that did not start last goes first, and stream 0 if
+neither has started since reset.
 
-Writing CONTROL.run = 0 stops the engine: no new step starts, and ingress takes no
-further packet until every started step has written back its hidden vector and sent its
-output packet, the last beat of which has left the egress port. Only then is the engine
-stopped (STATUS.stopped = 1). No packet is decoded while the engine is stopping, register
-reads included. A memory load or read directly behind the stop therefore waits, and is
-then accepted.
+Writing CONTROL.run = 0 stops the engine: no new step starts, and ingress decodes no
+further packet, register reads included, until every started step has written back its
+hidden vector and sent its output packet, the last beat of which has left the egress port.
+Only then is the engine stopped (STATUS.stopped = 1). Meanwhile the input buffer still
+takes up to two beats. A memory load or read directly behind the stop therefore waits, and
+is then accepted.
 
 Memory loads and reads, and NORM_EPS writes, are accepted only while the engine is
 stopped. Otherwise a load is discarded, a read gets an error response, and ERROR.busy is
-set. Register reads and other register writes are accepted at any time.
+set. A lane memory above 4 sets bad_packet alone, whether or not the engine is stopped.
+Register reads and other register writes are accepted at any time.
 
 Projection buffers
 ------------------
 
 Each stream has two projection buffers, used in turn, starting with buffer 0 after
-reset. The engine takes projection payload beats at most every other cycle, since each
-beat is written as two words into one single-port buffer. A buffer is free from reset, is
+reset. The decoder writes one payload beat every other cycle, since each beat is written
+as two words into one single-port buffer, so once the two-beat input buffer is full
+``ingress_ready`` lets one beat in every two cycles. A buffer is free from reset, is
 filled by one projection packet, and stays occupied until the gate partition has made
 the last projection read of the step that used it. A projection packet is only written
 into a free buffer. When it arrives with no free buffer:
@@ -384,10 +393,15 @@ Core reset alone
     are cleared too, so a step that is not a first step, started right after a core reset,
     uses hq = 0 with the state memory as it stands. ``ingress_ready`` and
     ``egress_valid`` are 0 from the second edge after ``core_rst_n`` falls until at
-    least the second edge after it rises. The network stages keep running.
+    least the second edge after it rises. Beats that the engine has taken but not yet
+    acted on are lost. These are the beats in its two-beat input buffer and the load
+    words taken at the two edges before the edge that clears its registers, while a load
+    word taken earlier is written whole. The network stages keep running.
 
 Net reset alone
-    Both stage valids are cleared, so ``net_out_valid`` is 0. Beats sampled at the first
+    Both stage valids are cleared. After ``net_rst_n`` falls, the beat sampled at the
+    first edge still passes, later beats are dropped, and ``net_out_valid`` is 0 from the
+    third edge. Beats sampled at the first
     two ``net_clk`` edges after ``net_rst_n`` rises are dropped, and the beat at the
     third edge passes. The core logic is not affected.
 
@@ -416,6 +430,8 @@ Partition ports
 
 Both partitions take ``core_clk``, ``core_rst_n`` (already synchronous to ``core_clk``),
 ``scan_en``, ``scan_in`` and ``scan_out``. Every partition output comes from a register.
+The gate partition counts cycle parity from the end of its reset. The first cycle with
+``core_rst_n`` high is even, and step notices must come on even cycles.
 
 .. list-table:: Lane ``lstm_lane``
    :header-rows: 1
@@ -508,7 +524,8 @@ Both partitions take ``core_clk``, ``core_rst_n`` (already synchronous to ``core
    * - ``proj_valid``
      - in
      - 1
-     - write one projection word
+     - write one projection word, never in the same cycle as a configuration access to
+       the same buffer
    * - ``proj_stream``, ``proj_buffer``
      - in
      - 1, 1

@@ -64,8 +64,9 @@ stabilizer m, so that the exponential gates cannot overflow:
 hq = sat(round(127 h)) returns to the lane, since ``|c / n| <= 1`` and 0 < o < 1. After the
 step, the 64 values of h of each head are normalized to zero mean and unit variance
 (group normalization, without affine, which the next layer's projection absorbs) and
-leave as BF16. The first step of a sequence uses hq = 0, c = n = 0 and a = -inf, so
-m = i, i' = 1, f' = 0 and n = 1 whatever the state memory held.
+leave as BF16. The first step of a sequence uses hq = 0, c = n = 0 and a = -inf, so for
+any i other than -inf and NaN, m = i, i' = 1, f' = 0 and n = 1 whatever the state memory
+held.
 
 Floating-point addition is not associative, so the order of evaluation above is part of
 the specification. The reference model (``model/lstm_model.py`` with
@@ -199,9 +200,10 @@ Clocks, resets and test
 -----------------------
 
 ``core_clk`` (1176 ps) runs everything but the network stages, which run on ``net_clk``
-(1000 ps). The two are asynchronous and no data passes between them, so the SDC declares
-them as asynchronous groups and there is no synchronizer on data. In scan shift both run
-at 100 MHz.
+(1000 ps). The two are asynchronous and no data passes between them, so there is no
+synchronizer on data. The block's SDC writes no exception between them, so that a path
+that crept in would be timed, and the chip's SDC can declare them as asynchronous groups.
+In scan shift both run at 100 MHz.
 
 Each reset pin goes through a two-flop synchronizer of its own domain in the top. Every
 register has a synchronous reset, because ASAP7's scan flops have none, so a reset takes

@@ -170,12 +170,19 @@ module lstm_gate
     end
   end
 
-  // Epsilon is static while steps run
+  // Epsilon copy
+  // The top's register changes only while the engine is stopped, so the bank is clocked only when
+  // the port differs from the copy, which leaves the copy one cycle behind the port as before.
   logic [31:0] norm_eps;
 
-  always_ff @(posedge clk) begin
-    norm_eps <= rst ? '0 : cfg_norm_eps;
-  end
+  lstm_gate_register #(.WIDTH(32)) u_norm_eps (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .load(cfg_norm_eps != norm_eps),
+    .d(cfg_norm_eps),
+    .q(norm_eps)
+  );
 
   // State banks
   logic write_valid;

@@ -50,6 +50,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# The SRAMs have only a typical Liberty, so they get twice the margin. They stand inside the
+# partitions, so the derate takes effect where the partitions are read flat (the flat timing check
+# and the chip's own timing with this file).
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -cell_delay -early 0.90 $sram_cells
+set_timing_derate -cell_delay -late 1.10 $sram_cells
+
 # Test mode
 # scan_en selects shift in the scan flops and opens every clock gate, so it is fixed per mode
 set_case_analysis $in_shift [get_ports scan_en]

@@ -37,9 +37,16 @@ module lstm_registers
   assign eps_write = write & (address == REG_NORM_EPS);
 
   // CONTROL
-  always_ff @(posedge clk) begin
-    run <= rst ? 1'b0 : (control_write ? write_data[0] : run);
-  end
+  lstm_register_bank #(
+    .WIDTH(1)
+  ) u_control (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .load(control_write),
+    .d(write_data[0]),
+    .q(run)
+  );
 
   // ERROR, write 1 to clear
   // A new event wins over a clear in the same cycle.
@@ -52,9 +59,16 @@ module lstm_registers
   assign error_set[ERR_BAD_PACKET] = error_bad_packet;
   assign error_clear = error_write ? write_data[2:0] : 3'b000;
 
-  always_ff @(posedge clk) begin
-    error <= rst ? 3'b000 : ((error & ~error_clear) | error_set);
-  end
+  lstm_register_bank #(
+    .WIDTH(3)
+  ) u_error (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .load(error_write | (|error_set)),
+    .d((error & ~error_clear) | error_set),
+    .q(error)
+  );
 
   // NORM_EPS, stored inverted against its reset value so that the bank clears to it
   logic [31:0] eps_flipped;

@@ -401,9 +401,9 @@ Core reset alone
 Net reset alone
     Both stage valids are cleared. After ``net_rst_n`` falls, the beat sampled at the
     first edge still passes, later beats are dropped, and ``net_out_valid`` is 0 from the
-    third edge. Beats sampled at the first
-    two ``net_clk`` edges after ``net_rst_n`` rises are dropped, and the beat at the
-    third edge passes. The core logic is not affected.
+    third edge. Beats sampled at the first two ``net_clk`` edges after ``net_rst_n``
+    rises are dropped, and the beat at the third edge passes. The core logic is not
+    affected.
 
 Packet framing across a core reset
     A core reset ends any open packet on both links. The first ingress beat that the

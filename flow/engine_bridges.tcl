@@ -61,6 +61,23 @@ proc region_side {inst} {
   return ""
 }
 
+# A cell that drives an output port takes the port's side, since a port's net is not bridged. The
+# inverter before net_out_valid, whose pin lies over the column's east half, was once placed west
+# of the centre line and stopped the stage.
+proc port_side {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach bterm [[$iterm getNet] getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        return [bterm_side $bterm]
+      }
+    }
+  }
+  return ""
+}
+
 proc plan_cell_sides {} {
   set block [ord::get_db_block]
   set ::cell_sides {}
@@ -72,6 +89,9 @@ proc plan_cell_sides {} {
     set side [planned_side [$inst getName]]
     if {$side eq ""} {
       set side [region_side $inst]
+    }
+    if {$side eq ""} {
+      set side [port_side $inst]
     }
     if {$side eq ""} {
       set box [$inst getBBox]

@@ -117,6 +117,42 @@ foreach mode {func shift} {
   }
 }
 
+# SRAM derate
+# The SRAMs' typical view is read at every corner, so their arcs must carry the 10% early and late
+# of the specification, which the ratio of the late to the early delay shows whatever the
+# nominal one. It is read on the clock-to-output arc of one macro of each master, at SS.
+set_mode func
+set sram_ratio [expr {1.10 / 0.90}]
+foreach master {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
+  set names [lsort [lmap cell [get_cells -quiet -hierarchical -filter "ref_name == $master"] {get_full_name $cell}]]
+  if {[llength $names] == 0} {
+    continue
+  }
+  set sram [lindex $names 0]
+  set pin [lindex [get_pins $sram/rd_out*] 0]
+  set arcs {}
+  foreach delay {max min} {
+    with_output_to_variable path {
+      report_checks -scenes func_slow -rise_through $pin -path_delay $delay -format full -digits 2
+    }
+    foreach line [split $path \n] {
+      if {[string first "[get_full_name $pin] ($master)" $line] >= 0 && [regexp {^\s*([0-9.]+)\s} $line -> arc]} {
+        lappend arcs $arc
+        break
+      }
+    }
+  }
+  if {[llength $arcs] != 2} {
+    result FAIL "sram derate $label $master: no clock-to-output arc of $sram in its paths at SS"
+    continue
+  }
+  lassign $arcs late early
+  set ratio [expr {$late / $early}]
+  result [expr {abs($ratio - $sram_ratio) < 0.005 ? "PASS" : "FAIL"}] [format \
+    "sram derate %s %s: clock to %s %.1f ps late, %.1f ps early at SS, ratio %.3f against %.3f" \
+    $label $master [get_full_name $pin] $late $early $ratio $sram_ratio]
+}
+
 # The hold uncertainty that the revision's constraints gave, as the reported hold paths carry it
 if {$revision ne "base"} {
   set handle [open $report]

@@ -151,6 +151,7 @@ set top_clock_budget {slow 465 fast 250}
 set top_clock_tolerance {slow 20 fast 12}
 set partition_offset_aim 15
 set partition_offset_limit 40
+set bank_early_aim 30
 set partition_delay_buffer BUFx4_ASAP7_75t_R
 set clock_gate_cell ICGx4_ASAP7_75t_R
 

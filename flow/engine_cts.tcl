@@ -342,6 +342,73 @@ foreach inst $partition_insts {
   puts "[$inst getName]: $added delay buffers ahead of its clock pin"
 }
 
+# Early register banks
+# A bank whose clock gate hangs off a short branch of the tree can be clocked well ahead of the
+# mean. In one build egress's word banks, whose gates sit beside a leaf buffer of the trunk, were
+# 42.5 ps ahead at SS, past partition_offset_limit. Such a gate gets a delay buffer ahead of its
+# clock pin, one per pass, while its earliest register is more than bank_early_aim ahead of the
+# mean at SS.
+proc bank_registers {gate} {
+  set pins {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        lappend pins [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $pins
+}
+
+for {set pass 0} {$pass < 2} {incr pass} {
+  set arrivals {}
+  dict for {sink time} [dict get [::clock_arrival::sinks core_clk] slow] {
+    dict set arrivals [get_full_name $sink] $time
+  }
+  set mean [mean_clock_arrival core_clk slow]
+  set delayed 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set times {}
+    foreach pin [bank_registers $inst] {
+      if {[dict exists $arrivals $pin]} {
+        lappend times [dict get $arrivals $pin]
+      }
+    }
+    if {[llength $times] == 0 || $mean - [tcl::mathfunc::min {*}$times] <= $bank_early_aim} {
+      continue
+    }
+    lassign [[$inst findITerm CLK] getAvgXY] found pin_x pin_y
+    set buffer [insert_buffer -buffer_cell $partition_delay_buffer -load_pins [get_pins [$inst getName]/CLK] \
+      -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+      -buffer_name bank_clock -net_name bank_clock]
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+      $group addInst [$block findInst [get_full_name $buffer]]
+    }
+    puts [format "clock gate %s: registers from %.1f ps against a mean of %.1f ps, delay buffer added" \
+      [$inst getName] [tcl::mathfunc::min {*}$times] $mean]
+    incr delayed
+  }
+  if {$delayed == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 set offsets [open $build_dir/partition_clocks.rpt w]
 puts $offsets "# instance corner pin_ps insertion_ps flops_ps top_mean_ps offset_ps"
 set worst_offset 0.0
@@ -352,6 +419,9 @@ foreach corner {slow fast} {
   puts [format "top registers at the %s corner: %.1f to %.1f ps, mean %.1f ps" $corner \
     [lindex $times 0] [lindex $times end] $top_mean]
   set worst_offset [expr {max($worst_offset, [lindex $times end] - $top_mean, $top_mean - [lindex $times 0])}]
+  set ordered [lsort -real -stride 2 -index 1 [dict get $top_arrivals $corner]]
+  puts "top registers at the $corner corner: earliest [get_full_name [lindex $ordered 0]],\
+    latest [get_full_name [lindex $ordered end-1]]"
   foreach inst $partition_insts {
     lassign [partition_offset $inst $corner] pin_arrival insertion offset
     set flops [expr {$pin_arrival + $insertion}]

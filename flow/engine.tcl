@@ -192,9 +192,11 @@ set estimate_by_rules 1
 set repair_slew_margin 25
 
 # Routing
-# Hold is repaired on the global routes with 16 ps of margin. Release 1.0 used 25 ps there, five
-# times the hold uncertainty, and that repair alone added 2,412 of its 4,518 hold buffers.
-set route_hold_margin 16
+# Hold is repaired on the global routes with 12 ps of margin. Release 1.0 used 25 ps there, five
+# times the hold uncertainty, and that repair alone added 2,412 of its 4,518 hold buffers. With
+# 16 ps the routed top kept all of it (+16.2 ps at FF on the global routes, +16.0 ps routed), and
+# its hold cells came to 10.19% of its cell area, over the 10% limit.
+set route_hold_margin 12
 # Signal nets over this edge on the global routes get a stronger driver. A 120 ps limit met on the
 # placement let repeaters of setup repair drive 90 um at 155 ps once extracted.
 set signal_slew_aim 85

@@ -100,3 +100,5 @@ release-1.2-parts,lane+gate,18735 / 36983 cells (release 1.0 RTL),lane of ip7 (D
 release-1.2-top,top,9116 cells (release 1.0 RTL),tries A1 to B2 of the crossing plan; B1 to GDS and whole sign-off: every check passed but levels (partitions not signed off) goals (21640 cells and 8.87 mW) and record; floorplan check fails 12 cells off side and 46 nets without bridge,73.6 (top sign-off SS),0.0,8.1 (top sign-off FF),0,0,3081.8 (top),,release-1.2-top.rst
 release-1.2-tries,top,9116 cells (release 1.0 RTL),tries B3 to B5 of holding cells to their sides: B3 stopped on the tree budget (262.5 ps at FF against 250 +/- 12); B3b (placer's repairs undone) had channels over their ceilings and 266 route violations after 7 iterations and was stopped; B4 routed and finished with 5 unbridged strip nets; B5 passed the floorplan check but its hold cells were 11.06% of its cell area,62.3 (B4 flow SS),0.0,14.9 (B4 flow FF),0,0,3029.7 (B4),,release-1.2-sides.rst
 release-1.2,all,18730 / 36975 / 9111 cells,make signoff --record from a clean clone of 53b92ca (not --release since sign-off refuses to record there): lane and gate SIGNOFF PASS; top SIGNOFF OPEN on its goals alone (21572 cells and 9.16 mW); make checks pass but the 5 unbridged strip nets and the engine's 165809 cells,55.2 (top sign-off SS),0.0,14.9 (top sign-off FF),0,0,3029.7 (top),,release-1.2.rst
+release-1.3-top-builds,top,9025 cells (release 1.3 RTL),builds 1 to 3 of the top: 1 stopped at placement (a port net across the column); 2 stopped at the clock tree (egress word banks 42.5 ps ahead of the mean); 3 routed but its hold cells were 10.19% of its cell area and one flat pin read 121.3 ps,72.6 (build 3 flow SS),0.0,16.0 (build 3 flow FF),0,0,3087.5 (build 3),,release-1.3.rst
+release-1.3,all,18730 / 36436 / 9025 cells,make layout and each level's sign-off with --record from a clean clone (61d0189 to d9559b5): lane SIGNOFF PASS; gate FAIL on its power goal (9.23 mW); top FAIL on levels with its goals open; make checks pass but the 4 unbridged strip nets and the engine's 166529 cells; lane and gate ECO pass; the top's ECO stopped with 9 pins over 90 ps,81.5 (top sign-off SS),0.0,11.4 (top sign-off FF),0,0,3066.0 (top),,release-1.3.rst

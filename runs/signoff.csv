@@ -1,20 +1,20 @@
 name,figure,value
 engine,bench_single_step_cycles,548
 engine,bench_step_cycles,512
-engine,cell_area_um2,3029.72
-engine,cell_power_mw,9.16078
+engine,cell_area_um2,3066.04
+engine,cell_power_mw,9.08173
 engine,core_area_um2,69290
 engine,die_area_um2,69290
 engine,excepted_endpoints,8
 engine,exceptions,3
-engine,hold_slack_ns,0.014906
+engine,hold_slack_ns,0.011364
 engine,max_delays_ns,0.5
 engine,period_ns,1.176
-engine,power_mw,125.54
-engine,setup_slack_ns,0.05523
-engine,synth_cells,9111
-engine,timed_endpoints,17008
-engine,wire_length_um,515041
+engine,power_mw,125.591
+engine,setup_slack_ns,0.081486
+engine,synth_cells,9025
+engine,timed_endpoints,17012
+engine,wire_length_um,514279
 engine_eco,bench_single_step_cycles,548
 engine_eco,bench_step_cycles,512
 engine_eco,cell_area_um2,2999.08
@@ -33,34 +33,34 @@ engine_eco,timed_endpoints,17008
 engine_eco,wire_length_um,450847
 gate,bench_single_step_cycles,548
 gate,bench_step_cycles,512
-gate,cell_area_um2,6493.87
-gate,cell_power_mw,9.09785
-gate,core_area_um2,16375.3
-gate,die_area_um2,16375.3
+gate,cell_area_um2,6491.16
+gate,cell_power_mw,9.22847
+gate,core_area_um2,16273.6
+gate,die_area_um2,16273.6
 gate,excepted_endpoints,0
 gate,exceptions,1
-gate,hold_slack_ns,0.009982
+gate,hold_slack_ns,0.008968
 gate,period_ns,1.176
-gate,power_mw,28.9267
-gate,setup_slack_ns,0.038783
-gate,synth_cells,36975
-gate,timed_endpoints,27566
-gate,wire_length_um,284531
+gate,power_mw,29.0561
+gate,setup_slack_ns,0.032806
+gate,synth_cells,36436
+gate,timed_endpoints,27568
+gate,wire_length_um,297989
 gate_eco,bench_single_step_cycles,548
 gate_eco,bench_step_cycles,512
-gate_eco,cell_area_um2,6522.63
-gate_eco,core_area_um2,16375.3
-gate_eco,die_area_um2,16375.3
-gate_eco,eco_cells_changed,497
+gate_eco,cell_area_um2,6522.33
+gate_eco,core_area_um2,16273.6
+gate_eco,die_area_um2,16273.6
+gate_eco,eco_cells_changed,564
 gate_eco,excepted_endpoints,0
 gate_eco,exceptions,1
-gate_eco,hold_slack_ns,0.006044
+gate_eco,hold_slack_ns,0.005456
 gate_eco,period_ns,1.176
-gate_eco,power_mw,28.9619
-gate_eco,setup_slack_ns,0.038747
-gate_eco,synth_cells,36975
-gate_eco,timed_endpoints,27566
-gate_eco,wire_length_um,284729
+gate_eco,power_mw,29.0986
+gate_eco,setup_slack_ns,0.032818
+gate_eco,synth_cells,36436
+gate_eco,timed_endpoints,27568
+gate_eco,wire_length_um,298226
 lane,bench_single_step_cycles,548
 lane,bench_step_cycles,512
 lane,cell_area_um2,3787.04

@@ -123,13 +123,14 @@ stops if the tree misses it: a lane's flops at 270 ps (SS) and 145 ps (FF) from 
 gate partition's at 305 and 165 ps, and the engine's own registers at 465 and 250 ps from
 ``core_clk``, within 10, 6 and 20, 12 ps. A chip team that rebuilds a partition, for example for
 power, can therefore expect the engine's insertion delay and its hold margins to stay where the
-hand-off views put them. On run ``release-1.2`` the engine's registers stand at 449.8 and
-239.6 ps by the tree stage's estimate, and its sign-off reads a clock latency of 462.8 ps at SS,
-325.4 ps at TT and 248.2 ps at FF on ``core_clk`` (427.0, 307.1 and 239.0 ps on ``net_clk``), with
-a port skew of 33.4 ps at SS. The lane reads 268.0 / 188.7 / 145.2 ps with 26.5 ps of port skew,
-and the gate partition 291.9 / 207.4 / 160.3 ps with 20.6 ps. Flat skew through the hierarchy
-(``make check-timing-engine``) is 68.2 / 50.9 / 52.3 ps on ``core_clk`` and 55.9 / 46.0 / 39.4
-ps on ``net_clk`` at SS / TT / FF. The table below is release 1.1's.
+hand-off views put them. On run ``release-1.3`` the engine's registers stand at 475.7 and
+252.9 ps by the tree stage's estimate, and its sign-off reads a clock latency of 490.2 ps at SS,
+344.2 ps at TT and 262.2 ps at FF on ``core_clk`` (452.1, 321.2 and 247.2 ps on ``net_clk``), with
+a port skew of 32.4 ps at SS. The budget is judged on the tree stage's estimate, and the routed
+tree stands 5.2 ps (SS) and 0.2 ps (FF) past its band. The lane reads 268.0 / 188.7 / 145.2 ps
+with 26.5 ps of port skew, and the gate partition 292.7 / 205.3 / 156.4 ps with 21.7 ps. Flat
+skew through the hierarchy (``make check-timing-engine``) is 74.5 / 55.4 / 47.0 ps on
+``core_clk`` and 67.9 / 46.4 / 36.6 ps on ``net_clk`` at SS / TT / FF. The table below is release 1.1's.
 
 .. list-table:: Clock figures, from the records and from the base of run ``release-1.1-base``
    :header-rows: 1
@@ -335,7 +336,8 @@ SRAM models
 
 The SRAMs (``fakeram_256x128``, ``fakeram_256x64`` and ``fakeram7_128x64``) have only a
 typical Liberty. Every level reads it at every corner, derated by 10% early and late in
-place of the 5% of the other cells. So the following are estimates and must be checked
+place of the 5% of the other cells. Every level's constraints carry that derate, the top's
+included, so the flat timing check and each level's hand-off SDC time the SRAM arcs with it. So the following are estimates and must be checked
 again once SRAM models at SS and FF are available:
 
 * the lane's and gate's Liberty at SS and FF, and the top's through them, wherever an arc

@@ -212,7 +212,10 @@ every clock gate's enable, since a bank behind a closed gate (a stalled egress r
 for example) would otherwise keep its value through reset and power up unknown.
 
 Every register bank and every SRAM is clock-gated with the kit's integrated clock gates,
-whose test enable is ``scan_en``. A gate that drives an SRAM clock pin (25 fF) is an
+whose test enable is ``scan_en``. This includes the gate partition's copy of NORM_EPS, whose
+gate opens when the copy differs from the top's register. Only valid, state and counter bits,
+which change nearly every cycle, are clocked straight from a clock port, 322 of the engine's
+27,180 flop bits at synthesis (run ``release-1.3``, counted by ``scripts/clock_port_flops.py``). A gate that drives an SRAM clock pin (25 fF) is an
 ICGx5, so that its edge stays within 85 ps at the slow corner. All flops are scan flops,
 stitched by location after placement, one clock domain per chain and at most about 1000
 flops per chain. Each partition's chains reach the top's scan ports.
@@ -263,12 +266,15 @@ recovered partitions without the crossing plan it came out at 499.3 and 264.7 ps
 (lane 262.6 to 269.5 ps, gate 294.3 to 295.0 ps routed), so the late tree was the top's own, and
 came from trunk buffers legalized into the crowded centre of the side channels.
 
-Release 1.2's top (run ``release-1.2``, try B4) stands at 449.8 and 239.6 ps, with the registers
-from 426.3 to 480.1 ps at SS, the gate's pin at 160.7 ps and the lanes' at 194.0 to 197.8 ps, and
-every partition's flops within 4.4 to 17.6 ps after the top registers' mean. The mean moved by
-up to 22 ps between tries whose placements differed (449.8 to 477.1 ps at SS), and one try came
-out 0.5 ps over the fast corner's tolerance. A later tree costs hold cells at the ports, whose
-minimum input delay is 0, so the budget is kept and not widened.
+Release 1.3's top (run ``release-1.3``) stands at 475.7 and 252.9 ps by the tree stage's
+estimate, with the registers from 445.0 to 500.6 ps at SS, the gate's pin at 179.0 ps and the
+lanes' at 204.9 to 207.0 ps, and every partition's flops within 1.7 ps before and 7.3 ps after
+the top registers' mean. Clock gates whose registers stand more than 30 ps ahead of the mean get a
+delay buffer ahead of their clock pin. The tree left egress's word banks, whose gates hang off a
+trunk leaf beside them, 42.5 ps ahead, and three of them took one. The routed tree reads 490.2 and
+262.2 ps at sign-off, 5.2 and 0.2 ps past the band, which the stage judges on its estimate alone.
+The mean moved by up to 26 ps between builds whose placements differed (449.8 ps in release 1.2's
+try B4). A later tree costs hold cells at the ports, whose minimum input delay is 0, so the budget is kept and not widened.
 
 Floorplan
 ---------
@@ -361,13 +367,12 @@ out to remove. Without the repairs' inverter pairs a lane held 24,614 cells and 
 and both passed their own sign-off but for the record and the gate's power goal (run
 ``release-1.1-integration``), but no top against them kept its wires across the gate column
 under the 120 ps limit, so release 1.1 keeps release 1.0's partitions (``runs/release-1.1-recovery.rst`` and ``runs/release-1.1-integration.rst``).
-With the crossing plan below, release 1.2's layouts hold 24,614 cells in a lane, 45,781 in the
-gate partition and 21,572 in the top, 165,809 in the engine (run ``release-1.2``), 809 over the
-engine's goal of 165,000. The top's count is mostly repair: 3,134 hold cells (1,734 of them on
-bus stage 1's data inputs, whose minimum input delay is 0), 4,950 buffers of the placer's and the
-repair stage's repairs, 1,208 bridge cells and 1,264 port buffers. Undoing the placer's repairs
-did not lower it, because the repair stage after placement put the buffers back
-(``runs/release-1.2-sides.rst``).
+With the crossing plan below, release 1.3's layouts hold 24,614 cells in a lane, 45,900 in the
+gate partition and 22,173 in the top, 166,529 in the engine (run ``release-1.3``), 1,529 over the
+engine's goal of 165,000. The top's count is mostly repair: 3,567 hold cells, 5,113 buffers of the
+placer's and the repair stage's repairs, 1,264 bridge cells and 1,266 port buffers. Undoing the
+placer's repairs did not lower it in release 1.2, because the repair stage after placement put
+the buffers back (``runs/release-1.2-sides.rst``).
 
 The gate's middle band alone is too small for its datapath, so the update logic also fills
 the gaps between its SRAMs. The die is two lane widths, the gate column and two
@@ -439,18 +444,20 @@ The timing-driven placement moves every cell again after the bridges are built, 
 it leaves over the column or on the wrong side goes back to the column's edge on its own side
 before legalization. A cell in a logic region that lies on one side takes that region's side,
 and a clock gate moved to the centre of its registers keeps to its side. One part of the plan is
-still open on run ``release-1.2`` (try B4): the bus stage 2 strip spans both halves, and five of
+still open on run ``release-1.3``: the bus stage 2 strip spans both halves, and four of
 its nets, carried by the placer's buffers and the stage's registers on either edge of the column,
 cross without a bridge. Holding those cells to their sides as well (try B5) left no net unbridged,
 but the top's tree came out 22 ps later and its hold cells rose to 11.06% of its cell area, over
-the specification's 10%, so it was not kept (``runs/release-1.2-sides.rst``).
+the specification's 10%, so it was not kept (release 1.2's try B5, ``runs/release-1.2-sides.rst``).
+A cell of no planned unit that drives an output port takes the port's side, since a port's net is
+not bridged.
 
 Each channel has a utilization ceiling at placement, judged in windows of 12 um along it with
 cells counted by their centre: 70% in the middle channels, 80% in the side channels and 80% in
 the edge strips. Release 1.1's top filled the west side channel's window at the die centre to
-83% at placement (run ``release-1.1``), and its slew stage later to 94%. On run ``release-1.2``
-the fullest windows at placement are 45.3% and 46.5% in the middle channels and 67.6% and 56.8%
-in the west and east side channels. The floorplan check judges the sides, the bridges and their
+83% at placement (run ``release-1.1``), and its slew stage later to 94%. On run ``release-1.3``
+the fullest windows on the legal placement are 43.3% and 45.0% in the middle channels and 57.9%
+and 57.4% in the west and east side channels. The floorplan check judges the sides, the bridges and their
 bands, the bridge wires' layers over the column and the ceilings, the last always on the legal
 placement.
 
@@ -719,8 +726,8 @@ ECO'd lane's views and mends the nets that its own wiring adds at the lane pins.
      - flat timing can read a partition's hold a few ps worse than the partition alone
    * - changed cells
      - 3% of the base's placed cells
-     - lane 738 of 24,614, gate 1,373 of 45,781, top 647 of 21,572 on the base of run
-       ``release-1.2`` (846, 1,570 and 651 on release 1.1's)
+     - lane 738 of 24,614, gate 1,377 of 45,900, top 665 of 22,173 on the base of run
+       ``release-1.3`` (846, 1,570 and 651 on release 1.1's)
 
 Hold at 10 ps passes on the base already, since the base repairs hold with 5 ps of
 margin and the SRAMs lead their launching registers, so the ECO is mostly a transition

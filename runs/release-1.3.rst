@@ -112,7 +112,10 @@ new, and against release 1.2's gate rebuilt by the same flow (whose sign-off pow
 repeats release 1.2's), sign-off's per-cell power gives the cause of its miss: the placer's
 repairs of the new netlist add 0.26 mW (4,657 rebuffer and 785 load_slew cells against 4,384 and
 762), while flops, clock buffers and logic draw 0.13 mW less, the epsilon bank's clock gate
-included. No attempt at the gate's power goal was made on the new netlist.
+included. One attempt at the goal was made on a copy of the gate: giving back the setup slack
+above 12 ps instead of 20 ps after its clock tree (``power_recovery_margin``) took the flow's setup
+at SS from +25.5 to +21.0 ps and sign-off's power from 29.056 to 29.051 mW, 0.005 mW, so it was not
+kept. The power goes to the repairs' buffers, which recovery after the tree does not take back.
 
 ``make checks`` passed every check but two, both in ``signoff/pending``::
 

@@ -31,3 +31,9 @@ proc repair_setup_in_place {} {
   repair_timing -setup -skip_pin_swap -skip_gate_cloning -few_cells -skip_buffering -skip_buffer_removal \
     -skip_cell_moves -skip_last_gasp
 }
+
+# Nets held to a range of routing layers, which the routers and repairs keep to; nets behind new
+# buffers take the range over.
+proc hold_net_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}

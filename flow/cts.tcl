@@ -73,7 +73,7 @@ if {[info exists scan_enable_trunk_layers]} {
   detailed_placement
   lassign [scan_enable_sinks] port_net sinks cells
   foreach inst $cells {
-    set_net_routing -layers $scan_enable_trunk_layers [get_nets [[[$inst findITerm A] getNet] getName]]
+    hold_net_layers $scan_enable_trunk_layers [get_nets [[[$inst findITerm A] getNet] getName]]
   }
 }
 check_scan_enable_slew $scan_enable_check
@@ -241,10 +241,10 @@ dict for {sram gate} $sram_gates {
   if {$via ne ""} {
     lassign [[[[lindex $best 0] getFirstOutput] getInst] getLocation] tap_x tap_y
     $tap_buffer setLocation {*}[tap_buffer_place $tap_x $tap_y $gate_x $gate_y]
-    set_net_routing -layers $clock_layers [get_nets [[[$tap_buffer findITerm Y] getNet] getName]]
+    hold_net_layers $clock_layers [get_nets [[[$tap_buffer findITerm Y] getNet] getName]]
     if {$sram_tap_corner} {
       $gate setLocation $gate_x [expr {($tap_y + $gate_y) / 2}]
-      set_net_routing -layers $clock_layers [get_nets [[[$gate findITerm GCLK] getNet] getName]]
+      hold_net_layers $clock_layers [get_nets [[[$gate findITerm GCLK] getNet] getName]]
       estimate_parasitics -placement
       set leads [sram_leads $sram]
       set slow_lead [lindex [dict get $leads slow] 2]

@@ -212,7 +212,7 @@ while {[llength $queue]} {
     }
   }
 }
-set_net_routing -layers $scan_enable_upper_layers [get_nets $upper_nets]
+hold_net_layers $scan_enable_upper_layers [get_nets $upper_nets]
 puts "scan enable: [llength $upper_nets] nets above the leaves on $scan_enable_upper_layers"
 detailed_placement
 repeat_scan_enable_nets $scan_enable_slew 6

@@ -90,9 +90,9 @@ proc hold_upper_nets {} {
   if {[llength $bus] < 513} {
     error "network bus: [llength $bus] nets found, fewer than its 513 bits"
   }
-  set_net_routing -layers $::bus_layers [get_nets $bus]
+  hold_net_layers $::bus_layers [get_nets $bus]
   set scan [scan_path_nets]
-  set_net_routing -layers $::scan_path_layers [get_nets $scan]
+  hold_net_layers $::scan_path_layers [get_nets $scan]
   set bridges {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match bridge_driver* [$inst getName]]} {
@@ -100,7 +100,7 @@ proc hold_upper_nets {} {
     }
   }
   if {[llength $bridges] > 0} {
-    set_net_routing -layers $::bridge_layers [get_nets $bridges]
+    hold_net_layers $::bridge_layers [get_nets $bridges]
   }
   puts "upper layers: [llength $bus] bus nets on $::bus_layers, [llength $scan] scan path nets on $::scan_path_layers,\
     [llength $bridges] bridges on $::bridge_layers"

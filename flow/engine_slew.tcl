@@ -223,7 +223,7 @@ proc take_out_buffer {inst} {
   return $input
 }
 
-# An ECO route can stop on a pin without access (DRT-1231) of a net that was not touched. Those
+# An ECO route can stop on a pin without an access point, on a net that was not touched. Those
 # nets lose their wires too and the route runs once more.
 proc route_detail {} {
   lassign [split $::routing_layers -] bottom_layer top_layer

@@ -56,7 +56,7 @@ report existed. Its lines::
     PASS slvt gate: build/rel/gate/final.v has 52406 cells, 3912 SLVT (7.5%, limit 25%)
     PASS slvt engine: build/rel/engine/final.v has 22882 cells, 850 SLVT (3.7%, limit 25%)
     PASS slvt all levels: build/rel/engine/checks/all_levels.v has 188496 cells, 7778 SLVT (4.1%, limit 25%)
-    FAIL placement cannot be legalized: DPL-0017
+    FAIL placement cannot be legalized: [the legalizer's message]
     FAIL 461 cells in macro keep-outs of 0.54 um
     PASS utilization lane: 51.7% at the floorplan (106.7 x 108.0 um), target 52% +- 1
     PASS utilization gate: 51.7% at the floorplan (69.6 x 235.4 um), target 52% +- 1
@@ -74,7 +74,7 @@ What failed, and why:
 * timing engine: the script's summary fails on the two rows above; setup and hold pass in every
   mode and corner.
 * the floorplan check on the top: it legalized the top's global placement in its own session,
-  failed (DPL-0017), and then counted 461 cells in macro keep-outs on what its legalizer had
+  failed on the legalizer's error, and then counted 461 cells in macro keep-outs on what its legalizer had
   left. That was a fault of the check, corrected below.
 * ir_drop: the check looked for each level's ``ir_drop_pct`` before the top's sign-off report
   existed, so it summed nothing. The stack is not over 3%, as shown below.
@@ -108,8 +108,8 @@ stage from 7_detail on wrote beside its database, as the flow left it, and runs 
 it without changing it. Here that is ``11_final.def`` at every level, because the copies share one
 file time and a later stage wins a tie. A global placement that is newer than every legal one, or
 the only one, is still legalized in the check's session, since CI takes the lane only to global
-placement. The lane's global placement legalizes there in 4 s. The top's alone still fails with
-DPL-0017, now reported as "global placement cannot be legalized in this session, so its keep-outs
+placement. The lane's global placement legalizes there in 4 s. The top's alone still fails the
+legalizer, now reported as "global placement cannot be legalized in this session, so its keep-outs
 are not judged" and without a count.
 
 ``make BUILD=build CHECK_CPUS=12-13 check-targets check-outline`` ran on copies of build/rel's lane,
@@ -131,7 +131,7 @@ check                  release run                                 corrected che
 =====================  ==========================================  ==========================================
 stacked drop, VDD      not summed, FAIL                            1.9137% + 0.27971% (lane) = 2.193%, PASS
 stacked drop, VSS      not summed, FAIL                            1.7121% + 0.64343% (gate) = 2.356%, PASS
-floorplan, top         own legalization failed (DPL-0017), 461     ``11_final.def`` legal, keep-outs clear,
+floorplan, top         own legalization failed, 461            ``11_final.def`` legal, keep-outs clear,
                        cells in keep-outs, FAIL                    PASS
 floorplan, lane, gate  global placement legalized in the session   ``11_final.def``, PASS
 =====================  ==========================================  ==========================================

@@ -85,7 +85,7 @@ gate away from net_in_valid. Both are open.
 Global route
 ------------
 
-Global routing stops on overflow (GRT-0116), and this comes from the placement, not from the trees.
+Global routing stops on overflow, and this comes from the placement, not from the trees.
 The router's estimate of the placed database alone, with no tree, gives::
 
     14% of the die asks for more than detailed routing can fill, up to 306% near (208.6, 123.1) um.

@@ -71,7 +71,7 @@ fourth routed:
   the stage stopped.
 * ``engine-closure-ir-repair``: side channels free of M7 by the column rule above, M6 at 3.3 um.
   Global route had only 18 edges over, but after hold repair (3,789 buffers) setup stood at
-  -144.5 ps, and the repair loop ended with ``RSZ-3017 ... bus_driver325 is under dont_touch``.
+  -144.5 ps, and the repair loop ended on an error that bus_driver325 was under dont_touch.
   Eight threads gave the same result.
 * ``engine-closure-ir``: M6 at 3.45 um. Global route had 87 edges over, all with free tracks,
   setup +13.2 ps and hold +25.0 ps after repair, and detailed routing ended at 0 markers.

@@ -65,10 +65,8 @@ Run 2 is the one that matters. Its first round found 27 nets over 105 ps, sized 
 them), and added 7 buffers. 47 cells moved, 23 of them by more than 12 rows (up to 20.1 um for
 ``load_slew5876``), and 104 nets were rerouted. Global routing left an overflow of 46 on the
 rerouted nets before its own passes cleared it, and the router stopped at one short after
-7 minutes::
-
-    [WARNING DRT-9910] 1 violations are left after 7 rounds; this call does not close the route.
-    [ERROR RCX-0577] 2 faults of the layout; no parasitics are kept.
+7 minutes, with one violation left after seven rounds; extraction then kept no parasitics, on
+two faults of the layout.
 
 A further ``detailed_route`` call closed it (0 markers), and the stage now makes that call itself.
 Extracted again, 14 nets were over 105 ps, most of them new detours, among them the output port

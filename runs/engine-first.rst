@@ -14,10 +14,8 @@ vias a lane and 286 on the gate for each net.
 Failures on the way
 -------------------
 
-The pin placer refused the clock pins at the north centre::
-
-    [ERROR PPL-0076] Constraint with 4 pins on region 139.15um-155.15um on the TOP edge does not
-    have available slots.
+The pin placer refused the clock pins at the north centre: the region from 139.15 to 155.15 um
+of the north edge, which was to hold the 4 pins, had no free slot.
 
 It closes every edge slot where a partition touches the die, on every layer, although the
 partitions stop at M5. The top's pins are therefore spread by the flow's own loop over the M6 and

@@ -50,18 +50,15 @@ Floorplan now
 * The valid pins of the bus stand at the north and south centre, beside their stage's clock gate,
   which is placed at the centre of its 512 registers.
 
-Global routing then has no overflow at all::
-
-    [INFO GRT-9010] 120 gcell edges exceed the adjusted capacity by 120 tracks; all have free tracks.
+Global routing then has no overflow at all: 120 gcell edges exceed their adjusted capacity by
+120 tracks in all, and every one of them has free tracks.
 
 Global route and repair
 -----------------------
 
 The repair of limits on global routes also buffers every net over a partition against crosstalk,
-which no limit asks for::
-
-    [INFO RSZ-9972] Found 1711 net(s) into or over blocks that need sharper edges.
-    [INFO RSZ-0038] Inserted 4997 buffers in 4724 nets.
+which no limit asks for: it found 1,711 nets into or over blocks that it held to need sharper
+edges, and inserted 4,997 buffers in 4,724 nets.
 
 Setup fell to -264 ps, and the incremental route overflowed the east side channel (up to 174%).
 Limits are now repaired after the tree with a 25% slew margin. On the global routes the stage

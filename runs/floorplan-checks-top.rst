@@ -25,7 +25,7 @@ pins clear of supply wires      the lane with its pins placed before the     ``1
                                 grid (a real fault)
 logic regions                   bus stage 1 planned in the south strip       ``u_net_stage1 has 514 of 514 cells outside its
                                                                              region``
-legal placement first           the moved-lane DEF above                     ``placement cannot be legalized: DPL-0017``
+legal placement first           the moved-lane DEF above                     ``placement cannot be legalized`` and the legalizer's error
 ==============================  ===========================================  ==============================================
 
 Two stage checks changed as well and were tried the same way in a session on the top's floorplan:

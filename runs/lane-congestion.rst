@@ -9,12 +9,9 @@ time that a whole passage lacks tracks, which a layer adjustment does not make u
 First floorplan
 ---------------
 
-The router gave up with 41% of the core over capacity::
-
-    [WARNING GRT-9012] 41% of the die asks for more than detailed routing can fill, up to 1169%
-    near (43.3, 14.8) um.
-    [WARNING GRT-1285] 753 nets must cross the edge of the area from (0.0, 0.0) to (55.9, 108.0) um,
-    but at these settings the router counts 76 tracks across it, so the route can't finish.
+The router gave up with 41% of the core over capacity, up to 1169% near (43.3, 14.8) um: 753 nets
+had to cross the edge of the area from (0.0, 0.0) to (55.9, 108.0) um, across which it counted
+76 tracks.
 
 The map, summed over 3 um squares, has no overflow in the two tree columns. It is worst over the
 scale SRAM in the middle of the south strip (x 44 to 60 um) and in the row lane just above it
@@ -31,26 +28,21 @@ Both trials kept the netlist and changed only the floorplan settings, in a scrat
 
 The first moved the scale SRAM to the west end of the strip (MY, under the i SRAM) and made the
 timed global placement routability-driven. The strip then carries the crossing, but is still too
-narrow for it::
-
-    [WARNING GRT-1285] 874 nets must cross the edge of the area from (0.0, 0.0) to (51.3, 108.0) um,
-    but at these settings the router counts 674 tracks across it, so the route can't finish.
+narrow for it: 874 nets had to cross the edge of the area from (0.0, 0.0) to (51.3, 108.0) um,
+across which the router counted 674 tracks.
 
 The second made the strip 8.6 um taller as well (core 104.1 x 116.6 um). The strip's overflow
-went away, and the limit moved to the foot of tree B's column::
-
-    [WARNING GRT-1285] 889 nets must cross the edge of the area from (67.8, 33.1) to (87.8, 116.6) um,
-    but at these settings the router counts 648 tracks across it, so the route can't finish.
+went away, and the limit moved to the foot of tree B's column: 889 nets had to cross the edge of
+the area from (67.8, 33.1) to (87.8, 116.6) um, across which the router counted 648 tracks.
 
 Tree B's logic was placed partly in the strip and partly in its 18.6 um column, with about 900
 nets between the two parts. That outline does not fit the top's die, so it was not pursued.
 
 A third trial took the lane RTL in which the configuration read data of the i, f and scale SRAMs
 is selected in the west half, so one 128-bit word crosses instead of 320 bits, with the scale SRAM
-at the west end and routability-driven placement as in the first trial::
-
-    [WARNING GRT-1285] 830 nets must cross the edge of the area from (0.0, 0.0) to (65.0, 110.2) um,
-    but at these settings the router counts 637 tracks across it, so the route can't finish.
+at the west end and routability-driven placement as in the first trial. 830 nets had to cross
+the edge of the area from (0.0, 0.0) to (65.0, 110.2) um, across which the router counted 637
+tracks.
 
 The crossing fell by 44 nets only. The overflow now sits at the feet of both tree columns
 (y 21 to 27 um) and along the strip.
@@ -59,10 +51,8 @@ The scale SRAM's place and the routability-driven placement were then committed,
 outline held at the top's 104.112 x 108 um (rounding had made it 104.5 x 110.2 um and 49.6% for
 the larger netlist). Built from the floorplan on with the split read select, the lane passes the
 floorplan check and its tree (setup +3.5 ps SS, hold +7.7 ps FF), and global routing fails as
-in the trials::
-
-    [WARNING GRT-1285] 919 nets must cross the edge of the area from (0.0, 0.0) to (64.4, 108.0) um,
-    but at these settings the router counts 708 tracks across it, so the route can't finish.
+in the trials: 919 nets had to cross the edge of the area from (0.0, 0.0) to (64.4, 108.0) um,
+across which the router counted 708 tracks.
 
 The overflow, 21% of the core and up to 176%, lies along the strip between x 20 and 65 um.
 Since it is all on the east-west layers, one try at global route gave M2 and M4 an adjustment of
@@ -71,10 +61,9 @@ Since it is all on the east-west layers, one try at global route gave M2 and M4 
 
 With the configuration write data also split into a west and an east copy (26e6e9c, 18,002 cells)
 and the outline following the measured area (105.4 x 108.0 um, 51.7%), the tree passes (setup
-+36.4 ps SS, hold +6.8 ps FF) and global routing fails worse, 31% of the core over, up to 222%::
-
-    [WARNING GRT-1285] 1636 nets must cross the edge of the area from (36.5, 0.0) to (65.0, 108.0) um,
-    but at these settings the router counts 1299 tracks across it, so the route can't finish.
++36.4 ps SS, hold +6.8 ps FF) and global routing fails worse, 31% of the core over, up to 222%:
+1636 nets had to cross the edge of the area from (36.5, 0.0) to (65.0, 108.0) um, across which
+the router counted 1299 tracks.
 
 The overflow again lies along the strip's middle. A region that keeps the hidden buffer in one
 half of the strip was not tried, because by our estimate its cells (about 970 um2) do not fit

@@ -3,10 +3,8 @@ Lane keep-outs and placement density
 
 With a row keep-out of 1.08 um round every SRAM and a further 2.16 um of soft blockage along each
 pin edge, the global placer found only 2,892 um2 of free area for 2,354 um2 of cells. It raised the
-target density from 0.62 to 0.81::
-
-    [WARNING GPL-0302] Target density 0.6200 is too low for the available free area.
-    [INFO GPL-1004] Minimum Feasible Density        0.8140 (cell_area / free_area)
+target density from 0.62 to 0.81, the least that the cell area over the free area allowed
+(0.8140).
 
 The lane's 52% counts the core less the macros, and five macros with 84 um pin edges make the
 keep-outs a large share of that. We cut the row keep-out to 0.54 um and the soft blockage to 1.62 um.

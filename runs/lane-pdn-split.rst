@@ -6,11 +6,9 @@ weight SRAM, and then under f and z. Both times the grid check failed or warned.
 span the whole width of the lane above the strip, so the M5 straps over a column of macros only
 reach standard-cell rails where there are rows below them. Under i, the west column had no rails at
 all. Under f and z, the strip's rails were cut in two, and the halves met only through the SRAMs'
-own M4 rings::
-
-    [ERROR PSM-0069] Check connectivity failed on VDD.
-    [WARNING PSM-9097] Net VDD hangs together only through the pins of blocks, which a sign-off may
-    not count. No wire or via joins to the main part: 3 part(s) with 843 cell and 3 block pins.
+own M4 rings. The grid's connectivity check failed on VDD: it hung together only through the
+pins of blocks, and no wire or via joined 3 parts, with 843 cell and 3 block pins, to the main
+part.
 
 We now keep a lane of rows between the scale SRAM and the weight SRAMs, so the strip's rails run
 across the whole lane. The least core height is 84 + 21.6 + 2 x 0.54 + 1.08 um, which rounds to

@@ -57,7 +57,7 @@ lane-sram-lead,lane,dcaf48a RTL (18730 cells),11_final + GDS + views,45.1,0.0,10
 lane-sram-lead-signoff,lane,dcaf48a RTL (18730 cells),signoff PASS,52.7,0.0,10.1,0,0,3890,51.7 at floorplan,lane-sram-lead.rst
 engine-closure-ir-sides,engine,dcaf48a RTL (release synthesis),10_route (markers),69.1 (9_grt),,20.0 (9_grt),0 (748 gcell edges over target),1084,,,engine-closure-ir.rst
 engine-closure-ir-offset,engine,dcaf48a RTL (release synthesis),9_grt (failed: clock net 189 ps),-273.7 (9_grt),,2.6 (9_grt),0,,,,engine-closure-ir.rst
-engine-closure-ir-repair,engine,dcaf48a RTL (release synthesis),9_grt (failed: RSZ-3017),-144.5 (9_grt),,21.7 (9_grt),0 (18 gcell edges over target),,,,engine-closure-ir.rst
+engine-closure-ir-repair,engine,dcaf48a RTL (release synthesis),9_grt (failed: bus driver under dont_touch),-144.5 (9_grt),,21.7 (9_grt),0 (18 gcell edges over target),,,,engine-closure-ir.rst
 engine-closure-ir,engine,dcaf48a RTL (release synthesis; 23180 placed),11_final + signoff ir and slack (drop 0.79% VDD / 0.85% VSS),48.6 (sign-off),0.0,19.4 (FF sign-off),0,0,3081,channels,engine-closure-ir.rst
 engine-closure-clock-1,engine,dcaf48a RTL (release placement),10_route (3259 markers after post-route repair),23.9 (flow; before the repair),,18.3 (FF flow; before the repair),0,3259,,channels,engine-closure-clock.rst
 engine-closure-clock-2,engine,dcaf48a RTL (release placement),11_final + signoff slack/electrical/clocks (slew 69 pins over),28.1 (sign-off),0.0,17.3 (FF sign-off),0,0,,channels,engine-closure-clock.rst

@@ -53,7 +53,7 @@ foreach partition $partitions {
 # We judge the newest DEF that a stage from 7_detail on wrote beside its database, as the flow left
 # it (a later stage wins a tie). CI stops the lane at global placement, so a placed.def that is newer
 # or alone is legalized here first, since only the legalizer keeps cells out of the halos. That takes
-# the lane a few seconds, but the top fails it (DPL-0017), so the top is judged from 7_detail on.
+# the lane a few seconds, but the top fails it, so the top is judged from 7_detail on.
 # A DEF named by CHECK_DEF is judged as a legal placement.
 set def_file {}
 foreach stage {11_final 10_route 9_grt 8_cts 7_detail placed} {

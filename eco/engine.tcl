@@ -16,6 +16,14 @@ set eco_change_share 3
 # a few rounds. On the closed base the top took seven, the last one by threshold voltages alone.
 set eco_rounds 10
 
+# Pins left over the limit
+# In run release-1.3, nine pins stayed at 91.5 to 96.7 ps by extraction. Eight of them are on the
+# network bus's and the bridges' held M6 and M7 wires, whose drivers are BUFx24 already and which
+# run over a lane with no room for a buffer, detoured to 159 to 196 um against about 115 um
+# straight. The top's ECO is written with its misses listed, so that the revision is signed off
+# and handed over with them named rather than not at all.
+set eco_transition_misses_left 1
+
 # Repairs by driver
 # The general repair costs the top too much. Over and into the partitions it also buffers against
 # crosstalk, which no limit asks for (737 cells of the 686 allowed in one round), and even held to

@@ -450,15 +450,26 @@ file copy -force $build_dir/eco_electrical_$round.rpt $build_dir/eco_electrical.
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $build_dir/eco_timing.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} >> $build_dir/eco_timing.rpt
 
-# The ECO stands only within its allowance, with a clean route and setup no worse where it was met
+# The ECO stands only within its allowance, with a clean route, hold met and setup no worse where it
+# was met. Pins still over the transition limit stop it too, unless the level sets
+# eco_transition_misses_left: its files are then written with those pins listed in
+# eco_transition_misses.rpt, and sign-off judges them.
+set misses [expr {[dict get $after_figures slew_pins] + [dict get $after_figures cap_pins]}]
+file delete -force $build_dir/eco_transition_misses.rpt
 if {$changed > $allowed} {
   error "the ECO changes $changed cells, over the $allowed allowed"
 }
 if {$violations > 0} {
   error "$violations routing violations are left"
 }
-if {[dict get $after_figures slew_pins] > 0 || [dict get $after_figures cap_pins] > 0} {
+if {$misses > 0 && !([info exists eco_transition_misses_left] && $eco_transition_misses_left)} {
   error "[dict get $after_figures slew_pins] pins are still over the transition limit after $round rounds"
+}
+if {$misses > 0} {
+  file copy -force $build_dir/eco_electrical.rpt $build_dir/eco_transition_misses.rpt
+  puts "eco: [dict get $after_figures slew_pins] pins over the transition limit and\
+    [dict get $after_figures cap_pins] over the load limit are left after $round rounds,\
+    listed in eco_transition_misses.rpt"
 }
 if {[dict get $after_figures hold_fast] < 0 || [dict get $after_figures hold_slow] < 0} {
   error "hold still misses after $round rounds"

@@ -26,6 +26,22 @@ set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
 
 source $flow_dir/$level.tcl
 
+# Options that OpenROAD's own commands lack come from the router's hooks, if it has any. Without
+# them, estimates keep the platform's wire values, a built tree is left as it is, and no net is
+# held to a layer range.
+proc tree_limits {slew skew} {
+  return {}
+}
+proc estimate_from_rules {rules} {
+}
+proc even_out_clock_tree {skew} {
+}
+proc hold_net_layers {layers nets} {
+}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 proc read_libraries {} {
   foreach lib $::libs {
     read_liberty $lib

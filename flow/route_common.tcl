@@ -43,19 +43,6 @@ foreach {name value} $route_defaults {
   }
 }
 
-# Options that OpenROAD's own commands lack come from the router's hooks, if it has any. Without
-# them, estimates keep the platform's wire values and a built tree is left as it is.
-proc tree_limits {slew skew} {
-  return {}
-}
-proc estimate_from_rules {rules} {
-}
-proc even_out_clock_tree {skew} {
-}
-if {[info exists ::env(LAYOUT_HOOKS)]} {
-  source $::env(LAYOUT_HOOKS)
-}
-
 # Slow and fast corners in one session
 
 proc read_libraries_by_corner {} {

@@ -16,7 +16,10 @@ setup unchanged. It has the same RTL, clock trees, macros, pins, outlines and su
 the base, and differs only in cells that were added, resized or moved and in their wires
 (at most 3% of each level's placed cells). A floorplan built on the base takes the eco
 revision's files without change at the engine's boundary, but its timing must be read from
-the eco revision's own Liberty, SPEF and SDC.
+the eco revision's own Liberty, SPEF and SDC. The eco revision's top misses the 90 ps
+transition limit at nine pins inside it, 91.5 to 96.7 ps at SS (bus repeater and bridge inputs
+on wires over lane 2, run ``release-1.3-rebuild``); they are listed in ``signoff/pending``, and
+none of them is at a port.
 
 Hand-off files
 --------------

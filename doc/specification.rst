@@ -739,7 +739,10 @@ placement region of that channel's module.
 Cells that did not change are locked while new and larger ones are legalized, and only the
 nets on changed cells are rerouted. The router detours some untouched neighbours of each
 change, which can put them over the limit, so the rounds go on while any pin is over 90 ps,
-up to ten at the top. The SLVT share stays far under its 25% (the lane's ECO
+up to ten at the top. A pin still over the limit after the last round stops a partition's ECO.
+The top's ECO is then written with those pins listed in ``eco_transition_misses.rpt``, for
+sign-off to judge: on release 1.3's base nine held bus and bridge wires stay at 91.5 to 96.7 ps,
+whose drivers are at their largest size (run ``release-1.3-rebuild``, in ``signoff/pending``). The SLVT share stays far under its 25% (the lane's ECO
 swaps under 100 of its 18,730 cells). Each level has its own sign-off configuration (``signoff/LEVEL_eco.toml``) with
 the level's locked limits, the eco constraints, a ``[frozen]`` table against the base's
 routed DEF, a goal on the changed cells, and equivalence with the base's synthesized

@@ -121,3 +121,58 @@ by its own extraction, with nine pins over 90 ps, the same as release 1.3's stop
     bus_repeater380/A                      90.00   91.98   -1.98 (VIOLATED)
     bus_repeater382/A                      90.00   91.66   -1.66 (VIOLATED)
     _14447_/A                              90.00   91.51   -1.51 (VIOLATED)
+
+Sign-off of the ECO revision
+----------------------------
+
+The lane's and the gate partition's ECO sign-offs were run again on run ``release-1.3-rebuild``'s
+GDS (``make eco-signoff-lane eco-signoff-gate SIGNOFF_ARGS=--record``), since the top's check of
+levels wants a run of each partition on the very GDS that the top merges, and the GDS headers carry
+their date. Their figures repeat release 1.3's. The top's ECO sign-off, with the nine pins as the
+row ``engine_eco:electrical:slew/*`` of ``signoff/pending``, gave::
+
+    SIGNOFF PASS lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gate_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 9 pins over; worst bus_repeater352/A 0.09665 ns (at most 0.09), bus_repeater364/A 0.09632 ns (at most 0.09)
+            fail slew/func/TT: 5 pins over; worst bus_repeater352/A 0.09452 ns (at most 0.09), bus_repeater364/A 0.09345 ns (at most 0.09)
+            fail slew/func/FF: 5 pins over; worst bus_repeater352/A 0.09481 ns (at most 0.09), bus_repeater364/A 0.09281 ns (at most 0.09)
+    SIGNOFF OPEN engine_eco (not signed off): 29 passed; open: electrical; not applicable: antenna, rebuilt, faults, record
+
+(the shift mode's three slew items read as the func mode's). Its other figures: setup +42.0 ps at
+SS, hold +6.2 ps at FF, equivalence with the synthesized netlist proved for 3,203 registers and
+580 outputs, 309 of the 647 changed cells that its goal allows, static drop 0.53%. An earlier run
+of the same sign-off, before the partitions' runs and the pending row, failed on the same pins and
+on its check of levels, for the reason above. ``runs/signoff.csv`` now holds this run's ``engine_eco`` figures.
+
+``make checks-eco`` passed every check of the lane and the gate partition, and of the top its
+scan shift (40 chains, 27,180 flops), four-state reset of the ECO netlists, flat hold (+6.1 ps at
+FF with 10 ps of uncertainty) and setup (+22.4 ps at SS), SRAM derate, flat skew (core_clk 71.0 /
+53.2 / 47.0 ps, net_clk 67.5 / 46.2 / 37.8 ps at SS / TT / FF), hold cells (9.58% of the top's
+cell area), SLVT share (8.6% of all levels) and stacked drop (0.99% on VDD, 1.37% on VSS). It
+failed three, each now in ``signoff/pending``::
+
+    FAIL slew engine eco: 13 pins over the limit of 90 ps, worst 96.7 ps at bus_repeater352/A
+    FAIL 4 nets cross the gate column without a bridge
+    FAIL 1 channels over their utilization ceiling
+    FAIL engine_cells eco: 4 x lane 24772 + gate 46329 + top 22189 = 167606 placed cells, limit 165000
+
+The flat slew adds to the top's nine the lanes' ``load_slew8817/A`` at 90.13 to 90.22 ps, which
+the lane's ECO reads at 89.9 ps alone. The channel over its ceiling is the east side channel, at
+80.2% against 80%, where the ECO sized cells up in place.
+
+Hand-off
+--------
+
+``make handoff`` in the rebuild wrote all 13 files of each level in both revisions, 39 a revision
+with ``SHA1SUMS`` beside them, the top's ECO files among them, and the top's SDC of either
+revision carries the SRAM derate.
+
+What was not run
+----------------
+
+No ``--release`` run was made, since the gate's power goal, the top's goals and the top's ECO
+pins are open. The base sign-offs were not run again on the rebuild, whose DEF and SPEF equal
+release 1.3's; their GDS differ from release 1.3's in the header's date alone, so a run of the
+top's base sign-off on the rebuild would need the partitions' base runs again first, as the ECO
+revision did.

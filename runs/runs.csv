@@ -102,3 +102,6 @@ release-1.2-tries,top,9116 cells (release 1.0 RTL),tries B3 to B5 of holding cel
 release-1.2,all,18730 / 36975 / 9111 cells,make signoff --record from a clean clone of 53b92ca (not --release since sign-off refuses to record there): lane and gate SIGNOFF PASS; top SIGNOFF OPEN on its goals alone (21572 cells and 9.16 mW); make checks pass but the 5 unbridged strip nets and the engine's 165809 cells,55.2 (top sign-off SS),0.0,14.9 (top sign-off FF),0,0,3029.7 (top),,release-1.2.rst
 release-1.3-top-builds,top,9025 cells (release 1.3 RTL),builds 1 to 3 of the top: 1 stopped at placement (a port net across the column); 2 stopped at the clock tree (egress word banks 42.5 ps ahead of the mean); 3 routed but its hold cells were 10.19% of its cell area and one flat pin read 121.3 ps,72.6 (build 3 flow SS),0.0,16.0 (build 3 flow FF),0,0,3087.5 (build 3),,release-1.3.rst
 release-1.3,all,18730 / 36436 / 9025 cells,make layout and each level's sign-off with --record from a clean clone (61d0189 to d9559b5): lane SIGNOFF PASS; gate FAIL on its power goal (9.23 mW); top FAIL on levels with its goals open; make checks pass but the 4 unbridged strip nets and the engine's 166529 cells; lane and gate ECO pass; the top's ECO stopped with 9 pins over 90 ps,81.5 (top sign-off SS),0.0,11.4 (top sign-off FF),0,0,3066.0 (top),,release-1.3.rst
+release-1.3-gate-power,gate,36436 cells (release 1.3 RTL),attempts 2 to 4 at the gate's power goal to GDS and sign-off power: undoing the placer's repairs 9.406 mW; taking out repair buffers with over 100 ps of setup slack 9.181 mW (all at once) and 9.187 mW (one at a time); repairs that spend slack on area 9.210 mW; none kept,+32.1 / +32.1 / +39.9 / +32.7 (sign-off SS),0.0,+9.9 / +9.1 / +9.4 / +10.1 (sign-off FF),0,0,,,release-1.3-closing.rst
+release-1.3-eco-wide,top,9025 cells (release 1.3 RTL),trial of the top's ECO that gave 13 held bus and bridge wires a rule of twice the width: the router kept the least width and after 4 rounds 7 pins were over 90 ps (worst 112.8 ps); stopped and not kept,41.4 (round 4 ECO extraction SS),0.0,6.5 (round 4 ECO extraction FF),0,0,,,release-1.3-closing.rst
+release-1.3-rebuild,all,18730 / 36436 / 9025 cells,make layout and make eco from a fresh clone of 381b934 on release 1.3's build tree: every final DEF and SPEF equal to release 1.3's; the top's ECO written with 9 pins over 90 ps; ECO sign-off lane and gate PASS and top OPEN on those pins; make checks-eco pass but flat slew (13 pins) and the outline and the ECO engine's 167606 cells; make handoff 39 files a revision,42.0 (top ECO sign-off SS),0.0,6.2 (top ECO sign-off FF),0,0,3074.3 (top ECO),,release-1.3-closing.rst

@@ -17,20 +17,20 @@ engine,timed_endpoints,17012
 engine,wire_length_um,514279
 engine_eco,bench_single_step_cycles,548
 engine_eco,bench_step_cycles,512
-engine_eco,cell_area_um2,2999.08
+engine_eco,cell_area_um2,3074.34
 engine_eco,core_area_um2,69290
 engine_eco,die_area_um2,69290
-engine_eco,eco_cells_changed,382
+engine_eco,eco_cells_changed,309
 engine_eco,excepted_endpoints,8
 engine_eco,exceptions,3
-engine_eco,hold_slack_ns,0.003862
+engine_eco,hold_slack_ns,0.006208
 engine_eco,max_delays_ns,0.5
 engine_eco,period_ns,1.176
-engine_eco,power_mw,124.861
-engine_eco,setup_slack_ns,0.063616
-engine_eco,synth_cells,9111
-engine_eco,timed_endpoints,17008
-engine_eco,wire_length_um,450847
+engine_eco,power_mw,125.759
+engine_eco,setup_slack_ns,0.042005
+engine_eco,synth_cells,9025
+engine_eco,timed_endpoints,17012
+engine_eco,wire_length_um,514351
 gate,bench_single_step_cycles,548
 gate,bench_step_cycles,512
 gate,cell_area_um2,6491.16

@@ -159,7 +159,10 @@ failed three, each now in ``signoff/pending``::
 
 The flat slew adds to the top's nine the lanes' ``load_slew8817/A`` at 90.13 to 90.22 ps, which
 the lane's ECO reads at 89.9 ps alone. The channel over its ceiling is the east side channel, at
-80.2% against 80%, where the ECO sized cells up in place.
+80.2% against 80%. The ceiling is set for the legal placement, where the base reads 57.4%, but
+the ECO check judges the ECO's final layout. The same check on the base's final layout read
+81.6% in that window, so the ECO did not fill it; the check of the ECO revision compares a routed
+layout with a placement ceiling, and is listed as it stands.
 
 Hand-off
 --------

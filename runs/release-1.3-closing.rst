@@ -13,12 +13,12 @@ Gate power: attempts 2 to 4
 ---------------------------
 
 Each attempt built the gate partition from the release 1.3 netlist in a copy of the repository
-(four threads on CPUs 0 to 3, as the flow pins it) and ran sign-off's ``slack`` and ``power``
+(four threads, as the flow pins it, on CPUs 0 to 3, attempt 4 on CPUs 12 to 14) and ran sign-off's ``slack`` and ``power``
 checks on it (``signoff run signoff/gate.toml --only power,slack``). Standard-cell power below is
 the sum over the standard cells of sign-off's per-cell power report, which gives 9.228 mW for
 release 1.3's gate, the figure that its goal check read. The attempts' flow changes are kept as
-patches: ``runs/patches/gate-power-2.patch`` and ``runs/patches/gate-power-3.patch``, both on
-7b87a52.
+patches: ``runs/patches/gate-power-2.patch`` and ``runs/patches/gate-power-3.patch`` (attempt 3's
+second form), both on 7b87a52.
 
 The cause found in release 1.3 was the placer's repair buffers: the timed global placement keeps
 the buffers that it adds while the cells are still spread, and the new netlist came out with more
@@ -40,8 +40,7 @@ closed them.
 
 Attempt 4 set the router's option by which the timed placement and every later setup repair give
 the slack beyond their target back as area and power (a trial hook, called from ``flow/place.tcl``
-when the level set it, on 381b934; not kept). The placer's
-repairs came out nearly as before (4,629 rebuffer and 789 load_slew cells), and so did the power:
+when the level set it, on 381b934; not kept). The placer's repairs came out nearly as before (4,629 rebuffer and 789 load_slew cells), and so did the power:
 9.210 mW of standard cells, 29.040 mW in all, setup +32.7 ps and hold +10.1 ps at sign-off, with
 45,834 placed standard cells.
 

@@ -389,14 +389,18 @@ through both resets.
 
 Core reset alone
     Every ``core_clk`` register is cleared: CONTROL.run = 0, ERROR = 0, step counts 0,
-    both streams' buffers free, no step in flight, egress empty. The lanes' hidden vectors
-    are cleared too, so a step that is not a first step, started right after a core reset,
-    uses hq = 0 with the state memory as it stands. ``ingress_ready`` and
+    both streams' buffers free, no step in flight, egress empty. The lanes' hidden
+    vectors are cleared too, so a step that is not a first step, started right after a
+    core reset, uses hq = 0 with the state memory as it stands. ``ingress_ready`` and
     ``egress_valid`` are 0 from the second edge after ``core_rst_n`` falls until at
     least the second edge after it rises. Beats that the engine has taken but not yet
-    acted on are lost. These are the beats in its two-beat input buffer and the load
-    words taken at the two edges before the edge that clears its registers, while a load
-    word taken earlier is written whole. The network stages keep running.
+    acted on are lost. These are the beats in its two-beat input buffer and a load word
+    that left the buffer at the edge before the one that clears its registers, while a
+    load word that left it earlier is written whole. A load word leaves the buffer at
+    the edge after it is taken or, if it waited behind a stop or behind a packet still
+    being decoded, at the edge after the beat ahead of it. After a stop the waiting
+    header leaves at the edge after the last output beat has left egress. The network
+    stages keep running.
 
 Net reset alone
     Both stage valids are cleared. After ``net_rst_n`` falls, the beat sampled at the
